@@ -179,6 +179,13 @@ A lane has at most one request on ``mreq`` at a time and holds it, unchanged,
 until ``mreq_ready``. The top accepts at most one request from all lanes in
 a cycle, round robin over the requesting lanes.
 
+Every lane port is registered at both ends, so ``mreq`` and ``mwr`` use a
+registered handshake. ``mreq_ready`` (``mwr_ready``) is a one-cycle pulse
+that marks the transfer of the request (beat) on the port in that cycle.
+The top ignores ``mreq_valid`` (``mwr_valid``) in the cycle of the pulse and
+in the next one, and the lane shows its next request (beat), or none, from
+the second cycle after the pulse.
+
 Reads. Each lane owns a 64-beat return region in the top. The lane keeps its
 own count of free return space: a request reserves ``mreq_beats + 1`` beats
 and each beat received on ``mret_valid`` frees one. A lane presents a read
@@ -278,6 +285,7 @@ Addr   Name            Acc  S Description
 0x08   V_STEP          RW   S Frame lines per output line, unsigned 4.12,
                               at least 0x2000. Reset 0x2000.
 0x09   RING_BASE       RW   S Byte address bits 39:24 of the field ring.
+                              Reset 0.
 0x0A   TILE_BASE0      RW   S Byte address bits 39:12 of tile buffer 0.
 0x0B   TILE_BASE1      RW   S Byte address bits 39:12 of tile buffer 1.
 0x0C   TILE_STRIDE     RW   S Beats from one output line to the next,

@@ -30,14 +30,16 @@ to 1 or with a different F. Pixel x of an active line is ``{Y, C}`` with
 Y = luma and C = chroma of the x-th word; C is Cb for even x and Cr for
 odd x. Only the first IN_WIDTH pixels and IN_LINES lines of a field are
 stored. A field with fewer than IN_LINES lines, or a line with fewer than
-IN_WIDTH pixels, is stored as received (the missing pixels keep old data)
-and the field is marked incomplete.
+IN_WIDTH pixels, is stored with the missing pixels written as 0, and the
+field is marked incomplete. While CTRL.ENABLE is 0 field starts are ignored:
+nothing is captured, counted or committed.
 
 Field ring
 ~~~~~~~~~~
 
 Captured fields are numbered by an 8-bit sequence number s that counts field
-starts, and field s is written to ring buffer ``s mod 4``. Buffer k starts at
+starts from 0 for the first field after reset, and field s is written to
+ring buffer ``s mod 4``. Buffer k starts at
 byte address ``RING_BASE * 2^24 + k * 2^22``.
 
 ============== ============ ================================================
@@ -51,7 +53,8 @@ Search plane   0x30_0000    Line pair j = y div 2 at beat ``240 j``; pixel x
 ============== ============ ================================================
 
 A beat is 16 bytes. Slot t of a YC beat holds a 20-bit pixel ``{Y, C}`` at
-bits ``64 (t div 3) + 20 (t mod 3)`` upwards; bits 63:60 and 127:124 are 0.
+bits ``64 (t div 3) + 20 (t mod 3)`` upwards; bits 63:60 and 127:124 are 0,
+as are the slots after the last pixel of a line.
 The search plane is written one line at a time with byte strobes, so line y
 writes only the bytes of its parity.
 
@@ -59,7 +62,9 @@ Each buffer has a complete flag, the field's sequence number and its parity.
 A buffer is marked incomplete at the field start that begins to overwrite
 it, and complete once the whole field was received and every write burst of
 it has completed (``mdone_valid``). A commit (CTRL.COMMIT taking effect)
-marks all four buffers incomplete.
+marks all four buffers incomplete. It takes effect at a field start before
+that field is captured, so the field uses the new settings, and the rebuild
+considered at the same field start fails.
 
 Rebuild schedule
 ~~~~~~~~~~~~~~~~
@@ -68,7 +73,11 @@ At the start of field s + 2, field n = s is rebuilt from fields n-1, n and
 n+1 when all three buffers are complete, their sequence numbers are
 consecutive, the parities of n-1 and n+1 differ from that of n, and no
 rebuild is running. Otherwise field n is counted as failed and the tile
-buffers are not touched. A rebuild writes tile buffer ``1 - STATUS.TILE``;
+buffers are not touched. Only field starts that find three fields captured
+since reset are counted, so the first two field starts after reset count
+nothing. STATUS counts rebuilds, completed or failed, and LAST_FAILED
+follows the latest one. A rebuild writes tile buffer ``1 - STATUS.TILE``
+(STATUS.TILE is 0 after reset);
 when every write burst of it has completed with no failure, STATUS.TILE
 flips. A rebuild fails, and STATUS.TILE stays, if ``mflush`` rises, a reset
 of either lane domain asserts, or a buffer it reads is overwritten before
