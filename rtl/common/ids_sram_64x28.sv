@@ -1,0 +1,24 @@
+module ids_sram_64x28 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  logic write_enable;
+
+  assign write_enable = we & ~scan_mode;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
