@@ -1,0 +1,247 @@
+Lane front end
+==============
+
+The lane front end takes the SDI stream into the lane, writes each field
+into the field ring in DRAM and runs the rebuild schedule. It contains the
+input formatter and the write side of the input FIFO in the video clock, and
+the read side of the FIFO, the writer, the memory client, the control unit
+and the register block in clk_core. ``ids_lane`` also holds the reset
+synchronizers, the video clock mux and the registers at the lane edge. The
+search and rebuild sub-blocks are described in the specification.
+
+Lane edge
+---------
+
+Every input port of the memory and csr interfaces and ``vin_data`` goes
+straight into a flip-flop, and every output port comes straight from one.
+The clocks, resets and scan pins are the exceptions. ``scan_out`` is tied
+low in RTL and ``scan_in`` is unused until the chains are stitched.
+
+The video clock of the lane is ``vin_clk`` in functional mode and
+``clk_core`` while ``scan_mode`` is 1, selected by ``ids_clock_mux``.
+
+====================== ============ ============ ===============================
+Reset synchronizer     Clock        Input        Clears
+====================== ============ ============ ===============================
+``u_core_reset``       clk_core     rst_core_n   all clk_core logic
+``u_vin_reset``        video clock  rst_vin_n    formatter, FIFO write side
+``u_vin_reset_core``   clk_core     rst_vin_n    FIFO read side, and makes the
+                                                 writer and control fail the
+                                                 field in capture and the job
+``u_core_reset_vin``   video clock  rst_core_n   FIFO write side
+====================== ============ ============ ===============================
+
+Input formatter
+---------------
+
+The formatter delays the stream by three words so that a TRS is recognized
+before its first word would be taken as a pixel. An active line starts after
+an SAV with V equal to 0 and ends at the next TRS. The formatter stores a
+line only while it is capturing, and it starts capturing at the first field
+start seen with CTRL.ENABLE set. Clearing ENABLE ends the line in progress at
+once and stops capture until the next field start. CTRL.ENABLE reaches the
+video clock through ``ids_sync``.
+
+At most 1920 pixels of a line and 540 lines of a field are passed on. Pixels
+are packed three to a FIFO word from pixel 0 of each line. The last word of a
+line carries the pixels left over.
+
+========= ========================== ==========================================
+Bits      Pixel word                 Marker word
+========= ========================== ==========================================
+63        0                          1
+62        1 on the first word of a   1 for a line end, 0 for a field start
+          line
+61:60     pixel count, 1 to 3        0
+59:0      pixel k at bits 20k+19:20k bit 0 is the flag, the others are 0
+          as ``{Y, C}``
+========= ========================== ==========================================
+
+The flag of a field start marker is F of the field. The flag of a line end
+marker is set when a word of the line was lost because the FIFO was full.
+
+A field start marker is sent before the first line of a field and a line
+end marker after every stored line, also one cut short by ENABLE. A word
+offered while the FIFO is full is lost, and the next line end marker then
+carries the error bit.
+
+Input FIFO
+----------
+
+The FIFO is an ``ids_rf2_64x64`` with 7-bit pointers that cross in Gray code
+through ``ids_sync``. A received pointer passes one further register, held at
+0 while either reset of the receiving side is asserted. Both pointers are
+cleared by either reset, so the FIFO is empty on both sides after any reset.
+
+The read side keeps a committed pointer and a read-ahead pointer. The writer
+reads ahead of the committed pointer and then releases a number of words.
+A release moves both pointers to the committed pointer plus that number, so
+a release of zero rewinds the read-ahead pointer. The committed pointer is
+sent to the write side one step per clk_core cycle, so its Gray code changes
+by one bit at a time. Read data appear in the cycle after the read.
+
+Writer
+------
+
+Each line is written in segments of 96 pixels, the last one holding the rest
+of IN_WIDTH. A segment is started only when the FIFO holds all its words, so
+the writer never holds the write path while waiting for video. The segment
+is read twice. The first pass writes the YC plane as 16-byte beats of six
+pixels with ``mreq_strb`` 11. The FIFO is then rewound and the second pass
+writes the search plane, eight pixels a beat, with ``mreq_strb`` 01 for an
+even line and 10 for an odd line. The search bytes are written into both
+halves of the beat. The words of the segment are released after the second
+pass.
+
+=============== ============== ============ ====================================
+Segment pixels  FIFO words     YC beats     Search beats
+=============== ============== ============ ====================================
+96              32             16           12
+8m (m < 12)     ceil(8m / 3)   ceil(4m / 3) m
+=============== ============== ============ ====================================
+
+A pass is split into bursts at every 4 KiB boundary (256 beats). YC
+segments start on a 16-beat boundary and never split. A search pass of 12
+beats can split into two bursts. A field of 1920 x 540 pixels has 5,400
+search passes, and the plane layout splits 169 of them.
+
+After the last segment the writer skips the rest of the line up to its line
+end marker. A line that ends before IN_WIDTH pixels, or whose line end
+marker carries the error bit, makes the field incomplete. The missing beats
+of such a line are written as zero. A field is whole when its line IN_LINES-1
+has been written in full and no line failed. Lines beyond IN_LINES are read
+and dropped.
+
+Ring metadata
+~~~~~~~~~~~~~
+
+The writer keeps, for each of the four buffers, a complete flag, the 8-bit
+sequence number and the parity. The first field captured after a reset gets
+sequence number 0. At a field start marker the writer first waits until
+every write burst of the previous field has had its ``wr0_done``, which
+marks the previous field complete if it was whole. It then clears the
+complete flag of buffer ``s mod 4``, stores the new sequence number and
+parity, updates FIELD_INFO and pulses ``field_start`` to the control unit.
+The complete flag of the field in capture is set as soon as the field is
+whole and its last burst is done. A commit taking effect clears all four
+flags.
+
+The field in capture is dropped and stays incomplete when ``rst_vin_n`` or
+``mflush`` asserts. The writer then discards FIFO words up to the next field
+start marker. A burst already announced to the memory client is finished
+with zero beats after a video reset. After ``mflush`` the burst is dropped,
+because the memory client drops it too. Field starts that arrive while
+``mflush`` is high are discarded and take no sequence number.
+
+Memory client
+-------------
+
+Port timing
+~~~~~~~~~~~
+
+The lane shows at most one request on ``mreq`` and one beat on ``mwr``. A
+transfer is a cycle with valid and ready both high, and the lane registers
+the ready, so the port shows the same request or beat in the cycle after the
+transfer. A ready in that cycle is ignored. From the second cycle after the
+transfer the port shows the next request or beat, or nothing. ``mret_pull``
+is high whenever the lane is out of reset and ``mflush`` is low, because every
+read client can take the beats it has asked for.
+
+Arbitration
+~~~~~~~~~~~
+
+A read is loaded into the request register only when the lane's free return
+space covers ``mreq_beats + 1`` beats. The space is reserved when the read is
+loaded and freed by one for every beat received. The loader and the field
+fetch alternate, starting with the loader after reset. A write request is
+loaded once all the beats of its burst have been accepted. When a read and
+a write are both ready, reads go first, but a write that has waited while
+one read was loaded goes next.
+
+The write path serves one burst at a time. At the end of a burst the writer
+is chosen before the tile writer. The memory client sends the beats of the
+burst, then loads its request, and raises ``wrK_req_ready`` in the cycle it
+sees the request accepted. The next burst's beats wait for that.
+
+======================= ===========================================================
+Limit                   Value
+======================= ===========================================================
+free return space       64 beats
+read bursts outstanding 32 (the depth of the return order queue)
+write bursts awaiting   16 (the depth of the completion queue)
+``mdone_valid``
+======================= ===========================================================
+
+Return and completion routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each loaded read enters the return order queue with its client and length.
+Returned beats go to the client at the head of the queue, straight from the
+lane edge register, so a window refill beat reaches ``ids_lane_search`` in
+the cycle after it arrives at the lane. Each loaded write enters the
+completion queue, and each ``mdone_valid`` pulses ``wrK_done`` of the client
+at its head.
+
+Abort and flush
+~~~~~~~~~~~~~~~
+
+``job_abort`` marks every read in the return order queue, and every tile
+writer entry in the completion queue, as dropped, so their beats and
+completions are swallowed. A tile writer burst whose beats have started is
+completed with zero beats and a request of ``mreq_strb`` 00. A tile writer
+request already loaded completes without ``wr1_req_ready``.
+
+While ``mflush`` is high the memory client loads nothing and takes no beat.
+It clears the request and beat registers, both queues and the write path,
+and restores the free return space to 64 beats.
+
+Control
+-------
+
+The control unit is idle or busy. Field starts drive it on a fixed schedule
+counted from the cycle of the writer's ``field_start`` pulse (cycle F).
+
+===== ===========================================================================
+Cycle Action
+===== ===========================================================================
+F     A running rebuild whose buffers include ``s mod 4`` is aborted as an overrun
+F+1   ``job_abort``. The register block copies the shadow set if a commit is
+      pending
+F+2   ``commit_taken`` clears the complete flags
+F+3   Field n = s-2 is checked and either launched or counted as failed
+F+4   ``job_start`` with ``job_buf_prev``, ``job_buf_cur``, ``job_buf_next`` and
+      ``job_parity``
+===== ===========================================================================
+
+The check needs the three buffers complete, consecutive sequence numbers,
+parities of n-1 and n+1 different from that of n, no rebuild running at
+cycle F, and neither ``mflush`` nor a video reset asserted. A rebuild running
+at F is always overrun, because field s overwrites buffer ``(n-1) mod 4`` of
+that rebuild, so such a field start counts two failed fields.
+
+A busy lane also aborts its rebuild while ``mflush`` or the video reset is
+asserted. ``tile_done`` ends the rebuild, flips STATUS.TILE and counts a
+completed field. Each abort and each refused field counts a failed field and
+sets LAST_FAILED. ``job_tile_base`` is TILE_BASE1 while TILE is 0 and
+TILE_BASE0 while it is 1.
+
+The other job parameters are the working set itself. It changes only at a
+field start, and a rebuild that is running at a field start is aborted
+there, so the working set is constant for the whole of every rebuild.
+
+Register block
+--------------
+
+A csr access is registered at the lane edge. In the next cycle a write
+updates its register, and a read selects one word among the registers and
+one among the coefficients, both registered. The final choice goes to the
+output registers, so ``csr_rvalid`` and ``csr_rdata`` reach the lane port
+three cycles after ``csr_valid``. A write returns
+read data 0. Reads of shadowed registers return the shadow copy. Bits above
+a register's width read as 0 and are ignored on write.
+
+The address and write data registers at the edge and ``csr_rdata`` have no
+reset. A write to SEARCH_MAX clears it, and a search length reported in the
+same cycle is kept. A write of CTRL with COMMIT set in the cycle of a field
+start sets COMMIT_PENDING again after the copy, so the new commit waits for
+the next field start.
