@@ -1,0 +1,138 @@
+# Cuneo-IDS build: synthesis, floorplan and placement of ids_lane and ids_top, and the early
+# sign-off checks. The tools' own commands stand in tools/tools.mk (see tools/README.rst).
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build
+
+COMMON_RTL  = $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL    = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL     = $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+LANE_MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64
+TOP_MACROS  = fakeregfile_128x64
+
+# the field fetch keeps five YC lines of one block column (4,800 bits) in flops
+LANE_MEMORY_BITS = 8192
+TOP_MEMORY_BITS  = 4096
+
+LANE_DIR = $(BUILD)/ids_lane
+TOP_DIR  = $(BUILD)/ids_top
+
+FLOW_COMMON = flow/common.tcl flow/scan_swap.tcl
+
+.PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+        early-lane early-top function-lane function-top lane top ci model clean FORCE
+.DELETE_ON_ERROR:
+
+all: place-lane place-top
+
+# A stamp holds the hash of a stage's inputs: the upstream stamp, the files and the settings.
+# It is rewritten only when that hash changes, so a stage reruns on a change of content.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# synthesis
+SYNTH_ENV = SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_SDC=$(3) SYNTH_SOURCES="$(4)" SYNTH_BLACKBOX="$(5)" \
+    SYNTH_MACROS="$(6)" SYNTH_KEEP="$(7)" SYNTH_MEMORY_MAX_BITS=$(8) SYNTH_INCLUDE="" SYNTH_DEFINES="" SYNTH_PARAMETERS="$(9)"
+
+$(LANE_DIR)/synth.stamp: FORCE
+	$(call stamp,$(LANE_RTL) constraints/ids_lane_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(LANE_MACROS) $(LANE_MEMORY_BITS))
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
+	@echo "synthesis: $@"; $(call SYNTH_ENV,$(LANE_DIR),ids_lane,constraints/ids_lane_func.sdc,$(LANE_RTL),,$(LANE_MACROS),,$(LANE_MEMORY_BITS)) \
+	    $(call SYNTH_RUN,$(LANE_DIR)) || { tail -20 $(LANE_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(LANE_DIR))
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) constraints/ids_top_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(TOP_MACROS) $(TOP_MEMORY_BITS))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	@echo "synthesis: $@"; $(call SYNTH_ENV,$(TOP_DIR),ids_top,constraints/ids_top_func.sdc,$(TOP_RTL),ids_lane,$(TOP_MACROS),,$(TOP_MEMORY_BITS)) \
+	    $(call SYNTH_RUN,$(TOP_DIR)) || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(TOP_DIR))
+
+synth-lane: $(LANE_DIR)/synth.v
+synth-top: $(TOP_DIR)/synth.v
+
+# layout
+LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(2) RESULTS_DIR=$(1) REPORTS_DIR=$(1) \
+    SDC_FILE=constraints/$(2)_func.sdc SYNTH_NETLIST_FILES=$(1)/synth.v \
+    ADDITIONAL_LEFS="$(3)" ADDITIONAL_LIBS="$(4)"
+LANE_LEFS = $(LANE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+LANE_LIBS = $(LANE_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+TOP_LEFS  = $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(LANE_DIR)/ids_lane.lef
+TOP_LIBS  = $(TOP_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+LANE_LAYOUT = $(call LAYOUT_ENV,$(LANE_DIR),ids_lane,$(LANE_LEFS),$(LANE_LIBS))
+TOP_LAYOUT  = $(call LAYOUT_ENV,$(TOP_DIR),ids_top,$(TOP_LEFS),$(TOP_LIBS))
+
+$(LANE_DIR)/floorplan.stamp: $(LANE_DIR)/synth.stamp FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl,)
+
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.stamp $(LANE_DIR)/synth.v
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/floorplan,flow/lane/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+
+$(LANE_DIR)/place.stamp: $(LANE_DIR)/floorplan.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/place.tcl,)
+
+$(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp $(LANE_DIR)/floorplan.odb
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/place,flow/lane/place.tcl,placement power_grid timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(LANE_DIR)/place.summary.rpt
+
+$(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/place.odb
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/abstract,flow/lane/abstract.tcl,placement) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp FORCE
+	$(call stamp,$(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(LANE_DIR)/ids_lane.lef
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/floorplan,flow/top/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/place.tcl,)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/place,flow/top/place.tcl,placement power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(TOP_DIR)/place.summary.rpt
+
+floorplan-lane: $(LANE_DIR)/floorplan.odb
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-lane: $(LANE_DIR)/place.odb
+place-top: $(TOP_DIR)/place.odb
+lane: place-lane
+top: place-top
+
+# early sign-off: constraints and taps on the placed DEF
+early-lane: $(LANE_DIR)/place.odb
+	signoff run signoff/ids_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/signoff/ids_lane.early
+
+early-top: $(TOP_DIR)/place.odb
+	signoff run signoff/ids_top.toml --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
+
+# continuous integration: run with make -k, so that every part reports
+ci: function-lane function-top early-lane early-top
+
+function-lane:
+	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function
+
+function-top:
+	signoff run signoff/ids_top.toml --only lock,design,bench --out $(BUILD)/signoff/ids_top.function
+
+# the protocol models have their own include
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+
+clean:
+	rm -rf $(LANE_DIR) $(TOP_DIR)
+
+FORCE:

@@ -1,0 +1,27 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, M7 straps that also cross the lanes, M8 and M9 mesh for the bumps
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# the default via array of M8 to M9 breaks the cut spacing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# each lane's M6 supply pins, from the M7 straps; the default V6 array is too dense
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ids_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# buffer macros: M4 supply bars reached from the M7 straps
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid buffers -layers {M4 M7}
+
+pdngen
