@@ -1,0 +1,907 @@
+module ids_lane_tb;
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] SEARCH_MAX = 8'h02;
+  localparam logic [7:0] RING_BASE = 8'h09;
+  localparam logic [7:0] TILE_BASE0 = 8'h0A;
+  localparam logic [7:0] TILE_BASE1 = 8'h0B;
+  localparam logic [7:0] TILE_STRIDE = 8'h0C;
+  localparam logic [7:0] FIELD_INFO = 8'h0E;
+  localparam int SEARCH_LIMIT = 560;
+
+  // clocks
+  real core_ns = 0.6734;
+  real vin_ns = 13.468;
+  logic clk_core = 0;
+  logic vin_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_ns));
+    forever #(core_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    void'($value$plusargs("vin_ns=%f", vin_ns));
+    #(0.31);
+    forever #(vin_ns / 2.0) vin_clk = ~vin_clk;
+  end
+
+  // dut
+  logic         rst_core_n = 0;
+  logic         rst_vin_n = 0;
+  logic [19:0]  vin_data;
+  logic         mreq_valid;
+  logic         mreq_ready;
+  logic         mreq_write;
+  logic [35:0]  mreq_addr;
+  logic [3:0]   mreq_beats;
+  logic [1:0]   mreq_strb;
+  logic         mret_pull;
+  logic         mret_valid;
+  logic [127:0] mret_data;
+  logic         mwr_valid;
+  logic         mwr_ready;
+  logic [127:0] mwr_data;
+  logic         mwr_last;
+  logic         mdone_valid;
+  logic         mflush = 0;
+  logic         csr_valid = 0;
+  logic         csr_write = 0;
+  logic [7:0]   csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic         csr_rvalid;
+  logic [31:0]  csr_rdata;
+  logic [7:0]   scan_out;
+
+  ids_lane dut (
+    .clk_core    (clk_core),
+    .vin_clk     (vin_clk),
+    .rst_core_n  (rst_core_n),
+    .rst_vin_n   (rst_vin_n),
+    .vin_data    (vin_data),
+    .mreq_valid  (mreq_valid),
+    .mreq_ready  (mreq_ready),
+    .mreq_write  (mreq_write),
+    .mreq_addr   (mreq_addr),
+    .mreq_beats  (mreq_beats),
+    .mreq_strb   (mreq_strb),
+    .mret_pull   (mret_pull),
+    .mret_valid  (mret_valid),
+    .mret_data   (mret_data),
+    .mwr_valid   (mwr_valid),
+    .mwr_ready   (mwr_ready),
+    .mwr_data    (mwr_data),
+    .mwr_last    (mwr_last),
+    .mdone_valid (mdone_valid),
+    .mflush      (mflush),
+    .csr_valid   (csr_valid),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rdata   (csr_rdata),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  ids_tb_lane_memory memory (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .flush       (mflush),
+    .mreq_valid  (mreq_valid),
+    .mreq_ready  (mreq_ready),
+    .mreq_write  (mreq_write),
+    .mreq_addr   (mreq_addr),
+    .mreq_beats  (mreq_beats),
+    .mreq_strb   (mreq_strb),
+    .mret_pull   (mret_pull),
+    .mret_valid  (mret_valid),
+    .mret_data   (mret_data),
+    .mwr_valid   (mwr_valid),
+    .mwr_ready   (mwr_ready),
+    .mwr_data    (mwr_data),
+    .mwr_last    (mwr_last),
+    .mdone_valid (mdone_valid)
+  );
+
+  ids_tb_sdi_source source (
+    .clk  (vin_clk),
+    .data (vin_data)
+  );
+
+  ids_tb_case case_data ();
+
+  // bench state
+  string test = "workload";
+  string case_name = "tie";
+  int parallel = 4;
+  int seed = 1;
+  int errors = 0;
+  int checks = 0;
+  int watchdog_us = 2000;
+  bit csr_busy = 0;
+  bit csr_window = 0;
+  bit poll_enable = 0;
+  int tiles_checked;
+
+  // working set of the case, as the lane should hold it
+  logic [15:0] ring_base;
+  logic [27:0] tile_base [2];
+  int tile_stride;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s (at %0t)", message, $time);
+    errors++;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(real'(watchdog_us) * 1000.0);
+    $display("BENCH FAIL watchdog after %0d us in test %s", watchdog_us, test);
+    $finish;
+  end
+
+  // csr accesses are driven at the falling edge, and a monitor at the rising edge takes
+  // the answer, since an answer must come within 4 cycles and only once
+
+  bit csr_pending = 0;
+  bit csr_answered = 0;
+  int csr_age = 0;
+  logic [31:0] csr_answer;
+
+  always @(posedge clk_core) begin
+    if (csr_pending) csr_age++;
+    if (csr_rvalid && rst_core_n) begin
+      if (!csr_pending || csr_answered) fail("csr_rvalid with no access outstanding");
+      else if (csr_age >= 2 && csr_age <= 5) begin
+        csr_answered = 1;
+        csr_answer = csr_rdata;
+      end else begin
+        fail($sformatf("csr_rvalid %0d cycles after the access", csr_age - 1));
+      end
+    end
+  end
+
+  task automatic csr_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit answered);
+    while (csr_busy) @(negedge clk_core);
+    csr_busy = 1;
+    @(negedge clk_core);
+    csr_valid = 1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_pending = 1;
+    csr_answered = 0;
+    csr_age = 0;
+    @(negedge clk_core);
+    csr_valid = 0;
+    while (!csr_answered && csr_age < 5 && rst_core_n) @(negedge clk_core);
+    answered = csr_answered;
+    rdata = csr_answered ? csr_answer : '0;
+    csr_pending = 0;
+    csr_busy = 0;
+  endtask
+
+  task automatic csr_write_reg(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit answered;
+    csr_access(1, addr, value, rdata, answered);
+    if (!answered) fail($sformatf("csr write of 0x%02h not answered within 4 cycles", addr));
+  endtask
+
+  task automatic csr_read_reg(input logic [7:0] addr, output logic [31:0] value);
+    bit answered;
+    csr_access(0, addr, '0, value, answered);
+    if (!answered) fail($sformatf("csr read of 0x%02h not answered within 4 cycles", addr));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    csr_read_reg(addr, value);
+    checks++;
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, addr, value, expected, mask));
+  endtask
+
+  // resets, asserted between edges and released at a falling clk_core edge
+
+  task automatic reset_both(input real length_ns);
+    rst_core_n = 0;
+    rst_vin_n = 0;
+    #(length_ns);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_vin_n = 1;
+  endtask
+
+  // the synchronized release takes two edges, and an input driven at the next falling edge is
+  // taken in the first cycle after the reset
+  task automatic wait_core_release();
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_vin_release();
+    @(posedge vin_clk);
+    @(posedge vin_clk);
+  endtask
+
+  function automatic real min_core_reset_ns();
+    return 8.0 * (vin_ns > core_ns ? vin_ns : core_ns);
+  endfunction
+
+  task automatic wait_word(input int target);
+    while (source.position < target) @(posedge vin_clk);
+  endtask
+
+  // case set-up
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_data.load(name, parallel);
+    source.load({case_data.folder, "/vin.hex"}, case_data.value(case_data.INFO_WORDS));
+    ring_base = case_data.ring_base;
+    tile_base = case_data.tile_base;
+    tile_stride = 160;
+    for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++)
+      if (case_data.regs[index][39:32] == TILE_STRIDE) tile_stride = int'(case_data.regs[index][11:0]);
+  endtask
+
+  task automatic set_windows();
+    int width;
+    int lines;
+    longint yc_beats;
+    longint search_beats;
+    longint tile_beats;
+    logic [35:0] base;
+    width = case_data.value(case_data.INFO_IN_WIDTH);
+    lines = case_data.value(case_data.INFO_IN_LINES);
+    yc_beats = 320 * (lines - 1) + (width + 5) / 6;
+    search_beats = 240 * ((lines + 1) / 2 - 1) + width / 8;
+    tile_beats = tile_stride * (case_data.value(case_data.INFO_OUT_LINES) - 1) +
+                 (case_data.value(case_data.INFO_OUT_WIDTH) + 5) / 6;
+    memory.clear_windows();
+    // writes stay inside each plane's extent, reads inside the four ring buffers
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      base = {ring_base, 20'h0} + 36'(buffer) * 36'h40000;
+      memory.add_window(base, base + 36'(yc_beats) - 1, 0);
+      memory.add_window(base + 36'h30000, base + 36'h30000 + 36'(search_beats) - 1, 0);
+      memory.add_window(base, base + 36'h3FFFF, 1);
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      base = {tile_base[buffer], 8'h0};
+      memory.add_window(base, base + 36'(tile_beats) - 1, 0);
+    end
+  endtask
+
+  // register records of the case, with the bases of this run in place of the case's
+  task automatic configure(input bit commit);
+    logic [7:0] addr;
+    logic [31:0] value;
+    for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++) begin
+      addr = case_data.regs[index][39:32];
+      value = case_data.regs[index][31:0];
+      case (addr)
+        RING_BASE: value = 32'(ring_base);
+        TILE_BASE0: value = 32'(tile_base[0]);
+        TILE_BASE1: value = 32'(tile_base[1]);
+        TILE_STRIDE: value = 32'(tile_stride);
+        CTRL: value = commit ? value : (value & ~32'h2);
+        default: ;
+      endcase
+      csr_write_reg(addr, value);
+    end
+    set_windows();
+  endtask
+
+  // memory checks
+
+  function automatic bit compare_beat(input logic [35:0] addr, input logic [15:0] strobe,
+                                      input logic [127:0] expected, input string what, inout int shown);
+    logic [127:0] actual;
+    actual = memory.read_beat(addr);
+    for (int index = 0; index < 16; index++) begin
+      if (strobe[index] && actual[8 * index +: 8] != expected[8 * index +: 8]) begin
+        if (shown < 8)
+          $display("BENCH FAIL %s: beat 0x%09h reads %032h, expected %032h (strobe %04h)",
+                   what, addr, actual, expected, strobe);
+        shown++;
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // field f of the case, captured into ring buffer number buffer
+  function automatic void check_ring(input int f, input int buffer);
+    int per_field;
+    int shown;
+    int bad;
+    logic [191:0] record;
+    logic [35:0] addr;
+    per_field = case_data.value(case_data.INFO_RING_PER_FIELD);
+    shown = 0;
+    bad = 0;
+    for (int index = f * per_field; index < (f + 1) * per_field; index++) begin
+      record = case_data.ring[index];
+      addr = record[167:132] - {case_data.ring_base, 20'h0} - 36'(f % 4) * 36'h40000 +
+             {ring_base, 20'h0} + 36'(buffer) * 36'h40000;
+      if (!compare_beat(addr, record[191:176], record[127:0], $sformatf("ring field %0d", f), shown)) bad++;
+    end
+    checks++;
+    if (bad > 0) begin
+      errors++;
+      $display("BENCH FAIL ring field %0d of case %s in buffer %0d: %0d of %0d beats differ",
+               f, case_name, buffer, bad, per_field);
+    end else begin
+      $display("ring field %0d of case %s in buffer %0d matches (%0d beats)", f, case_name, buffer, per_field);
+    end
+  endfunction
+
+  // rebuild j of the case, written to tile buffer number buffer
+  function automatic void check_tile(input int j, input int buffer);
+    int per_rebuild;
+    int shown;
+    int bad;
+    int case_buffer;
+    int case_stride;
+    longint offset;
+    logic [191:0] record;
+    logic [35:0] addr;
+    per_rebuild = case_data.value(case_data.INFO_TILE_PER_REBUILD);
+    case_buffer = case_data.value(case_data.INFO_FIRST_TILE) ^ (j & 1);
+    case_stride = 160;
+    for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++)
+      if (case_data.regs[index][39:32] == TILE_STRIDE) case_stride = int'(case_data.regs[index][11:0]);
+    shown = 0;
+    bad = 0;
+    for (int index = j * per_rebuild; index < (j + 1) * per_rebuild; index++) begin
+      record = case_data.tile[index];
+      offset = longint'(record[167:132]) - longint'({case_data.tile_base[case_buffer], 8'h0});
+      addr = {tile_base[buffer], 8'h0} + 36'((offset / case_stride) * tile_stride + offset % case_stride);
+      if (!compare_beat(addr, record[191:176], record[127:0], $sformatf("tile of rebuild %0d", j), shown)) bad++;
+    end
+    checks++;
+    tiles_checked++;
+    if (bad > 0) begin
+      errors++;
+      $display("BENCH FAIL tile of rebuild %0d of case %s in buffer %0d: %0d of %0d beats differ",
+               j, case_name, buffer, bad, per_rebuild);
+    end else begin
+      $display("tile of rebuild %0d of case %s in buffer %0d matches (%0d beats)", j, case_name, buffer,
+               per_rebuild);
+    end
+  endfunction
+
+  // stream of a case
+
+  int first_sequence;
+  int first_tile;
+  int completed_before;
+  int completed_now;
+  bit stream_done;
+
+  task automatic read_status(output logic [31:0] status);
+    csr_read_reg(STATUS, status);
+  endtask
+
+  // sequence and tile buffer that the next run of the case will use
+  task automatic note_start(input bit fresh);
+    logic [31:0] status;
+    logic [31:0] info;
+    read_status(status);
+    csr_read_reg(FIELD_INFO, info);
+    first_sequence = fresh ? 0 : (int'(info[7:0]) + 1) % 256;
+    first_tile = 1 - int'(status[2]);
+    completed_before = int'(status[15:8]);
+  endtask
+
+  // each field's buffer is checked just before the field four later overwrites it
+  task automatic ring_watch(input int first_word);
+    int fields;
+    int target;
+    fields = case_data.value(case_data.INFO_FIELDS);
+    for (int f = 0; f < fields; f++) begin
+      if (f + 4 < fields) begin
+        target = first_word + case_data.field_word(f + 4) +
+                 case_data.value(case_data.INFO_VBLANK) * case_data.value(case_data.INFO_LINE_TOTAL) - 8;
+        while (!stream_done && source.position < target) @(posedge vin_clk);
+      end else begin
+        while (!stream_done) @(posedge vin_clk);
+        repeat (200) @(posedge clk_core);
+      end
+      if (stream_done && f + 4 < fields && source.position < first_word + case_data.field_word(f + 4)) break;
+      check_ring(f, (first_sequence + f) % 4);
+    end
+  endtask
+
+  // a rebuild's tile is checked as soon as STATUS counts it complete
+  task automatic tile_watch(input int rebuilds);
+    logic [31:0] status;
+    int done;
+    int grace;
+    done = 0;
+    grace = 0;
+    while (done < rebuilds) begin
+      repeat (1500) @(posedge clk_core);
+      if (stream_done) grace++;
+      if (grace > 20) begin
+        fail($sformatf("%0d of %0d rebuilds of case %s complete 30000 cycles after the stream",
+                       done, rebuilds, case_name));
+        break;
+      end
+      if (!poll_enable) continue;
+      read_status(status);
+      completed_now = int'(status[15:8]);
+      while (done < rebuilds && ((completed_now - completed_before) & 255) > done) begin
+        check_tile(done, (first_tile + done) % 2);
+        done++;
+      end
+    end
+  endtask
+
+  // plays the whole stream of the loaded case and checks rings, tiles and status
+  task automatic run_case(input bit fresh, input bit exact_status, input int first_word = 0,
+                          input bit noted = 0);
+    int words;
+    int rebuilds;
+    logic [31:0] status;
+    logic [31:0] info;
+    words = case_data.value(case_data.INFO_WORDS);
+    rebuilds = case_data.value(case_data.INFO_REBUILDS);
+    if (!noted) note_start(fresh);
+    stream_done = 0;
+    poll_enable = 1;
+    tiles_checked = 0;
+    fork
+      begin
+        source.play(first_word, words - first_word);
+        stream_done = 1;
+      end
+      ring_watch(0);
+      tile_watch(rebuilds);
+    join
+    poll_enable = 0;
+    if (tiles_checked != rebuilds) fail($sformatf("%0d of %0d rebuilds checked", tiles_checked, rebuilds));
+    if (exact_status) begin
+      expect_reg(STATUS, 32'hFFFF_FFFF, case_data.info[case_data.INFO_STATUS], "final STATUS");
+      expect_reg(FIELD_INFO, 32'h1FF, case_data.info[case_data.INFO_FIELD_INFO], "final FIELD_INFO");
+    end else begin
+      read_status(status);
+      csr_read_reg(FIELD_INFO, info);
+      checks++;
+      if (status[1] != case_data.info[case_data.INFO_STATUS][1] ||
+          info[8] != case_data.info[case_data.INFO_FIELD_INFO][8])
+        fail($sformatf("after the stream STATUS 0x%08h FIELD_INFO 0x%03h, expected LAST_FAILED %0d parity %0d",
+                       status, info, case_data.info[case_data.INFO_STATUS][1],
+                       case_data.info[case_data.INFO_FIELD_INFO][8]));
+    end
+  endtask
+
+  task automatic report_search();
+    logic [31:0] value;
+    int minimum;
+    csr_read_reg(SEARCH_MAX, value);
+    $display("FIGURE search_cycles %0d", value[11:0]);
+    minimum = 17 * 32 + (17 + parallel - 1) / parallel;
+    checks++;
+    if (value[11:0] > SEARCH_LIMIT || value[11:0] < minimum)
+      fail($sformatf("SEARCH_MAX %0d outside %0d to %0d", value[11:0], minimum, SEARCH_LIMIT));
+  endtask
+
+  // start of a run: both resets, then the case's registers
+
+  task automatic start_case(input string name);
+    load_case(name);
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    configure(1);
+  endtask
+
+  // tests
+
+  task automatic test_case();
+    start_case(case_name);
+    run_case(1, 1);
+    report_search();
+  endtask
+
+  // stalls writes so that the input FIFO fills, then resets the vin domain in mid-field
+  task automatic test_reset_vin();
+    int stop_word;
+    int restart_word;
+    start_case(case_name);
+    note_start(1);
+    stop_word = case_data.field_word(2) +
+                (case_data.value(case_data.INFO_VBLANK) + 5) * case_data.value(case_data.INFO_LINE_TOTAL);
+    fork
+      source.play(0, stop_word);
+    join_none
+    wait_word(stop_word - 2 * case_data.value(case_data.INFO_LINE_TOTAL));
+    memory.write_ready_pct = 0;
+    wait_word(stop_word - 1);
+    rst_vin_n = 0;
+    source.stop();
+    memory.write_ready_pct = 60;
+    repeat (10) @(posedge vin_clk);
+    check_ring(0, 0);
+    check_ring(1, 1);
+    memory.clear_memory();
+    csr_write_reg(CTRL, 32'h3);
+
+    // the stream resumes at the SAV of the field's last blanking line, the only TRS with V set
+    // before its first active line
+    restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
+                   case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
+    note_start(0);
+    @(negedge vin_clk);
+    rst_vin_n = 1;
+    wait_vin_release();
+    run_case(0, 0, restart_word, 1);
+    report_search();
+  endtask
+
+  // resets clk_core while a rebuild reads and the writer has beats queued
+  task automatic test_reset_core();
+    int stop_word;
+    logic [31:0] value;
+    bit answered;
+    start_case(case_name);
+    stop_word = case_data.field_word(3) +
+                (case_data.value(case_data.INFO_VBLANK) + 4) * case_data.value(case_data.INFO_LINE_TOTAL);
+    fork
+      source.play(0, case_data.value(case_data.INFO_WORDS));
+    join_none
+    wait_word(stop_word);
+    memory.write_ready_pct = 0;
+    memory.return_pct = 10;
+    repeat (200) @(posedge clk_core);
+    rst_core_n = 0;
+    #(min_core_reset_ns());
+    source.stop();
+    memory.write_ready_pct = 60;
+    memory.return_pct = 80;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_core_release();
+    csr_access(0, CTRL, '0, value, answered);
+    checks++;
+    if (!answered || value != 0) fail($sformatf("CTRL read in the first cycle after reset: answered %0d value 0x%08h",
+                                                answered, value));
+    memory.clear_memory();
+    configure(1);
+    run_case(1, 1);
+    report_search();
+  endtask
+
+  // mflush in mid-traffic, as the top raises it for rst_fab_n
+  task automatic test_flush();
+    int stop_word;
+    logic [31:0] status;
+    start_case(case_name);
+    stop_word = case_data.field_word(3) +
+                (case_data.value(case_data.INFO_VBLANK) + 4) * case_data.value(case_data.INFO_LINE_TOTAL);
+    fork
+      source.play(0, case_data.value(case_data.INFO_WORDS));
+    join_none
+    wait_word(stop_word);
+    memory.write_ready_pct = 20;
+    memory.return_pct = 10;
+    repeat (200) @(posedge clk_core);
+    @(negedge clk_core);
+    mflush = 1;
+    repeat (40) @(negedge clk_core);
+    mflush = 0;
+    memory.write_ready_pct = 60;
+    memory.return_pct = 80;
+    source.stop();
+    repeat (50) @(posedge clk_core);
+    read_status(status);
+    checks++;
+    if (!status[1] || status[3]) fail($sformatf("STATUS 0x%08h after mflush: the rebuild should have failed", status));
+    memory.clear_memory();
+    csr_write_reg(CTRL, 32'h3);
+    run_case(0, 0);
+    report_search();
+  endtask
+
+  // a field start in the middle of a reconfiguration keeps the old set until commit
+  task automatic test_commit();
+    logic [15:0] new_ring_base;
+    logic [27:0] new_tile_base [2];
+    int new_stride;
+    int words;
+    int line_total;
+    int vblank;
+    logic [31:0] status;
+    start_case(case_name);
+    words = case_data.value(case_data.INFO_WORDS);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    new_ring_base = ring_base + 16'h0011;
+    new_tile_base[0] = tile_base[1] + 28'h00123;
+    new_tile_base[1] = tile_base[0] + 28'h00456;
+    new_stride = tile_stride + 3;
+    note_start(1);
+    stream_done = 0;
+    poll_enable = 1;
+    tiles_checked = 0;
+    fork
+      begin
+        source.play(0, words);
+        stream_done = 1;
+      end
+      ring_watch(0);
+      tile_watch(case_data.value(case_data.INFO_REBUILDS));
+      begin
+        // one register written before each of fields 2 and 3 starts, two after
+        wait_word(case_data.field_word(2) + (vblank - 1) * line_total);
+        csr_write_reg(TILE_BASE0, 32'(new_tile_base[0]));
+        wait_word(case_data.field_word(2) + (vblank + 1) * line_total);
+        csr_write_reg(TILE_STRIDE, 32'(new_stride));
+        wait_word(case_data.field_word(3) + (vblank - 1) * line_total);
+        csr_write_reg(RING_BASE, 32'(new_ring_base));
+        wait_word(case_data.field_word(3) + (vblank + 1) * line_total);
+        csr_write_reg(TILE_BASE1, 32'(new_tile_base[1]));
+        read_status(status);
+        checks++;
+        if (status[0]) fail("COMMIT_PENDING set with no commit written");
+      end
+    join
+    poll_enable = 0;
+    expect_reg(STATUS, 32'hFFFF_FFFF, case_data.info[case_data.INFO_STATUS], "STATUS with the old set");
+
+    // commit, then the whole stream again with the new set
+    csr_write_reg(CTRL, 32'h3);
+    expect_reg(STATUS, 32'h1, 32'h1, "COMMIT_PENDING after commit");
+    ring_base = new_ring_base;
+    tile_base = new_tile_base;
+    tile_stride = new_stride;
+    set_windows();
+    memory.clear_memory();
+    run_case(0, 0);
+    expect_reg(STATUS, 32'h1, 32'h0, "COMMIT_PENDING after the field start");
+    report_search();
+  endtask
+
+  // register block: reset values, read back, undefined addresses, reset during a read
+  task automatic test_csr();
+    logic [31:0] value;
+    bit answered;
+    load_case(case_name);
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    csr_access(0, 8'h03, '0, value, answered);
+    checks++;
+    if (!answered || value != 1920) fail($sformatf("IN_WIDTH in the first cycle after reset: %0d", value));
+    expect_reg(CTRL, 32'h3, 32'h0, "CTRL reset");
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
+    expect_reg(SEARCH_MAX, 32'hFFF, 32'h0, "SEARCH_MAX reset");
+    expect_reg(8'h04, 32'h3FF, 540, "IN_LINES reset");
+    expect_reg(8'h05, 32'h3FF, 960, "OUT_WIDTH reset");
+    expect_reg(8'h06, 32'h3FF, 540, "OUT_LINES reset");
+    expect_reg(8'h07, 32'hFFFF, 32'h2000, "H_STEP reset");
+    expect_reg(8'h08, 32'hFFFF, 32'h2000, "V_STEP reset");
+    expect_reg(TILE_STRIDE, 32'hFFF, 160, "TILE_STRIDE reset");
+    expect_reg(8'h0D, 32'h1FFF, 1024, "POOR_SAD reset");
+    expect_reg(FIELD_INFO, 32'h1FF, 0, "FIELD_INFO reset");
+    for (int phase = 0; phase < 16; phase++) begin
+      expect_reg(8'h20 + 8'(2 * phase), 32'hFFFF_FFFF, 32'h4000_0000, "HCOEF reset, taps 0 to 3");
+      expect_reg(8'h21 + 8'(2 * phase), 32'hFFFF_FFFF, 32'h0, "HCOEF reset, taps 4 to 7");
+      expect_reg(8'h40 + 8'(phase), 32'hFFFF_FFFF, 32'h0000_4000, "VCOEF reset");
+    end
+
+    // writes read back from the shadow set
+    csr_write_reg(8'h03, 32'd720);
+    csr_write_reg(8'h04, 32'd288);
+    csr_write_reg(8'h05, 32'd360);
+    csr_write_reg(8'h06, 32'd144);
+    csr_write_reg(8'h07, 32'h2A3C);
+    csr_write_reg(8'h08, 32'h4000);
+    csr_write_reg(RING_BASE, 32'hA5C3);
+    csr_write_reg(TILE_BASE0, 32'h0ABC_DEF1);
+    csr_write_reg(TILE_BASE1, 32'h0543_2109);
+    csr_write_reg(TILE_STRIDE, 32'h0ABC);
+    csr_write_reg(8'h0D, 32'h1357);
+    csr_write_reg(8'h2B, 32'h80FF_7F01);
+    csr_write_reg(8'h4F, 32'hC040_F0FE);
+    expect_reg(8'h03, 32'h7FF, 720, "IN_WIDTH");
+    expect_reg(8'h04, 32'h3FF, 288, "IN_LINES");
+    expect_reg(8'h05, 32'h3FF, 360, "OUT_WIDTH");
+    expect_reg(8'h06, 32'h3FF, 144, "OUT_LINES");
+    expect_reg(8'h07, 32'hFFFF, 32'h2A3C, "H_STEP");
+    expect_reg(8'h08, 32'hFFFF, 32'h4000, "V_STEP");
+    expect_reg(RING_BASE, 32'hFFFF, 32'hA5C3, "RING_BASE");
+    expect_reg(TILE_BASE0, 32'hFFF_FFFF, 32'h0ABC_DEF1, "TILE_BASE0");
+    expect_reg(TILE_BASE1, 32'hFFF_FFFF, 32'h0543_2109, "TILE_BASE1");
+    expect_reg(TILE_STRIDE, 32'hFFF, 32'hABC, "TILE_STRIDE");
+    expect_reg(8'h0D, 32'h1FFF, 32'h1357, "POOR_SAD");
+    expect_reg(8'h2B, 32'hFFFF_FFFF, 32'h80FF_7F01, "HCOEF phase 5 taps 4 to 7");
+    expect_reg(8'h4F, 32'hFFFF_FFFF, 32'hC040_F0FE, "VCOEF phase 15");
+    expect_reg(8'h20, 32'hFFFF_FFFF, 32'h4000_0000, "HCOEF phase 0 untouched");
+
+    // control bits
+    csr_write_reg(CTRL, 32'h1);
+    expect_reg(CTRL, 32'h3, 32'h1, "CTRL ENABLE");
+    csr_write_reg(CTRL, 32'h3);
+    expect_reg(CTRL, 32'h3, 32'h1, "CTRL COMMIT reads 0");
+    expect_reg(STATUS, 32'h1, 32'h1, "COMMIT_PENDING");
+    csr_write_reg(CTRL, 32'h0);
+
+    // read-only and undefined addresses
+    csr_write_reg(STATUS, 32'hFFFF_FFFF);
+    expect_reg(STATUS, 32'hFFFF_FFFE, 32'h0, "STATUS after a write");
+    csr_write_reg(FIELD_INFO, 32'hFFFF_FFFF);
+    expect_reg(FIELD_INFO, 32'h1FF, 32'h0, "FIELD_INFO after a write");
+    for (int addr = 8'h0F; addr < 256; addr += 7) begin
+      if (addr >= 8'h20 && addr < 8'h50) continue;
+      csr_write_reg(8'(addr), 32'hFFFF_FFFF);
+      expect_reg(8'(addr), 32'hFFFF_FFFF, 32'h0, "undefined address");
+    end
+    expect_reg(8'h03, 32'h7FF, 720, "IN_WIDTH after undefined writes");
+    expect_reg(TILE_STRIDE, 32'hFFF, 32'hABC, "TILE_STRIDE after undefined writes");
+
+    // vin reset leaves the registers alone
+    rst_vin_n = 0;
+    #(8.0 * vin_ns);
+    @(negedge vin_clk);
+    rst_vin_n = 1;
+    expect_reg(8'h03, 32'h7FF, 720, "IN_WIDTH after rst_vin_n");
+
+    // clk_core reset during a read: no answer comes, and the registers return to reset
+    fork
+      begin
+        csr_access(0, 8'h05, '0, value, answered);
+      end
+      begin
+        @(posedge clk_core);
+        rst_core_n = 0;
+      end
+    join
+    #(min_core_reset_ns());
+    @(negedge clk_core);
+    rst_core_n = 1;
+    repeat (10) @(posedge clk_core);
+    expect_reg(8'h03, 32'h7FF, 1920, "IN_WIDTH after rst_core_n");
+    expect_reg(TILE_STRIDE, 32'hFFF, 160, "TILE_STRIDE after rst_core_n");
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_core_n");
+
+    // SEARCH_MAX: a rebuild sets it and any write clears it
+    start_case(case_name);
+    run_case(1, 1);
+    report_search();
+    csr_write_reg(SEARCH_MAX, 32'h0000_0ABC);
+    expect_reg(SEARCH_MAX, 32'hFFF, 32'h0, "SEARCH_MAX after a write");
+  endtask
+
+  // resets at their minimum length, alone and together, swept over a FIFO transfer
+  task automatic test_reset_min();
+    int line_total;
+    int vblank;
+    int position;
+    int kinds [$];
+    int offsets [$];
+    bit any_field;
+    real nominal_vin_ns;
+    logic [31:0] info;
+    load_case(case_name);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+
+    // a FIFO word every three vin cycles, so offsets over three vin periods and its
+    // synchronizer cover every clk_core cycle of a transfer
+    for (int offset = 0; offset < int'(3.0 * vin_ns / core_ns) + 4; offset++) begin
+      kinds.push_back(0);
+      offsets.push_back(offset);
+    end
+    for (int offset = 0; offset < int'(3.0 * vin_ns / core_ns) + 4; offset += 2) begin
+      kinds.push_back(1);
+      offsets.push_back(offset);
+    end
+    for (int offset = 1; offset < int'(3.0 * vin_ns / core_ns) + 4; offset += 3) begin
+      kinds.push_back(2);
+      offsets.push_back(offset);
+    end
+
+    // together from the random start state
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after both resets from a random state");
+    expect_reg(8'h03, 32'h7FF, 1920, "IN_WIDTH after both resets from a random state");
+    configure(1);
+    any_field = 0;
+
+    foreach (kinds[point]) begin
+      int kind;
+      int expected_sequence;
+      kind = kinds[point];
+      csr_read_reg(FIELD_INFO, info);
+      expected_sequence = kind != 0 ? 0 : any_field ? (int'(info[7:0]) + 2) % 256 : 1;
+
+      // field 0 of the case, cut in its third active line
+      position = case_data.field_word(0) + (vblank + 2) * line_total + line_total - 20;
+      fork
+        source.play(0, case_data.field_word(1));
+      join_none
+      wait_word(position);
+      @(posedge vin_clk);
+      repeat (offsets[point]) @(posedge clk_core);
+      #(core_ns / 4.0);
+      if (kind != 1) rst_vin_n = 0;
+      if (kind != 0) rst_core_n = 0;
+      #(kind == 0 ? 8.0 * vin_ns : min_core_reset_ns());
+      source.stop();
+      if (kind == 0) @(negedge vin_clk);
+      else @(negedge clk_core);
+      rst_vin_n = 1;
+      rst_core_n = 1;
+      wait_core_release();
+      if (kind != 0) begin
+        expect_reg(STATUS, 32'hFFFF, 32'h0, "STATUS after rst_core_n");
+        configure(1);
+      end else begin
+        csr_read_reg(FIELD_INFO, info);
+        $display("sweep point %0d: FIELD_INFO 0x%03h after the cut", point, info[8:0]);
+      end
+
+      // the next field is captured whole
+      source.play(0, case_data.field_word(1) + 4);
+      repeat (400) @(posedge clk_core);
+      csr_read_reg(FIELD_INFO, info);
+      checks++;
+      if (int'(info[7:0]) != expected_sequence)
+        fail($sformatf("sweep point %0d: field sequence %0d, expected %0d", point, info[7:0], expected_sequence));
+      check_ring(0, int'(info[7:0]) % 4);
+      any_field = 1;
+      $display("sweep point %0d: %s at %0d clk_core cycles after a vin edge", point,
+               kind == 0 ? "rst_vin_n" : kind == 1 ? "rst_core_n" : "both resets", offsets[point]);
+    end
+
+    // the whole case at the nominal vin period after both resets at the minimum length
+    nominal_vin_ns = 13.468;
+    void'($value$plusargs("case_vin_ns=%f", nominal_vin_ns));
+    vin_ns = nominal_vin_ns;
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    run_case(1, 1);
+    report_search();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("parallel=%d", parallel));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("test %s, case %s, P = %0d, clk_core %0.4f ns, vin_clk %0.3f ns", test, case_name, parallel,
+             core_ns, vin_ns);
+
+    case (test)
+      "workload", "case": test_case();
+      "reset_vin": test_reset_vin();
+      "reset_core": test_reset_core();
+      "flush": test_flush();
+      "commit": test_commit();
+      "csr": test_csr();
+      "reset_min": test_reset_min();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20) @(posedge clk_core);
+    errors += memory.errors;
+    $display("FIGURE read_beats %0d", memory.read_beats);
+    $display("FIGURE write_beats %0d", memory.write_beats);
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

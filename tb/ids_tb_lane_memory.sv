@@ -1,0 +1,314 @@
+module ids_tb_lane_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         flush,
+  input  logic         mreq_valid,
+  output logic         mreq_ready,
+  input  logic         mreq_write,
+  input  logic [35:0]  mreq_addr,
+  input  logic [3:0]   mreq_beats,
+  input  logic [1:0]   mreq_strb,
+  input  logic         mret_pull,
+  output logic         mret_valid,
+  output logic [127:0] mret_data,
+  input  logic         mwr_valid,
+  output logic         mwr_ready,
+  input  logic [127:0] mwr_data,
+  input  logic         mwr_last,
+  output logic         mdone_valid
+);
+
+  localparam int RETURN_REGION = 64;
+  localparam int WRITE_REGION = 32;
+  localparam logic [127:0] POISON = {8{16'hDEAD}};
+
+  typedef struct {
+    logic [35:0]  addr;
+    int           beats;
+    logic [1:0]   strb;
+    logic [127:0] data [16];
+    longint       issue_at;
+  } burst_t;
+
+  typedef struct {
+    logic [35:0] addr;
+    longint      ready_at;
+  } read_beat_t;
+
+  // knobs, in percent and cycles
+  int request_ready_pct = 70;
+  int write_ready_pct = 60;
+  int return_pct = 80;
+  int return_delay = 4;
+  int read_latency = 20;
+  int issue_delay = 10;
+  int done_delay = 30;
+
+  logic [127:0] mem [logic [35:0]];
+  longint cycle;
+  int errors;
+
+  // return path
+  read_beat_t read_queue [$];
+  int reserved;
+  bit return_line_valid [6];
+  logic [127:0] return_line_data [6];
+
+  // write path
+  logic [127:0] collect [$];
+  bit collect_last;
+  int region_beats;
+  burst_t issue_queue [$];
+  burst_t done_queue [$];
+  longint done_at [$];
+
+  // the lane sees ready through its input register, so it shows an accepted request or beat
+  // once more in the next cycle, and that cycle is not a transfer
+  bit request_taken;
+  bit beat_taken;
+
+  // request hold check
+  bit held;
+  logic [40:0] held_payload;
+
+  // address windows, in beats: a window serves either reads or writes
+  logic [35:0] window_first [$];
+  logic [35:0] window_last [$];
+  bit window_readable [$];
+
+  // counts for the traffic figures
+  longint read_beats;
+  longint write_beats;
+
+  initial begin
+    if ($test$plusargs("slow_memory")) begin
+      request_ready_pct = 30;
+      write_ready_pct = 25;
+      return_pct = 40;
+      return_delay = 6;
+      read_latency = 60;
+    end
+    void'($value$plusargs("request_ready_pct=%d", request_ready_pct));
+    void'($value$plusargs("write_ready_pct=%d", write_ready_pct));
+    void'($value$plusargs("return_pct=%d", return_pct));
+    void'($value$plusargs("return_delay=%d", return_delay));
+    void'($value$plusargs("read_latency=%d", read_latency));
+    void'($value$plusargs("issue_delay=%d", issue_delay));
+    void'($value$plusargs("done_delay=%d", done_delay));
+    if (return_delay < 1 || return_delay > 6) begin
+      $display("BENCH FAIL return_delay %0d outside 1 to 6", return_delay);
+      errors++;
+      return_delay = 6;
+    end
+    mreq_ready = 0;
+    mwr_ready = 0;
+    mret_valid = 0;
+    mret_data = '0;
+    mdone_valid = 0;
+    cycle = 0;
+    errors = 0;
+    read_beats = 0;
+    write_beats = 0;
+    clear_traffic();
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL memory at cycle %0d: %s", cycle, message);
+    errors++;
+  endfunction
+
+  function automatic logic [127:0] read_beat(input logic [35:0] addr);
+    if (mem.exists(addr)) return mem[addr];
+    return POISON;
+  endfunction
+
+  function automatic void write_beat(input logic [35:0] addr, input logic [127:0] data,
+                                     input logic [1:0] strb);
+    logic [127:0] old;
+    old = read_beat(addr);
+    if (strb[0]) old[63:0] = data[63:0];
+    if (strb[1]) old[127:64] = data[127:64];
+    mem[addr] = old;
+  endfunction
+
+  function automatic void clear_memory();
+    mem.delete();
+  endfunction
+
+  function automatic void add_window(input logic [35:0] first, input logic [35:0] last,
+                                     input bit readable);
+    window_first.push_back(first);
+    window_last.push_back(last);
+    window_readable.push_back(readable);
+  endfunction
+
+  function automatic void clear_windows();
+    window_first.delete();
+    window_last.delete();
+    window_readable.delete();
+  endfunction
+
+  function automatic bit inside_window(input logic [35:0] addr, input bit read);
+    foreach (window_first[index]) begin
+      if (addr >= window_first[index] && addr <= window_last[index] &&
+          read == window_readable[index]) return 1;
+    end
+    return window_first.size() == 0;
+  endfunction
+
+  function automatic void clear_traffic();
+    read_queue.delete();
+    reserved = 0;
+    foreach (return_line_valid[index]) return_line_valid[index] = 0;
+    collect.delete();
+    collect_last = 0;
+    region_beats = 0;
+    issue_queue.delete();
+    done_queue.delete();
+    done_at.delete();
+    held = 0;
+    request_taken = 0;
+    beat_taken = 0;
+  endfunction
+
+  function automatic bit overlaps(input burst_t burst, input logic [35:0] first, input logic [35:0] last);
+    return burst.addr <= last && burst.addr + 36'(burst.beats) - 1 >= first;
+  endfunction
+
+  // a write burst still owed its completion overlaps [first, last]
+  function automatic bit overlaps_pending(input logic [35:0] first, input logic [35:0] last);
+    foreach (issue_queue[index]) if (overlaps(issue_queue[index], first, last)) return 1;
+    foreach (done_queue[index]) if (overlaps(done_queue[index], first, last)) return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    bit accept;
+    bit beat_in;
+    burst_t burst;
+    cycle++;
+
+    if (!rst_n || flush) begin
+      // a clk_core reset lets issued bursts complete in memory without a completion
+      if (!rst_n) begin
+        foreach (issue_queue[index]) begin
+          for (int beat = 0; beat < issue_queue[index].beats; beat++)
+            write_beat(issue_queue[index].addr + 36'(beat), issue_queue[index].data[beat],
+                       issue_queue[index].strb);
+        end
+      end
+      clear_traffic();
+      mreq_ready <= 0;
+      mwr_ready <= 0;
+      mret_valid <= 0;
+      mdone_valid <= 0;
+    end else begin
+
+      // request hold
+      if (held && (!mreq_valid || {mreq_write, mreq_addr, mreq_beats} != held_payload))
+        fail("mreq dropped or changed before mreq_ready");
+      held = mreq_valid && !mreq_ready && !request_taken;
+      held_payload = {mreq_write, mreq_addr, mreq_beats};
+
+      // request rules
+      if (mreq_valid && !request_taken) begin
+        if (32'(mreq_addr[7:0]) + 32'(mreq_beats) > 255)
+          fail($sformatf("burst at beat 0x%0h of %0d beats crosses 4 KiB", mreq_addr, mreq_beats + 1));
+        if (!mreq_write) begin
+          if (mreq_strb != 0) fail("read request with a strobe");
+          if (reserved + int'(mreq_beats) + 1 > RETURN_REGION)
+            fail($sformatf("read of %0d beats presented with %0d beats reserved", mreq_beats + 1, reserved));
+        end else begin
+          if (mreq_strb == 0) fail("write request with no strobe");
+          if (!collect_last || collect.size() != int'(mreq_beats) + 1)
+            fail($sformatf("write request of %0d beats presented after %0d beats%s", mreq_beats + 1,
+                           collect.size(), collect_last ? "" : " without the last"));
+        end
+      end
+      accept = mreq_valid && mreq_ready && !request_taken;
+      request_taken = accept;
+
+      if (accept && !mreq_write) begin
+        if (overlaps_pending(mreq_addr, mreq_addr + 36'(mreq_beats)))
+          fail($sformatf("read at beat 0x%0h before the completion of a write to it", mreq_addr));
+        for (int beat = 0; beat <= int'(mreq_beats); beat++) begin
+          read_beat_t entry;
+          if (!inside_window(mreq_addr + 36'(beat), 1))
+            fail($sformatf("read of beat 0x%0h outside the field ring", mreq_addr + 36'(beat)));
+          entry.addr = mreq_addr + 36'(beat);
+          entry.ready_at = cycle + longint'($urandom_range(read_latency));
+          read_queue.push_back(entry);
+        end
+        reserved += int'(mreq_beats) + 1;
+      end
+
+      if (accept && mreq_write) begin
+        burst.addr = mreq_addr;
+        burst.beats = int'(mreq_beats) + 1;
+        burst.strb = mreq_strb;
+        for (int beat = 0; beat < 16; beat++) burst.data[beat] = beat < collect.size() ? collect[beat] : '0;
+        burst.issue_at = cycle + longint'($urandom_range(issue_delay));
+        for (int beat = 0; beat < burst.beats; beat++) begin
+          if (!inside_window(burst.addr + 36'(beat), 0))
+            fail($sformatf("write of beat 0x%0h outside the ring and tile buffers", burst.addr + 36'(beat)));
+        end
+        issue_queue.push_back(burst);
+        collect.delete();
+        collect_last = 0;
+        write_beats += burst.beats;
+      end
+
+      // write beats
+      beat_in = mwr_valid && mwr_ready && !beat_taken;
+      beat_taken = beat_in;
+      if (beat_in) begin
+        if (collect_last && !accept) fail("write beat of a later burst before the request was accepted");
+        if (collect.size() >= 16) fail("write burst of more than 16 beats");
+        else collect.push_back(mwr_data);
+        collect_last = mwr_last;
+        region_beats++;
+      end
+
+      // issue to memory, then complete in order
+      if (issue_queue.size() > 0 && issue_queue[0].issue_at <= cycle) begin
+        burst = issue_queue.pop_front();
+        for (int beat = 0; beat < burst.beats; beat++)
+          write_beat(burst.addr + 36'(beat), burst.data[beat], burst.strb);
+        region_beats -= burst.beats;
+        done_queue.push_back(burst);
+        done_at.push_back(cycle + longint'($urandom_range(done_delay)));
+      end
+      if (done_at.size() > 0 && done_at[0] <= cycle) begin
+        void'(done_at.pop_front());
+        void'(done_queue.pop_front());
+        mdone_valid <= 1;
+      end else begin
+        mdone_valid <= 0;
+      end
+
+      // return beats: the slot taken now reaches the lane return_delay edges later
+      if (return_line_valid[0]) begin
+        reserved--;
+        read_beats++;
+      end
+      for (int slot = 0; slot < 5; slot++) begin
+        return_line_valid[slot] = return_line_valid[slot + 1];
+        return_line_data[slot] = return_line_data[slot + 1];
+      end
+      return_line_valid[5] = 0;
+      if (mret_pull && read_queue.size() > 0 && read_queue[0].ready_at <= cycle &&
+          $urandom_range(99) < return_pct) begin
+        read_beat_t entry;
+        entry = read_queue.pop_front();
+        return_line_valid[return_delay - 1] = 1;
+        return_line_data[return_delay - 1] = read_beat(entry.addr);
+      end
+      mret_valid <= return_line_valid[0];
+      mret_data <= return_line_valid[0] ? return_line_data[0] : POISON;
+
+      mreq_ready <= $urandom_range(99) < request_ready_pct;
+      mwr_ready <= (region_beats < WRITE_REGION) && ($urandom_range(99) < write_ready_pct);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1002 @@
+module ids_top_tb;
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] SEARCH_MAX = 8'h02;
+  localparam logic [7:0] RING_BASE = 8'h09;
+  localparam logic [7:0] TILE_BASE0 = 8'h0A;
+  localparam logic [7:0] TILE_BASE1 = 8'h0B;
+  localparam logic [7:0] TILE_STRIDE = 8'h0C;
+  localparam logic [7:0] FIELD_INFO = 8'h0E;
+  localparam logic [15:0] VERSION = 16'h0000;
+  localparam logic [15:0] LANE_ENABLE = 16'h0004;
+  localparam logic [15:0] AXI_ATTR = 16'h0008;
+  localparam logic [15:0] IRQ_STATUS = 16'h000C;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0010;
+  localparam int SEARCH_LIMIT = 560;
+
+  // clocks
+  real core_ns = 0.6734;
+  real fab_ns = 1.0;
+  real pclk_ns = 10.0;
+  real vin_ns = 13.468;
+  logic clk_core = 0;
+  logic clk_fab = 0;
+  logic pclk = 0;
+  logic [7:0] vin_clk = '0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_ns));
+    forever #(core_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    void'($value$plusargs("fab_ns=%f", fab_ns));
+    #(0.13);
+    forever #(fab_ns / 2.0) clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    #(1.7);
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
+  end
+
+  // odd lanes run at 74.176 MHz, even lanes at 74.25 MHz
+  for (genvar n = 0; n < 8; n++) begin : gen_clock
+    initial begin
+      real period;
+      void'($value$plusargs("vin_ns=%f", vin_ns));
+      period = n % 2 == 1 ? vin_ns * 1.001 : vin_ns;
+      #(0.29 + 0.83 * n);
+      forever #(period / 2.0) vin_clk[n] = ~vin_clk[n];
+    end
+  end
+
+  // dut
+  logic         rst_core_n = 0;
+  logic         rst_fab_n = 0;
+  logic         rst_apb_n = 0;
+  logic [7:0]   rst_vin_n = '0;
+  logic [19:0]  vin_data [8];
+  logic [2:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [2:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [2:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [2:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [15:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic [71:0]  scan_out;
+
+  ids_top dut (
+    .clk_core    (clk_core),
+    .clk_fab     (clk_fab),
+    .pclk        (pclk),
+    .scan_clk    (1'b0),
+    .vin0_clk    (vin_clk[0]),
+    .vin1_clk    (vin_clk[1]),
+    .vin2_clk    (vin_clk[2]),
+    .vin3_clk    (vin_clk[3]),
+    .vin4_clk    (vin_clk[4]),
+    .vin5_clk    (vin_clk[5]),
+    .vin6_clk    (vin_clk[6]),
+    .vin7_clk    (vin_clk[7]),
+    .rst_core_n  (rst_core_n),
+    .rst_fab_n   (rst_fab_n),
+    .rst_apb_n   (rst_apb_n),
+    .rst_vin0_n  (rst_vin_n[0]),
+    .rst_vin1_n  (rst_vin_n[1]),
+    .rst_vin2_n  (rst_vin_n[2]),
+    .rst_vin3_n  (rst_vin_n[3]),
+    .rst_vin4_n  (rst_vin_n[4]),
+    .rst_vin5_n  (rst_vin_n[5]),
+    .rst_vin6_n  (rst_vin_n[6]),
+    .rst_vin7_n  (rst_vin_n[7]),
+    .vin0_data   (vin_data[0]),
+    .vin1_data   (vin_data[1]),
+    .vin2_data   (vin_data[2]),
+    .vin3_data   (vin_data[3]),
+    .vin4_data   (vin_data[4]),
+    .vin5_data   (vin_data[5]),
+    .vin6_data   (vin_data[6]),
+    .vin7_data   (vin_data[7]),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (72'h0),
+    .scan_out    (scan_out)
+  );
+
+  ids_tb_axi_memory memory (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  ids_tb_case case_data ();
+
+  // bench state
+  string test = "workload";
+  string case_name = "tie";
+  int parallel = 4;
+  int seed = 1;
+  int errors = 0;
+  int checks = 0;
+  int watchdog_us = 3000;
+  logic [7:0] traffic = 8'h81;
+  int words;
+  int fields;
+  int played_words;
+  int rebuilds;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s (at %0t)", message, $time);
+    errors++;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(real'(watchdog_us) * 1000.0);
+    $display("BENCH FAIL watchdog after %0d us in test %s", watchdog_us, test);
+    $finish;
+  end
+
+  // video sources, one per lane, started and stopped through these variables
+  bit play_go [8];
+  bit play_halt [8];
+  bit play_busy [8];
+  int play_first [8];
+  int play_count [8];
+  int position [8];
+  bit sources_loaded = 0;
+
+  for (genvar n = 0; n < 8; n++) begin : gen_lane
+    ids_tb_sdi_source source (
+      .clk  (vin_clk[n]),
+      .data (vin_data[n])
+    );
+
+    initial begin
+      while (!sources_loaded) @(negedge vin_clk[n]);
+      if (traffic[n]) source.load({case_data.folder, "/vin.hex"}, words);
+      forever begin
+        while (!play_go[n]) @(negedge vin_clk[n]);
+        play_busy[n] = 1;
+        play_go[n] = 0;
+        source.play(play_first[n], play_count[n]);
+        play_busy[n] = 0;
+      end
+    end
+
+    initial forever begin
+      while (!play_halt[n]) @(negedge vin_clk[n]);
+      source.stop();
+      play_halt[n] = 0;
+    end
+
+    always @(negedge vin_clk[n]) position[n] = source.position;
+  end
+
+  task automatic play(input int lane, input int first, input int count);
+    play_first[lane] = first;
+    play_count[lane] = count;
+    position[lane] = first - 1;
+    play_go[lane] = 1;
+    while (!play_busy[lane]) @(negedge vin_clk[lane]);
+  endtask
+
+  task automatic stop(input int lane);
+    if (!play_busy[lane]) return;
+    play_halt[lane] = 1;
+    while (play_busy[lane]) @(negedge vin_clk[lane]);
+  endtask
+
+  task automatic wait_word(input int lane, input int target);
+    while (position[lane] < target) @(negedge vin_clk[lane]);
+  endtask
+
+  // apb signals change at the falling edge, and a monitor at the rising edge takes
+  // the completion
+
+  bit apb_busy = 0;
+  bit apb_done = 0;
+  logic [31:0] apb_answer;
+  bit apb_error;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready && !apb_done) begin
+      apb_done = 1;
+      apb_answer = apb_prdata;
+      apb_error = apb_pslverr;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waited;
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    apb_done = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    while (!apb_done && waited < 200 && rst_apb_n) begin
+      @(negedge pclk);
+      waited++;
+    end
+    if (!apb_done && rst_apb_n) fail($sformatf("APB access to 0x%04h not completed in 200 pclk cycles", addr));
+    rdata = apb_answer;
+    slverr = apb_error;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [15:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1, addr, value, rdata, slverr);
+    if (slverr) fail($sformatf("APB write of 0x%04h ended with PSLVERR", addr));
+  endtask
+
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] value);
+    bit slverr;
+    apb_access(0, addr, '0, value, slverr);
+    if (slverr) fail($sformatf("APB read of 0x%04h ended with PSLVERR", addr));
+  endtask
+
+  function automatic logic [15:0] lane_addr(input int lane, input logic [7:0] addr);
+    return 16'h1000 + 16'(lane) * 16'h400 + 16'(addr) * 16'd4;
+  endfunction
+
+  task automatic expect_apb(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    apb_read(addr, value);
+    checks++;
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, value,
+                     expected, mask));
+  endtask
+
+  // resets
+
+  function automatic real slowest_ns();
+    real slowest;
+    slowest = vin_ns * 1.001;
+    if (pclk_ns > slowest) slowest = pclk_ns;
+    return slowest;
+  endfunction
+
+  task automatic reset_all(input real length_ns);
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    rst_apb_n = 0;
+    rst_vin_n = '0;
+    #(length_ns);
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    rst_apb_n = 1;
+    rst_vin_n = '1;
+  endtask
+
+  // rst_core_n is seen in pclk through two synchronizers, one into clk_core and one back
+  task automatic wait_lanes_ready();
+    repeat (4) @(posedge clk_core);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // per-lane bases, so that the lanes never share a buffer
+  logic [15:0] ring_base [8];
+  logic [27:0] tile_base [8][2];
+  int tile_stride;
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_data.load(name, parallel);
+    words = case_data.value(case_data.INFO_WORDS);
+
+    // a stream cut after field n still rebuilds field n - 2, with no later field to overrun it
+    fields = case_data.value(case_data.INFO_FIELDS);
+    void'($value$plusargs("fields=%d", fields));
+    if (fields >= case_data.value(case_data.INFO_FIELDS) || fields < 4) begin
+      fields = case_data.value(case_data.INFO_FIELDS);
+      played_words = words;
+      rebuilds = case_data.value(case_data.INFO_REBUILDS);
+    end else begin
+      played_words = case_data.field_word(fields) + 4;
+      rebuilds = fields - 3;
+    end
+    tile_stride = 160;
+    for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++)
+      if (case_data.regs[index][39:32] == TILE_STRIDE) tile_stride = int'(case_data.regs[index][11:0]);
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_base[lane] = case_data.ring_base + 16'(lane);
+      tile_base[lane][0] = case_data.tile_base[0] + 28'(lane) * 28'h1000;
+      tile_base[lane][1] = case_data.tile_base[1] + 28'(lane) * 28'h1000;
+    end
+    sources_loaded = 1;
+  endtask
+
+  task automatic configure(input int lane);
+    logic [7:0] addr;
+    logic [31:0] value;
+    for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++) begin
+      addr = case_data.regs[index][39:32];
+      value = case_data.regs[index][31:0];
+      case (addr)
+        RING_BASE: value = 32'(ring_base[lane]);
+        TILE_BASE0: value = 32'(tile_base[lane][0]);
+        TILE_BASE1: value = 32'(tile_base[lane][1]);
+        default: ;
+      endcase
+      apb_write(lane_addr(lane, addr), value);
+    end
+  endtask
+
+  task automatic configure_traffic();
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) configure(lane);
+  endtask
+
+  // memory checks
+
+  function automatic bit compare_beat(input logic [35:0] addr, input logic [15:0] strobe,
+                                      input logic [127:0] expected, input string what, inout int shown);
+    logic [127:0] actual;
+    actual = memory.read_beat(addr);
+    for (int index = 0; index < 16; index++) begin
+      if (strobe[index] && actual[8 * index +: 8] != expected[8 * index +: 8]) begin
+        if (shown < 4)
+          $display("BENCH FAIL %s: beat 0x%09h reads %032h, expected %032h (strobe %04h)",
+                   what, addr, actual, expected, strobe);
+        shown++;
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_ring(input int lane, input int f, input int buffer);
+    int per_field;
+    int shown;
+    int bad;
+    logic [191:0] record;
+    logic [35:0] addr;
+    per_field = case_data.value(case_data.INFO_RING_PER_FIELD);
+    shown = 0;
+    bad = 0;
+    for (int index = f * per_field; index < (f + 1) * per_field; index++) begin
+      record = case_data.ring[index];
+      addr = record[167:132] - {case_data.ring_base, 20'h0} - 36'(f % 4) * 36'h40000 +
+             {ring_base[lane], 20'h0} + 36'(buffer) * 36'h40000;
+      if (!compare_beat(addr, record[191:176], record[127:0], $sformatf("lane %0d ring field %0d", lane, f),
+                        shown)) bad++;
+    end
+    checks++;
+    if (bad > 0) begin
+      errors++;
+      $display("BENCH FAIL lane %0d ring field %0d of case %s in buffer %0d: %0d of %0d beats differ",
+               lane, f, case_name, buffer, bad, per_field);
+    end else begin
+      $display("lane %0d ring field %0d in buffer %0d matches", lane, f, buffer);
+    end
+  endfunction
+
+  function automatic void check_tile(input int lane, input int j, input int buffer);
+    int per_rebuild;
+    int shown;
+    int bad;
+    int case_buffer;
+    logic [191:0] record;
+    logic [35:0] addr;
+    per_rebuild = case_data.value(case_data.INFO_TILE_PER_REBUILD);
+    case_buffer = case_data.value(case_data.INFO_FIRST_TILE) ^ (j & 1);
+    shown = 0;
+    bad = 0;
+    for (int index = j * per_rebuild; index < (j + 1) * per_rebuild; index++) begin
+      record = case_data.tile[index];
+      addr = record[167:132] - {case_data.tile_base[case_buffer], 8'h0} + {tile_base[lane][buffer], 8'h0};
+      if (!compare_beat(addr, record[191:176], record[127:0], $sformatf("lane %0d tile %0d", lane, j), shown))
+        bad++;
+    end
+    checks++;
+    if (bad > 0) begin
+      errors++;
+      $display("BENCH FAIL lane %0d tile of rebuild %0d of case %s in buffer %0d: %0d of %0d beats differ",
+               lane, j, case_name, buffer, bad, per_rebuild);
+    end else begin
+      $display("lane %0d tile of rebuild %0d in buffer %0d matches", lane, j, buffer);
+    end
+  endfunction
+
+  // stream of the case on every traffic lane
+
+  int first_sequence [8];
+  int first_tile [8];
+  int completed_before [8];
+  int tiles_checked [8];
+  bit stream_done [8];
+
+  task automatic note_start(input int lane, input bit fresh);
+    logic [31:0] status;
+    logic [31:0] info;
+    apb_read(lane_addr(lane, STATUS), status);
+    apb_read(lane_addr(lane, FIELD_INFO), info);
+    first_sequence[lane] = fresh ? 0 : (int'(info[7:0]) + 1) % 256;
+    first_tile[lane] = 1 - int'(status[2]);
+    completed_before[lane] = int'(status[15:8]);
+  endtask
+
+  task automatic ring_watch(input int lane);
+    int target;
+    for (int f = 0; f < fields; f++) begin
+      if (f + 4 < fields) begin
+        target = case_data.field_word(f + 4) +
+                 case_data.value(case_data.INFO_VBLANK) * case_data.value(case_data.INFO_LINE_TOTAL) - 8;
+        while (!stream_done[lane] && position[lane] < target) @(negedge vin_clk[lane]);
+        if (stream_done[lane] && position[lane] < target) break;
+      end else begin
+        while (!stream_done[lane]) @(negedge vin_clk[lane]);
+        repeat (300) @(posedge clk_core);
+      end
+      check_ring(lane, f, (first_sequence[lane] + f) % 4);
+    end
+  endtask
+
+  task automatic tile_watch(input int lane);
+    logic [31:0] status;
+    int done;
+    int grace;
+    done = 0;
+    grace = 0;
+    while (done < rebuilds) begin
+      repeat (300) @(posedge pclk);
+      if (stream_done[lane]) grace++;
+      if (grace > 5) begin
+        fail($sformatf("lane %0d: %0d of %0d rebuilds complete 15 us after the stream, STATUS 0x%08h", lane, done,
+                       rebuilds, status));
+        break;
+      end
+      apb_read(lane_addr(lane, STATUS), status);
+      while (done < rebuilds && ((int'(status[15:8]) - completed_before[lane]) & 255) > done) begin
+        check_tile(lane, done, (first_tile[lane] + done) % 2);
+        done++;
+      end
+    end
+    tiles_checked[lane] = done;
+  endtask
+
+  task automatic lane_stream(input int lane, input int first_word);
+    stream_done[lane] = 0;
+    play(lane, first_word, played_words - first_word);
+    while (play_busy[lane]) @(negedge vin_clk[lane]);
+    stream_done[lane] = 1;
+  endtask
+
+  // one watcher per lane in gen_watch, started through these variables, since a process
+  // forked in a loop does not keep its own copy of the loop index in every simulator
+  bit watch_go [8];
+  bit watch_busy [8];
+  int watch_first [8];
+
+  task automatic spawn_lane(input int lane, input int first_word);
+    stream_done[lane] = 0;
+    tiles_checked[lane] = 0;
+    watch_first[lane] = first_word;
+    watch_busy[lane] = 1;
+    watch_go[lane] = 1;
+  endtask
+
+  task automatic run_case(input bit fresh, input int first_word = 0);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) note_start(lane, fresh);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) spawn_lane(lane, first_word);
+    for (int lane = 0; lane < 8; lane++) while (watch_busy[lane]) @(posedge pclk);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      checks++;
+      if (tiles_checked[lane] != rebuilds)
+        fail($sformatf("lane %0d: %0d of %0d rebuilds checked", lane, tiles_checked[lane], rebuilds));
+    end
+  endtask
+
+  for (genvar n = 0; n < 8; n++) begin : gen_watch
+    initial forever begin
+      while (!watch_go[n]) @(posedge pclk);
+      watch_go[n] = 0;
+      fork
+        lane_stream(n, watch_first[n]);
+        ring_watch(n);
+        tile_watch(n);
+      join
+      watch_busy[n] = 0;
+    end
+  end
+
+  task automatic report_search();
+    logic [31:0] value;
+    int longest;
+    int minimum;
+    longest = 0;
+    minimum = 17 * 32 + (17 + parallel - 1) / parallel;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      apb_read(lane_addr(lane, SEARCH_MAX), value);
+      checks++;
+      if (value[11:0] > SEARCH_LIMIT || value[11:0] < minimum)
+        fail($sformatf("lane %0d SEARCH_MAX %0d outside %0d to %0d", lane, value[11:0], minimum, SEARCH_LIMIT));
+      if (int'(value[11:0]) > longest) longest = int'(value[11:0]);
+    end
+    $display("FIGURE search_cycles %0d", longest);
+  endtask
+
+  task automatic start_traffic();
+    apb_write(AXI_ATTR, 32'h0000_0053);
+    memory.expect_cache = 4'h3;
+    memory.expect_prot = 3'h5;
+    apb_write(LANE_ENABLE, 32'(traffic));
+    configure_traffic();
+  endtask
+
+  // tests
+
+  // every traffic lane runs the case, with slow W and B responses during the refills
+  task automatic test_workload();
+    logic [31:0] value;
+    logic [31:0] expected_status;
+    logic [31:0] expected_info;
+    logic [31:0] expected_irq;
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    start_traffic();
+    apb_write(IRQ_ENABLE, 32'(traffic));
+    run_case(1);
+    // a cut stream ends with the rebuild of field n - 2 done and only field 0 failed
+    if (fields == case_data.value(case_data.INFO_FIELDS)) begin
+      expected_status = case_data.info[case_data.INFO_STATUS];
+      expected_info = case_data.info[case_data.INFO_FIELD_INFO];
+    end else begin
+      expected_status = (32'd1 << 16) | (32'(rebuilds) << 8) |
+                        (32'(case_data.value(case_data.INFO_FIRST_TILE) ^ ((rebuilds - 1) & 1)) << 2);
+      expected_info = 32'(fields - 1) | (32'(case_data.value(case_data.INFO_FIRST_PARITY) ^ ((fields - 1) & 1)) << 8);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      expect_apb(lane_addr(lane, STATUS), 32'hFFFF_FFFF, expected_status, $sformatf("lane %0d final STATUS", lane));
+      expect_apb(lane_addr(lane, FIELD_INFO), 32'h1FF, expected_info, $sformatf("lane %0d final FIELD_INFO", lane));
+    end
+    // write responses of error_lane are SLVERR, which still complete the bursts
+    expected_irq = 32'(traffic);
+    if (memory.error_lane >= 0) expected_irq |= 32'h100 << memory.error_lane;
+    expect_apb(IRQ_STATUS, 32'hFFFF, expected_irq, "IRQ_STATUS after the fields");
+    checks++;
+    if (!apb_irq) fail("apb_irq low with enabled IRQ_STATUS bits set");
+    apb_write(IRQ_STATUS, expected_irq);
+    apb_read(IRQ_STATUS, value);
+    checks++;
+    if (value[15:0] != 16'h0) fail($sformatf("IRQ_STATUS 0x%08h after clearing", value));
+    checks++;
+    if (apb_irq) fail("apb_irq high after IRQ_STATUS was cleared");
+    report_search();
+  endtask
+
+  // rst_core_n while reads wait in a slow memory and W beats are held back
+  task automatic test_reset_core();
+    int stop_word;
+    logic [31:0] value;
+    bit slverr;
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    start_traffic();
+    stop_word = case_data.field_word(3) +
+                (case_data.value(case_data.INFO_VBLANK) + 4) * case_data.value(case_data.INFO_LINE_TOTAL);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
+
+    // reads of the rebuild wait up to 2 us, so their data returns after the reset
+    wait_word(0, case_data.field_word(3));
+    memory.read_latency = 2000;
+    wait_word(0, stop_word);
+    memory.w_ready_pct = 0;
+    repeat (300) @(posedge clk_fab);
+    rst_core_n = 0;
+    memory.new_epoch();
+
+    // a lane access while clk_core is in reset completes with PSLVERR and no data
+    apb_access(0, lane_addr(0, 8'h03), '0, value, slverr);
+    checks++;
+    if (!slverr || value != 0) fail($sformatf("lane access in rst_core_n: PSLVERR %0d data 0x%08h", slverr, value));
+    #(8.0 * slowest_ns());
+    for (int lane = 0; lane < 8; lane++) stop(lane);
+    memory.w_ready_pct = 80;
+    rst_core_n = 1;
+    repeat (600) @(posedge clk_fab);
+    memory.read_latency = 40;
+    wait_lanes_ready();
+    expect_apb(lane_addr(0, 8'h03), 32'h7FF, 1920, "IN_WIDTH after rst_core_n");
+    memory.clear_memory();
+    start_traffic();
+    run_case(1);
+    report_search();
+    $display("FIGURE stale_read_beats %0d", memory.stale_read_beats);
+    $display("FIGURE zero_strobe_beats %0d", memory.zero_strobe_beats);
+    checks++;
+    if (memory.stale_read_beats == 0) fail("no read data owed from before rst_core_n was returned after it");
+  endtask
+
+  // rst_fab_n with the memory reset alongside, as the interconnect port is
+  task automatic test_reset_fab();
+    int stop_word;
+    logic [31:0] status;
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    start_traffic();
+    stop_word = case_data.field_word(3) +
+                (case_data.value(case_data.INFO_VBLANK) + 4) * case_data.value(case_data.INFO_LINE_TOTAL);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
+    wait_word(0, stop_word);
+    memory.w_ready_pct = 10;
+    repeat (200) @(posedge clk_fab);
+    rst_fab_n = 0;
+    #(8.0 * fab_ns);
+    @(negedge clk_fab);
+    rst_fab_n = 1;
+    memory.w_ready_pct = 80;
+    for (int lane = 0; lane < 8; lane++) stop(lane);
+    repeat (100) @(posedge pclk);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      apb_read(lane_addr(lane, STATUS), status);
+      checks++;
+      if (!status[1] || status[3]) fail($sformatf("lane %0d STATUS 0x%08h after rst_fab_n", lane, status));
+      apb_write(lane_addr(lane, CTRL), 32'h3);
+    end
+    memory.clear_memory();
+    run_case(0);
+    report_search();
+  endtask
+
+  // rst_apb_n in each pclk cycle of a lane register write: no lane register takes a wrong value
+  task automatic sweep_reset_apb();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    configure(0);
+    configure(7);
+    for (int point = 0; point < 8; point++) begin
+      logic [31:0] written;
+      int target;
+      target = point % 2 == 0 ? 0 : 7;
+      written = 32'h0000_0100 + 32'(point);
+      fork
+        apb_access(1, lane_addr(target, TILE_STRIDE), written, rdata, slverr);
+        begin
+          @(negedge pclk);
+          repeat (point) @(posedge pclk);
+          #(pclk_ns / 3.0);
+          rst_apb_n = 0;
+          #(8.0 * pclk_ns);
+          @(negedge pclk);
+          rst_apb_n = 1;
+        end
+      join
+
+      // the first access is sampled in the first pclk cycle after the synchronizer releases
+      @(posedge pclk);
+      @(posedge pclk);
+      expect_apb(LANE_ENABLE, 32'hFF, 32'h0, "LANE_ENABLE after rst_apb_n");
+      expect_apb(AXI_ATTR, 32'h7F, 32'h3, "AXI_ATTR after rst_apb_n");
+      for (int lane = 0; lane < 8; lane += 7) begin
+        for (int index = 0; index < case_data.value(case_data.INFO_REGS); index++) begin
+          logic [7:0] addr;
+          addr = case_data.regs[index][39:32];
+          if (!(addr inside {CTRL, 8'h03, 8'h04, TILE_STRIDE, 8'h0D, 8'h20, 8'h4F})) continue;
+          apb_read(lane_addr(lane, addr), value);
+          checks++;
+          if (addr == CTRL) begin
+            if (value[0] != case_data.regs[index][0])
+              fail($sformatf("point %0d: lane %0d CTRL 0x%08h", point, lane, value));
+          end else if (addr == TILE_STRIDE && lane == target) begin
+            if (value[11:0] != case_data.regs[index][11:0] && value != written)
+              fail($sformatf("point %0d: lane %0d TILE_STRIDE 0x%03h, neither old nor written", point, lane,
+                             value[11:0]));
+            apb_write(lane_addr(lane, addr), case_data.regs[index][31:0]);
+          end else if (value != case_data.regs[index][31:0]) begin
+            fail($sformatf("point %0d: lane %0d register 0x%02h changed to 0x%08h from 0x%08h", point, lane,
+                           addr, value, case_data.regs[index][31:0]));
+          end
+        end
+      end
+      $display("reset point %0d: rst_apb_n %0d pclk cycles into a lane register write", point, point);
+    end
+  endtask
+
+  // all resets at minimum length, then rst_vin0_n in mid-field while lane 7 goes on
+  task automatic test_reset_vin();
+    int stop_word;
+    int restart_word;
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    start_traffic();
+    stop_word = case_data.field_word(1) +
+                (case_data.value(case_data.INFO_VBLANK) + 5) * case_data.value(case_data.INFO_LINE_TOTAL);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
+    wait_word(0, stop_word);
+    rst_vin_n[0] = 0;
+    stop(0);
+    repeat (10) @(posedge vin_clk[0]);
+    apb_write(lane_addr(0, CTRL), 32'h3);
+    note_start(0, 0);
+    restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
+                   case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
+    @(negedge vin_clk[0]);
+    rst_vin_n[0] = 1;
+    @(posedge vin_clk[0]);
+    @(posedge vin_clk[0]);
+    play(0, restart_word, played_words - restart_word);
+    stream_done[0] = 0;
+    tiles_checked[0] = 0;
+    fork
+      begin
+        while (play_busy[0]) @(negedge vin_clk[0]);
+        stream_done[0] = 1;
+      end
+      ring_watch(0);
+      tile_watch(0);
+      begin
+        while (play_busy[7]) @(negedge vin_clk[7]);
+      end
+    join
+    checks++;
+    if (tiles_checked[0] != rebuilds) fail("lane 0 rebuilds after rst_vin0_n");
+    for (int f = fields - 2; f < fields; f++) check_ring(7, f, f % 4);
+    expect_apb(lane_addr(7, STATUS), 32'h0000_FF02, 32'(rebuilds) << 8, "lane 7 fields completed");
+    report_search();
+  endtask
+
+  // global registers and lane registers of all eight lanes
+  task automatic test_csr();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    expect_apb(VERSION, 32'hFFFF_FFFF, 32'h1D50_0100, "VERSION");
+    expect_apb(LANE_ENABLE, 32'hFF, 32'h0, "LANE_ENABLE reset");
+    expect_apb(AXI_ATTR, 32'h7F, 32'h3, "AXI_ATTR reset");
+    expect_apb(IRQ_STATUS, 32'hFFFF, 32'h0, "IRQ_STATUS reset");
+    expect_apb(IRQ_ENABLE, 32'hFFFF, 32'h0, "IRQ_ENABLE reset");
+    apb_write(LANE_ENABLE, 32'h0000_00A5);
+    expect_apb(LANE_ENABLE, 32'hFF, 32'hA5, "LANE_ENABLE");
+    apb_write(AXI_ATTR, 32'h0000_002C);
+    expect_apb(AXI_ATTR, 32'h7F, 32'h2C, "AXI_ATTR");
+    apb_write(IRQ_ENABLE, 32'h0000_F00F);
+    expect_apb(IRQ_ENABLE, 32'hFFFF, 32'hF00F, "IRQ_ENABLE");
+    checks++;
+    if (apb_irq) fail("apb_irq with IRQ_STATUS clear");
+    for (int index = 0; index < 4; index++) begin
+      logic [15:0] addr;
+      addr = index == 0 ? 16'h0014 : index == 1 ? 16'h0020 : index == 2 ? 16'h0100 : 16'h0FFC;
+      apb_access(0, addr, '0, rdata, slverr);
+      checks++;
+      if (!slverr) fail($sformatf("read of undefined global 0x%04h without PSLVERR", addr));
+    end
+    for (int lane = 0; lane < 8; lane++) apb_write(lane_addr(lane, 8'h0D), 32'h100 + 32'(lane * 37));
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_apb(lane_addr(lane, 8'h0D), 32'h1FFF, 32'h100 + 32'(lane * 37), "POOR_SAD of each lane");
+      expect_apb(lane_addr(lane, 8'h03), 32'h7FF, 1920, "IN_WIDTH of each lane");
+      expect_apb(lane_addr(lane, 8'h1F), 32'hFFFF_FFFF, 32'h0, "undefined lane address");
+    end
+
+    // rst_core_n during a lane read, then an access as soon as pclk sees the release
+    fork
+      apb_access(0, lane_addr(3, 8'h0D), '0, rdata, slverr);
+      begin
+        repeat (3) @(posedge pclk);
+        rst_core_n = 0;
+      end
+    join
+    checks++;
+    if (slverr && rdata != 0) fail($sformatf("PSLVERR read with data 0x%08h", rdata));
+    if (!slverr && rdata[12:0] != 13'h100 + 13'(3 * 37)) fail($sformatf("read across rst_core_n gave 0x%08h", rdata));
+    #(8.0 * slowest_ns());
+    rst_core_n = 1;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_access(0, lane_addr(3, 8'h0D), '0, rdata, slverr);
+      if (!slverr) break;
+    end
+    checks++;
+    if (slverr || rdata[12:0] != 13'd1024)
+      fail($sformatf("POOR_SAD after rst_core_n: PSLVERR %0d data 0x%08h", slverr, rdata));
+    expect_apb(LANE_ENABLE, 32'hFF, 32'hA5, "LANE_ENABLE kept over rst_core_n");
+  endtask
+
+  // registers, then resets at their minimum length, swept over csr crossings, then the case
+  task automatic test_registers();
+    logic [31:0] rdata;
+    bit slverr;
+    test_csr();
+    sweep_reset_apb();
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    expect_apb(LANE_ENABLE, 32'hFF, 32'h0, "LANE_ENABLE after all resets");
+    expect_apb(lane_addr(0, STATUS), 32'hFFFF_FFFF, 32'h0, "STATUS after all resets");
+
+    // rst_core_n at minimum length, asserted in each clk_core cycle of a lane read crossing
+    for (int point = 0; point < 16; point++) begin
+      fork
+        apb_access(0, lane_addr(1, 8'h04), '0, rdata, slverr);
+        begin
+          @(posedge apb_penable);
+          repeat (point) @(posedge clk_core);
+          rst_core_n = 0;
+          #(8.0 * slowest_ns());
+          rst_core_n = 1;
+        end
+      join
+      checks++;
+      if (!slverr && rdata[9:0] != 10'd540) fail($sformatf("point %0d: IN_LINES read 0x%08h", point, rdata));
+      if (slverr && rdata != 0) fail($sformatf("point %0d: PSLVERR with data 0x%08h", point, rdata));
+      wait_lanes_ready();
+      expect_apb(lane_addr(1, 8'h04), 32'h3FF, 540, "IN_LINES after the sweep point");
+    end
+
+    // rst_fab_n and rst_apb_n alone at minimum length
+    rst_fab_n = 0;
+    #(8.0 * fab_ns);
+    rst_fab_n = 1;
+    rst_apb_n = 0;
+    #(8.0 * pclk_ns);
+    rst_apb_n = 1;
+    wait_lanes_ready();
+    expect_apb(VERSION, 32'hFFFF_FFFF, 32'h1D50_0100, "VERSION after rst_apb_n");
+
+    // then all resets together at minimum length, and the case with rst_vin0_n in mid-field
+    test_reset_vin();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("parallel=%d", parallel));
+    void'($value$plusargs("traffic=%h", traffic));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("test %s, case %s, lanes 0x%02h with traffic", test, case_name, traffic);
+
+    case (test)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_vin": test_reset_vin();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20) @(posedge pclk);
+    errors += memory.errors;
+    $display("FIGURE axi_read_beats %0d", memory.read_beats);
+    $display("FIGURE axi_write_beats %0d", memory.write_beats);
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
