@@ -39,7 +39,13 @@ Field ring
 
 Captured fields are numbered by an 8-bit sequence number s that counts field
 starts from 0 for the first field after reset, and field s is written to
-ring buffer ``s mod 4``. Buffer k starts at
+ring buffer ``s mod 4``. A field start is counted when the writer takes its
+first word from the input FIFO. Each reset of the vin domain alone, as the
+writer sees it through its synchronizer, advances s by one more without
+capturing, so the fields before and after such a reset are never
+consecutive. A field start caught in the FIFO by the reset is lost, so the
+number after a reset is one or two above the last field started before
+it. Buffer k starts at
 byte address ``RING_BASE * 2^24 + k * 2^22``.
 
 ============== ============ ================================================
