@@ -1,0 +1,232 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Findings DR-1 to DR-18
+come from the first review of the plan. Findings DR-19 to DR-24 come from a
+second review of the plan and were checked against the design as built.
+The Status column says what has been run; a covering test that has not been
+run yet says so.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A row of 129 candidates at P = 4 takes 33 cycles, 561 a block
+       before the pipeline, and the window needs more reads than its free
+       slots.
+     - Rows over dx = -16P to 16P-1 (544 cycles), a 17-candidate column
+       pass at dx = +16P (5 cycles at P = 4), pipeline at most 11 cycles
+       (specification, "Matcher").
+     - FIGURE search_cycles in both benches against the locked goal of
+       560; lane bench cases against the model, which scores every
+       candidate of every block.
+     - PENDING
+   * - DR-2
+     - A 16-pixel refill beat of one line is two words in one window macro,
+       so read return misses the 7-cycle bound.
+     - Search-plane beats of 8 pixels of two lines, one word into each of
+       two phase macros, refill before interpolator reads, one word of
+       search read-ahead (specification, "Window").
+     - Top bench: beat arrival at most six cycles after mret_pull at the
+       lane ports.
+     - PENDING
+   * - DR-3
+     - rst_vin_n alone with write pointer 37 and read pointer 30 leaves a
+       FIFO that reports 98 words.
+     - Each reset is carried into its partner domains and both pointers
+       clear together; the writer drops input and fails the field.
+     - Lane bench: rst_vin_n and rst_core_n alone in mid-traffic and at
+       minimum length in each cycle of a FIFO transfer.
+     - PENDING
+   * - DR-4
+     - rst_fab_n alone leaves reservations held and writes awaiting B, or
+       credits late responses to new requests.
+     - rst_fab_n flushes queues, reservations, write counts and buffers;
+       lanes see mflush; owed responses are counted in clk_fab.
+     - Top bench: rst_fab_n and rst_core_n alone during bursts, followed
+       by a correct field.
+     - PENDING
+   * - DR-5
+     - rst_apb_n between the synchronized request and its capture clears
+       address and data, so the core writes 0 to register 0 of lane 0.
+     - Handshake data registers have no reset; only request and
+       acknowledge are reset.
+     - Top bench: rst_apb_n in each cycle of a csr write crossing, and
+       rst_core_n during a read.
+     - PENDING
+   * - DR-6
+     - Lockup latches placed where a later clock feeds an earlier one miss
+       the hazard of vin into clk_core (about -170 ps of hold at FF).
+     - A lockup latch at every change of domain in a chain.
+     - Shift-mode hold at SS, TT and FF in the sign-off run of both levels,
+       and the scan shift simulation (first full pass).
+     - NOT RUN: needs the routed layout
+   * - DR-7
+     - A field start between writes of tile width and stride writes lines
+       past the tile buffer.
+     - Shadow registers copied as one set at the first field start after
+       commit, with commit-pending status.
+     - Lane bench: a field start in the middle of a reconfiguration.
+     - PENDING
+   * - DR-8
+     - An AW held at the head of one in-order queue blocks every read, and
+       the lane's beats depend on its reads.
+     - Beats before the request, writes granted with all beats in the
+       region, separate read and write queues.
+     - Top bench workload with slow tile writes on every lane, watchdog
+       and search_cycles at most 560; protocol model.
+     - PENDING
+   * - DR-9
+     - The 930 um clk_core trunk with RVT or LVT repeaters takes 390 to
+       490 ps against 330.
+     - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6.
+     - Insertion-delay script on the routed top, flat across the
+       hierarchy, at SS with the derate (first full pass).
+     - NOT RUN: needs the routed layout
+   * - DR-10
+     - With muxes at each level's entries the strip registers received
+       scan_clk 250 to 590 ps after the lanes' registers.
+     - One clk_core/scan_clk mux at the SW corner drives the whole trunk;
+       the lane has no test clock port.
+     - Flat shift-mode hold across the lane boundary at FF and the
+       hold-buffer report by cause (first full pass).
+     - NOT RUN: needs the routed layout
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-11
+     - The interpolator runs two blocks behind, so 24+32P columns are in
+       use, not 16+32P.
+     - 168 columns a field with an 8-pixel refill slot (specification,
+       "Window").
+     - Lane bench case with extreme vectors in consecutive blocks against
+       the model.
+     - PENDING
+   * - DR-12
+     - Five field-n lines per block row give 207 MB/s, not 187.
+     - Figures corrected.
+     - Memory traffic count of the top bench's workload.
+     - PENDING
+   * - DR-13
+     - Four window macros stack to 86.4 um against the 81 um of the lane's
+       north half.
+     - Window columns against the north edge, line-history macros in a row
+       below.
+     - Floorplan check in CI (macro places and orientations).
+     - PENDING
+   * - DR-14
+     - The top outline only reaches 62% with a strip of about 85 um.
+     - The die is set from measured areas at RTL freeze.
+     - Utilization script and the die area.
+     - PENDING
+   * - DR-15
+     - 2% of IR drop for the top was tight while the lane drops about 0.2%.
+     - 0.5% lane and 2.5% top, bumps about 40 um apart.
+     - signoff ir at both levels (first full pass).
+     - NOT RUN: needs the routed layout
+   * - DR-16
+     - A flat 40% outside the lane understates the video and scan ports.
+     - Strip-facing ports take 40%; video and scan ports derive from the
+       top's budgets plus the top's wire.
+     - Flat timing across the hierarchy (first full pass).
+     - NOT RUN: needs the routed layout
+   * - DR-17
+     - Holding PREADY low during a lane reset hangs the processor.
+     - The access completes with PSLVERR.
+     - Top bench: a lane register access during rst_core_n.
+     - PENDING
+   * - DR-18
+     - Only the found vector's SAD exists, not the smoothed vector's.
+     - The interpolator recomputes it from the window pixels it reads.
+     - Lane bench cases on both sides of the poor-match threshold against
+       the model.
+     - PENDING
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-19
+     - rst_core_n alone after an AW and 5 of 16 W beats loses the other 11
+       beats, so the slave waits for WLAST and the next burst's first beats
+       are written to the old addresses. A pending AWVALID or ARVALID would
+       be withdrawn.
+     - Issued AXI transfers are kept out of rst_core_n: AR and AW are held
+       until accepted, and an issued burst is finished with its remaining
+       beats at WSTRB 0 and a correct WLAST (interface reference, "AXI4
+       master").
+     - Top bench: rst_core_n during write bursts, with the memory model
+       checking WLAST, strobes and valid stability; protocol model.
+     - PENDING
+   * - DR-20
+     - A read waiting at mreq for return space blocks the tile write behind
+       it; the filters stop, no space frees and the lane hangs.
+     - The lane counts its own return space and presents a read only when
+       the space is reserved, so the top accepts reads without a region
+       check and a ready write goes first.
+     - Protocol model (deadlock) and the top bench's slow-write workload.
+     - PENDING
+   * - DR-21
+     - A lane is not told of a clk_fab reset and waits for flushed beats,
+       reads and mdone responses.
+     - A registered lane input, mflush, held high by the top through clk_fab
+       reset recovery; the lane drops partial bursts, clears its counts and
+       fails the fields in progress.
+     - Lane bench run with mflush; top bench run with rst_fab_n.
+     - PENDING
+   * - DR-22
+     - Responses owed before rst_core_n arrive after its release and are
+       taken as the data of new requests of the same ID.
+     - Owed R beats and B responses are counted in clk_fab, cleared only by
+       rst_fab_n; after rst_core_n they are dropped and new requests wait
+       until the counts are zero.
+     - Top bench: rst_core_n with long memory latency across the release.
+     - PENDING
+   * - DR-23
+     - An asynchronously asserted reset clears one side of a crossing
+       inside the setup window of the partner domain's running logic.
+     - Every flip-flop clears synchronously; a partner domain takes a
+       foreign reset only through a two-stage synchronizer as a synchronous
+       clear, and incoming pointers pass one further stage and are blocked
+       while it is high (specification, "Design rules").
+     - Sign-off crossings check (the raw reset reaches only synchronizer
+       chains) and the reset sweeps of both benches.
+     - PENDING
+   * - DR-24
+     - A field cut by rst_vin_n spoils the three rebuilds it serves, but
+       only the field in progress is marked failed.
+     - Each ring buffer keeps a complete flag, a sequence number and a
+       parity; a rebuild runs only from three complete, consecutive fields
+       of alternating parity, otherwise the field fails and the previous
+       tile stays (specification, "Field ring" and "Rebuild schedule").
+     - Lane bench rst_vin_n run; the parity case of the model.
+     - PENDING
