@@ -28,3 +28,6 @@ check-tools:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) signoff; do \
 	    command -v $$tool >/dev/null 2>&1 || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
+
+# four-state simulation of a file list and a bench top, kit cells without timing
+SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads 2
