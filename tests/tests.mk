@@ -1,0 +1,14 @@
+# own checks beside sign-off: the four-state reset check
+
+CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+MACRO_MODELS = $(sort $(wildcard sim/macros/*.v))
+
+.PHONY: xcheck
+
+# no control output of either level is unknown once every reset has ended
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@printf '%s\n' $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/xcheck/ids_top_xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	$(call SIM_RUN,$(BUILD)/xcheck/files.f,ids_top_xcheck_tb) > $(BUILD)/xcheck/sim.log 2>&1 || { tail -5 $(BUILD)/xcheck/sim.log; exit 1; }
+	@grep "XCHECK PASS" $(BUILD)/xcheck/sim.log
