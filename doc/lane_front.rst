@@ -63,7 +63,10 @@ marker is set when a word of the line was lost because the FIFO was full.
 A field start marker is sent before the first line of a field and a line
 end marker after every stored line, also one cut short by ENABLE. A word
 offered while the FIFO is full is lost, and the next line end marker then
-carries the error bit.
+carries the error bit. A word offered while the write side is cleared by
+either reset is discarded without setting the bit, because the writer drops
+all input up to the next field start after a reset. Otherwise a line cut by
+``rst_core_n`` would fail the first line of the next field.
 
 Input FIFO
 ----------
@@ -116,12 +119,22 @@ Ring metadata
 ~~~~~~~~~~~~~
 
 The writer keeps, for each of the four buffers, a complete flag, the 8-bit
-sequence number and the parity. The first field captured after a reset gets
-sequence number 0. At a field start marker the writer first waits until
-every write burst of the previous field has had its ``wr0_done``, which
-marks the previous field complete if it was whole. It then clears the
-complete flag of buffer ``s mod 4``, stores the new sequence number and
-parity, updates FIELD_INFO and pulses ``field_start`` to the control unit.
+sequence number and the parity. The first field captured after a reset of
+clk_core gets sequence number 0. At a field start marker the writer first
+waits until every write burst of the previous field has had its
+``wr0_done``, which marks the previous field complete if it was whole. It
+then releases the marker from the FIFO, clears the complete flag of buffer
+``s mod 4``, stores the new sequence number and parity, updates FIELD_INFO
+and pulses ``field_start`` to the control unit. The field start is counted
+in that cycle.
+
+Each assertion of the video reset seen through ``u_vin_reset_core`` while
+the writer is out of reset advances the next sequence number by one more,
+and no field is captured for that number. A video reset that is already
+asserted when the clk_core reset ends takes no number. A marker that is
+still waiting for the previous field's completions when the video reset
+arrives is cleared with the FIFO and takes no number, so the field after the
+reset gets a number one or two above the last one in FIELD_INFO.
 The complete flag of the field in capture is set as soon as the field is
 whole and its last burst is done. A commit taking effect clears all four
 flags.
@@ -213,11 +226,19 @@ F+4   ``job_start`` with ``job_buf_prev``, ``job_buf_cur``, ``job_buf_next`` and
       ``job_parity``
 ===== ===========================================================================
 
+The control unit counts field starts since the clk_core reset. The first two
+have no field n = s-2, so their check at F+3 is skipped and they count
+nothing. From the third on, every field start is checked and counts either a
+launch or a failed field. A video reset does not restart this count, because
+the sequence number it advances already fails the checks that would pair
+fields from both sides of it.
+
 The check needs the three buffers complete, consecutive sequence numbers,
 parities of n-1 and n+1 different from that of n, no rebuild running at
 cycle F, and neither ``mflush`` nor a video reset asserted. A rebuild running
-at F is always overrun, because field s overwrites buffer ``(n-1) mod 4`` of
-that rebuild, so such a field start counts two failed fields.
+at F is always overrun, because it rebuilds field s-3 and field s overwrites
+its buffer ``(s-4) mod 4``. Such a field start thus counts two failed fields,
+the aborted rebuild and the refused field n.
 
 A busy lane also aborts its rebuild while ``mflush`` or the video reset is
 asserted. ``tile_done`` ends the rebuild, flips STATUS.TILE and counts a

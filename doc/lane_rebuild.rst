@@ -131,3 +131,22 @@ Abort
 queue, credit and count. Return beats of field reads accepted before the
 abort are dropped by the memory client, so the field fetch starts the next
 job with its return count at zero.
+
+Invariants
+----------
+
+The RTL holds no assertions. Gate-level and random-start simulations begin
+with every flip-flop at a random value, and a check inside the RTL can fire
+at the first clock edge, before the reset synchronizer has cleared anything.
+The following rules hold by construction and are left to the testbench,
+which knows when reset has acted.
+
+================== ===========================================================
+Unit               Rule
+================== ===========================================================
+median             A vector never arrives before the previous one was taken.
+horizontal filter  When an output is decided, its luma and chroma taps never
+                   start before the sample window held for the block.
+vertical filter    The luma and chroma pipelines give their results in the
+                   same cycle, so only the luma valid writes the output queue.
+================== ===========================================================

@@ -275,3 +275,20 @@ The owed counts clear only with ``rst_fab_n``. A response that was owed
 before a clk_core reset is therefore never taken as data for a later
 request, and ``rst_fab_n``, which resets the interconnect's port as well,
 leaves none owed.
+
+Invariants
+----------
+
+As in the lane, the RTL holds no assertions, because a check inside the RTL
+can fire at the first clock edge of a random-start simulation, before any
+reset has acted. The following rules hold by construction and are left to
+the testbench.
+
+===================== ========================================================
+Unit                  Rule
+===================== ========================================================
+request queues        No entry is written into a full queue and none is read
+                      from an empty one.
+return bus            A lane's return region never holds more than 64 beats.
+AXI master            The read beats owed to one ID never exceed 64.
+===================== ========================================================

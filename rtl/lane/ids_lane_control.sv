@@ -35,6 +35,8 @@ module ids_lane_control (
 );
 
   logic [2:0]  start_delay;
+  logic [1:0]  starts_seen;
+  logic        start_counted;
   logic [1:0]  new_buffer_late;
   logic        running_at_start;
   logic [1:0]  new_buffer;
@@ -68,8 +70,8 @@ module ids_lane_control (
                      && (sequence_cur == sequence_prev + 8'd1) && (sequence_next == sequence_cur + 8'd1)
                      && (buffer_parity[check_prev] != buffer_parity[check_cur])
                      && (buffer_parity[check_next] != buffer_parity[check_cur]);
-  assign launch = start_delay[2] && set_ready && !running_at_start && !busy && !flush && !vin_clear;
-  assign refuse = start_delay[2] && !launch;
+  assign launch = start_delay[2] && start_counted && set_ready && !running_at_start && !busy && !flush && !vin_clear;
+  assign refuse = start_delay[2] && start_counted && !launch;
 
   assign job_tile_base = tile ? tile_base0 : tile_base1;
 
@@ -88,6 +90,8 @@ module ids_lane_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_delay <= '0;
+      starts_seen <= '0;
+      start_counted <= 1'b0;
       running_at_start <= 1'b0;
       job_start <= 1'b0;
       job_abort <= 1'b0;
@@ -101,8 +105,13 @@ module ids_lane_control (
       job_start <= launch;
       job_abort <= abort_now;
 
+      // the first two field starts after reset have no field n = s - 2 and count nothing
       if (field_start) begin
         running_at_start <= busy && !tile_done;
+        start_counted <= starts_seen == 2'd2;
+        if (starts_seen != 2'd2) begin
+          starts_seen <= starts_seen + 2'd1;
+        end
       end
 
       if (finish_now || abort_now) begin

@@ -13,7 +13,9 @@ module ids_lane_field_fetch (
   output logic [35:0]  rd1_req_addr,
   output logic [3:0]   rd1_req_beats,
   input  logic         rd1_ret_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] rd1_ret_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         block_ready,
   input  logic         block_done,
   input  logic [2:0]   line_a,

@@ -103,14 +103,6 @@ module ids_lane_hfilter (
     chroma_phase <= chroma_step[11:8];
   end
 
-  // an output whose taps stop inside the block never starts before the window
-  always_ff @(posedge clk) begin
-    if (rst_n && (state == DECIDE)) begin
-      assert (!luma_offset[14] && !chroma_offset[14])
-        else $error("filter window behind the next output");
-    end
-  end
-
   // item being issued: eight lines of one luma column or of one chroma sample of each plane
   logic       issue_chroma;
   logic [3:0] issue_count;

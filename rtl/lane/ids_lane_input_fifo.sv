@@ -42,7 +42,10 @@ module ids_lane_input_fifo (
   assign wr_clear = !wr_rst_n || !wr_partner_rst_n;
   assign full = (write_pointer[6] != read_pointer_wr[6]) && (write_pointer[5:0] == read_pointer_wr[5:0]);
   assign write_accept = wr_en && !full && !wr_clear;
-  assign wr_dropped = wr_en && !write_accept;
+
+  // only a full fifo fails the line. Words offered during a clear belong to input that
+  // the writer discards up to the next field start, and must not fail the first line after it.
+  assign wr_dropped = wr_en && full && !wr_clear;
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin

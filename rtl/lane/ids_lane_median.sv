@@ -66,14 +66,6 @@ module ids_lane_median (
     end
   end
 
-  // the search delivers a vector only every few hundred cycles
-  always_ff @(posedge clk) begin
-    if (rst_n && vec_valid) begin
-      assert (!pending || take_vector)
-        else $error("vector arrived before the previous one was taken");
-    end
-  end
-
   // position in the field: row equal to block_rows is the clamped row below the last
   logic [7:0] row;
   logic [7:0] column;

@@ -72,6 +72,7 @@ module ids_lane_writer (
 
   // field state
   logic [7:0]   next_sequence;
+  logic         vin_clear_seen;
   logic [1:0]   current_buffer;
   logic         marker_parity;
   logic         field_ok;
@@ -289,6 +290,7 @@ module ids_lane_writer (
       read_pending <= 1'b0;
       words_read <= '0;
       next_sequence <= '0;
+      vin_clear_seen <= 1'b1;
       current_buffer <= '0;
       marker_parity <= 1'b0;
       field_ok <= 1'b0;
@@ -356,6 +358,14 @@ module ids_lane_writer (
 
       if (vin_clear) begin
         field_ok <= 1'b0;
+      end
+
+      // a video reset takes one sequence number, so the fields around it are never consecutive.
+      // vin_clear_seen leaves reset set, so a video reset already running when clk_core
+      // leaves reset takes none.
+      vin_clear_seen <= vin_clear;
+      if (vin_clear && !vin_clear_seen) begin
+        next_sequence <= next_sequence + 8'd1;
       end
 
       case (state)

@@ -441,6 +441,4 @@ module ids_top_axi (
     end
   end
 
-  read_region_overflow: assert property (@(posedge clk) disable iff (!rst_n) !ar_counted || 9'(read_owed[ar_counted_id]) + 9'(ar_counted_beats) <= 9'd64);
-
 endmodule

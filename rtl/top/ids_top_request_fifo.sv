@@ -82,7 +82,4 @@ module ids_top_request_fifo #(
   assign head_valid = write_pointer_seen != read_pointer;
   assign head_data = entry[read_pointer[2:0]];
 
-  push_into_full: assert property (@(posedge write_clk) disable iff (!write_rst_n || write_clear) !push || used != 4'd8);
-  pop_from_empty: assert property (@(posedge read_clk) disable iff (!read_rst_n || read_clear) !pop || head_valid);
-
 endmodule

@@ -141,8 +141,4 @@ module ids_top_return_bus (
     end
   end
 
-  for (genvar n = 0; n < 8; n++) begin : g_check
-    region_overrun: assert property (@(posedge clk) disable iff (!rst_n || clear) 7'(fill_pointer[n] - drain_pointer[n]) <= 7'd64);
-  end
-
 endmodule
