@@ -12,3 +12,15 @@ xcheck:
 	@printf '%s\n' $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/xcheck/ids_top_xcheck_tb.sv > $(BUILD)/xcheck/files.f
 	$(call SIM_RUN,$(BUILD)/xcheck/files.f,ids_top_xcheck_tb) > $(BUILD)/xcheck/sim.log 2>&1 || { tail -5 $(BUILD)/xcheck/sim.log; exit 1; }
 	@grep "XCHECK PASS" $(BUILD)/xcheck/sim.log
+
+# floorplan and scan targets of the placed levels: utilization, macros, keep-outs, pins, scan flops, layers
+.PHONY: check-floorplan-lane check-floorplan-top
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_$(1).log 2>&1; \
+    status=$$?; grep -E "^(utilization|flops|channel|FLOORPLAN)" $(BUILD)/check_floorplan_$(1).log; exit $$status
+
+check-floorplan-lane: $(LANE_DIR)/place.odb
+	@$(call CHECK_FLOORPLAN,lane,$(LANE_DIR)/place.def,$(LANE_LEFS))
+
+check-floorplan-top: $(TOP_DIR)/place.odb
+	@$(call CHECK_FLOORPLAN,top,$(TOP_DIR)/place.def,$(TOP_LEFS))
