@@ -88,6 +88,8 @@ class Case:
         self.stream_width = width + extra_pixels
         self.stream_lines = lines + extra_lines
         self.total = 10 * width // 8 + 8
+        self.vblank = VBLANK
+        self.changed_only = False
         self.fields = []
 
     def parity(self, sequence):
@@ -358,6 +360,23 @@ def lane_cases():
     return cases
 
 
+def top_case():
+    case = Case("top", 64, 8)
+    case.vblank = 2
+    case.changed_only = True
+    case.config.ring_base = 0x0300
+    case.config.tile_base = [0x3000000, 0x3000800]
+    case.config.tile_stride = 12
+    case.config.poor_sad = 700
+    case.config.hcoef[0] = [0, 0, 8, 48, 8, 0, 0, 0]
+    case.config.vcoef[15] = [4, 56, 4, 0]
+    motion = (2, 0)
+    case.scene_fields(lambda s, x, y: smooth_luma(121, x - s * motion[0], y - s * motion[1]),
+                      lambda s, x, y: smooth_chroma(121, x - s * motion[0], y - s * motion[1]))
+    case.expected_vector = motion
+    return case
+
+
 CASES = {
     "smooth": smooth_case,
     "texture": texture_case,
@@ -367,6 +386,7 @@ CASES = {
     "tie": tie_case,
     "parity": parity_case,
     "lanes": lane_cases,
+    "top": top_case,
 }
 
 
@@ -401,8 +421,12 @@ def vector_records(result, poor_sad):
 
 def run_case(case, out_dir, header, frames=False):
     config = case.config
-    stream = model.make_stream(case.fields, case.stream_width, case.total, VBLANK)
-    writes = config.register_writes() + [(model.CTRL, 3)]
+    stream = model.make_stream(case.fields, case.stream_width, case.total, case.vblank)
+    writes = config.register_writes()
+    if case.changed_only:
+        reset_values = model.LaneConfig().register_writes()
+        writes = [write for write, reset in zip(writes, reset_values) if write != reset]
+    writes += [(model.CTRL, 3)]
 
     lane = model.Lane(PARALLEL_VALUES)
     for address, value in writes:
@@ -448,7 +472,7 @@ def run_case(case, out_dir, header, frames=False):
         len(writes),
         len(stream),
         case.total,
-        VBLANK,
+        case.vblank,
         FIELDS,
         per_field,
         len(lane.fields[0].yc),

@@ -1,18 +1,79 @@
 include = "signoff/ids_lane.limits.toml"
 design = "designs/ids_lane.json"
 
+[files]
+synth = "build/ids_lane/synth.v"
+def = "build/ids_lane/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ids_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ids_lane_shift.sdc"]
+
+# port budgets of the partition, derived from the top's and not locked
+
+[[timing.port]]
+name = ["mreq_*", "mret_*", "mwr_*", "mdone_valid", "mflush", "csr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2694]
+output_ns = [0.0, 0.2694]
+
+[[timing.port]]
+name = ["mreq_*", "mret_*", "mwr_*", "mdone_valid", "mflush", "csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2694]
+output_ns = [0.0, 0.2694]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["vin_data*"]
+modes = ["func"]
+input_ns = [0.0, 6.05]
+
+[[timing.port]]
+name = ["vin_data*"]
+modes = ["shift"]
+input_ns = [0.0, 5.05]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["sim/macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["sim/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 model = ["sim/macros/fakeram7_64x28.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["sim/macros/fakeregfile_64x64.v"]

@@ -1,22 +1,50 @@
 include = "signoff/ids_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/ids_top/synth.v"
+def = "build/ids_top/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ids_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ids_top_shift.sdc"]
+
+# the hardened lane, by its abstract until its Liberty views are written
+
+[[macro]]
+name = "ids_lane"
+lef = "build/ids_lane/ids_lane.lef"
+
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["sim/macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["sim/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 model = ["sim/macros/fakeram7_64x28.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["sim/macros/fakeregfile_64x64.v"]

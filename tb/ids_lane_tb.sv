@@ -237,6 +237,8 @@ module ids_lane_tb;
   endfunction
 
   task automatic wait_word(input int target);
+    // let a play forked just before start and set its position first
+    #0;
     while (source.position < target) @(posedge vin_clk);
   endtask
 
@@ -476,6 +478,10 @@ module ids_lane_tb;
       read_status(status);
       csr_read_reg(FIELD_INFO, info);
       checks++;
+      if (((int'(status[15:8]) - completed_before) & 255) != rebuilds)
+        fail($sformatf("STATUS 0x%08h counts %0d rebuilds completed in the replay, expected %0d", status,
+                       (int'(status[15:8]) - completed_before) & 255, rebuilds));
+      checks++;
       if (status[1] != case_data.info[case_data.INFO_STATUS][1] ||
           info[8] != case_data.info[case_data.INFO_FIELD_INFO][8])
         fail($sformatf("after the stream STATUS 0x%08h FIELD_INFO 0x%03h, expected LAST_FAILED %0d parity %0d",
@@ -539,7 +545,9 @@ module ids_lane_tb;
     // before its first active line
     restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
                    case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
+    // the reset takes one sequence number of its own, so the replay starts two above the cut field
     note_start(0);
+    first_sequence = (first_sequence + 1) % 256;
     @(negedge vin_clk);
     rst_vin_n = 1;
     wait_vin_release();
@@ -780,22 +788,27 @@ module ids_lane_tb;
     expect_reg(SEARCH_MAX, 32'hFFF, 32'h0, "SEARCH_MAX after a write");
   endtask
 
-  // resets at their minimum length, alone and together, swept over a FIFO transfer
+  // resets at their minimum length, alone and together, swept over FIFO transfers
   task automatic test_reset_min();
     int line_total;
     int vblank;
-    int position;
+    int first_pixel;
     int kinds [$];
     int offsets [$];
     bit any_field;
+    int previous;
     real nominal_vin_ns;
     logic [31:0] info;
+    logic [31:0] status;
     load_case(case_name);
     line_total = case_data.value(case_data.INFO_LINE_TOTAL);
     vblank = case_data.value(case_data.INFO_VBLANK);
+    first_pixel = case_data.field_word(2) + vblank * line_total + line_total -
+                  case_data.value(case_data.INFO_STREAM_WIDTH);
 
-    // a FIFO word every three vin cycles, so offsets over three vin periods and its
-    // synchronizer cover every clk_core cycle of a transfer
+    // kinds 0 to 2 cut field 0 in its third active line with rst_vin_n, rst_core_n or both; a FIFO
+    // word every three vin cycles, so offsets over three vin periods and its synchronizer cover
+    // every clk_core cycle of a transfer
     for (int offset = 0; offset < int'(3.0 * vin_ns / core_ns) + 4; offset++) begin
       kinds.push_back(0);
       offsets.push_back(offset);
@@ -809,6 +822,15 @@ module ids_lane_tb;
       offsets.push_back(offset);
     end
 
+    // kind 3 puts rst_vin_n over the FIFO transfer of the start of field 2, from its SAV on, and
+    // kind 4 in the blanking before it
+    for (int offset = 0; offset < int'(5.0 * vin_ns / core_ns) + 4; offset += 2) begin
+      kinds.push_back(3);
+      offsets.push_back(offset);
+    end
+    kinds.push_back(4);
+    offsets.push_back(0);
+
     // together from the random start state
     reset_both(min_core_reset_ns());
     wait_core_release();
@@ -819,48 +841,101 @@ module ids_lane_tb;
 
     foreach (kinds[point]) begin
       int kind;
-      int expected_sequence;
+      int last;
+      int completed;
+      int lost;
+      int counted;
       kind = kinds[point];
-      csr_read_reg(FIELD_INFO, info);
-      expected_sequence = kind != 0 ? 0 : any_field ? (int'(info[7:0]) + 2) % 256 : 1;
+      read_status(status);
+      last = any_field ? previous : -1;
+      completed = int'(status[15:8]);
+      memory.clear_memory();
 
-      // field 0 of the case, cut in its third active line
-      position = case_data.field_word(0) + (vblank + 2) * line_total + line_total - 20;
-      fork
-        source.play(0, case_data.field_word(1));
-      join_none
-      wait_word(position);
-      @(posedge vin_clk);
-      repeat (offsets[point]) @(posedge clk_core);
-      #(core_ns / 4.0);
-      if (kind != 1) rst_vin_n = 0;
-      if (kind != 0) rst_core_n = 0;
-      #(kind == 0 ? 8.0 * vin_ns : min_core_reset_ns());
-      source.stop();
-      if (kind == 0) @(negedge vin_clk);
-      else @(negedge clk_core);
-      rst_vin_n = 1;
-      rst_core_n = 1;
-      wait_core_release();
-      if (kind != 0) begin
-        expect_reg(STATUS, 32'hFFFF, 32'h0, "STATUS after rst_core_n");
-        configure(1);
-      end else begin
+      if (kind <= 2) begin
+        // field 0 of the case, cut in its third active line
+        fork
+          source.play(0, case_data.field_word(1));
+        join_none
+        wait_word(case_data.field_word(0) + (vblank + 2) * line_total + line_total - 20);
+        @(posedge vin_clk);
+        repeat (offsets[point]) @(posedge clk_core);
+        #(core_ns / 4.0);
+        if (kind != 1) rst_vin_n = 0;
+        if (kind != 0) rst_core_n = 0;
+        #(kind == 0 ? 8.0 * vin_ns : min_core_reset_ns());
+        source.stop();
+        if (kind == 0) @(negedge vin_clk);
+        else @(negedge clk_core);
+        rst_vin_n = 1;
+        rst_core_n = 1;
+        wait_core_release();
+        if (kind != 0) begin
+          expect_reg(STATUS, 32'hFFFF, 32'h0, "STATUS after rst_core_n");
+          configure(1);
+        end
+
+        // the next field is captured whole; the cut field and rst_vin_n each took a number
+        source.play(0, case_data.field_word(1) + 4);
+        repeat (400) @(posedge clk_core);
         csr_read_reg(FIELD_INFO, info);
-        $display("sweep point %0d: FIELD_INFO 0x%03h after the cut", point, info[8:0]);
+        checks++;
+        if (kind == 0 && int'(info[7:0]) != ((last + 3) & 255))
+          fail($sformatf("sweep point %0d: field sequence %0d after rst_vin_n, expected %0d", point, info[7:0],
+                         (last + 3) & 255));
+        if (kind != 0 && info[7:0] != 0)
+          fail($sformatf("sweep point %0d: field sequence %0d after rst_core_n, expected 0", point, info[7:0]));
+        check_ring(0, int'(info[7:0]) % 4);
+        previous = int'(info[7:0]);
+      end else begin
+        // fields 0 and 1 whole, then rst_vin_n at or before the start of field 2
+        fork
+          source.play(0, first_pixel + 8);
+        join_none
+        wait_word(kind == 3 ? first_pixel - 1 : case_data.field_word(2) + (vblank - 2) * line_total);
+        @(posedge vin_clk);
+        repeat (offsets[point]) @(posedge clk_core);
+        #(core_ns / 4.0);
+        rst_vin_n = 0;
+        #(8.0 * vin_ns);
+        source.stop();
+        @(negedge vin_clk);
+        rst_vin_n = 1;
+        wait_vin_release();
+        check_ring(0, (last + 1) & 3);
+        check_ring(1, (last + 2) & 3);
+
+        // fields 2 and 3 again, whole; a start lost in the FIFO leaves field 3 at five above the
+        // last field before, a counted one at six
+        source.play(case_data.field_word(2), case_data.field_word(4) + 4 - case_data.field_word(2));
+        repeat (400) @(posedge clk_core);
+        csr_read_reg(FIELD_INFO, info);
+        lost = (last + 5) & 255;
+        counted = (last + 6) & 255;
+        checks++;
+        if (int'(info[7:0]) != lost && (kind == 4 || int'(info[7:0]) != counted))
+          fail($sformatf("sweep point %0d: field sequence %0d after rst_vin_n, expected %0d%s", point, info[7:0],
+                         lost, kind == 4 ? "" : $sformatf(" or %0d", counted)));
+        check_ring(2, (int'(info[7:0]) - 1) & 3);
+        check_ring(3, int'(info[7:0]) & 3);
+
+        // the first line of field 4, whose start considers the rebuild of field 2
+        source.play(case_data.field_word(4), (vblank + 1) * line_total + 4);
+        repeat (400) @(posedge clk_core);
+        previous = (int'(info[7:0]) + 1) & 255;
       end
 
-      // the next field is captured whole
-      source.play(0, case_data.field_word(1) + 4);
-      repeat (400) @(posedge clk_core);
-      csr_read_reg(FIELD_INFO, info);
-      checks++;
-      if (int'(info[7:0]) != expected_sequence)
-        fail($sformatf("sweep point %0d: field sequence %0d, expected %0d", point, info[7:0], expected_sequence));
-      check_ring(0, int'(info[7:0]) % 4);
+      // fields from both sides of rst_vin_n never make a rebuild
+      if (kind == 0 || kind >= 3) begin
+        read_status(status);
+        checks++;
+        if (int'(status[15:8]) != completed || status[3])
+          fail($sformatf("sweep point %0d: STATUS 0x%08h, a rebuild ran on fields from both sides of rst_vin_n",
+                         point, status));
+      end
       any_field = 1;
       $display("sweep point %0d: %s at %0d clk_core cycles after a vin edge", point,
-               kind == 0 ? "rst_vin_n" : kind == 1 ? "rst_core_n" : "both resets", offsets[point]);
+               kind == 0 ? "rst_vin_n in a line" : kind == 1 ? "rst_core_n" : kind == 2 ? "both resets" :
+               kind == 3 ? "rst_vin_n at a field start" : "rst_vin_n in blanking", offsets[point]);
     end
 
     // the whole case at the nominal vin period after both resets at the minimum length

@@ -62,14 +62,19 @@ module ids_tb_lane_memory (
   burst_t done_queue [$];
   longint done_at [$];
 
-  // the lane sees ready through its input register, so it shows an accepted request or beat
-  // once more in the next cycle, and that cycle is not a transfer
-  bit request_taken;
-  bit beat_taken;
+  // registered handshake: a ready pulse transfers what the port shows in that cycle, and the
+  // valid of the next cycle is ignored, since the lane sees the pulse through its input register
+  logic request_pulse;
+  logic beat_pulse;
+  logic return_valid;
+  logic done_valid;
+  bit request_ignore;
+  bit beat_ignore;
 
-  // request hold check
-  bit held;
-  logic [40:0] held_payload;
+  // hold checks
+  bit request_held;
+  logic [42:0] held_payload;
+  bit beat_held;
 
   // address windows, in beats: a window serves either reads or writes
   logic [35:0] window_first [$];
@@ -100,11 +105,11 @@ module ids_tb_lane_memory (
       errors++;
       return_delay = 6;
     end
-    mreq_ready = 0;
-    mwr_ready = 0;
-    mret_valid = 0;
+    request_pulse = 0;
+    beat_pulse = 0;
+    return_valid = 0;
     mret_data = '0;
-    mdone_valid = 0;
+    done_valid = 0;
     cycle = 0;
     errors = 0;
     read_beats = 0;
@@ -166,9 +171,10 @@ module ids_tb_lane_memory (
     issue_queue.delete();
     done_queue.delete();
     done_at.delete();
-    held = 0;
-    request_taken = 0;
-    beat_taken = 0;
+    request_held = 0;
+    beat_held = 0;
+    request_ignore = 0;
+    beat_ignore = 0;
   endfunction
 
   function automatic bit overlaps(input burst_t burst, input logic [35:0] first, input logic [35:0] last);
@@ -181,6 +187,12 @@ module ids_tb_lane_memory (
     foreach (done_queue[index]) if (overlaps(done_queue[index], first, last)) return 1;
     return 0;
   endfunction
+
+  // nothing is accepted or sent while the lane's clk_core side is in reset or mflush is high
+  assign mreq_ready = request_pulse && rst_n && !flush;
+  assign mwr_ready = beat_pulse && rst_n && !flush;
+  assign mret_valid = return_valid && rst_n && !flush;
+  assign mdone_valid = done_valid && rst_n && !flush;
 
   always @(posedge clk) begin
     bit accept;
@@ -198,20 +210,29 @@ module ids_tb_lane_memory (
         end
       end
       clear_traffic();
-      mreq_ready <= 0;
-      mwr_ready <= 0;
-      mret_valid <= 0;
-      mdone_valid <= 0;
+      request_pulse <= 0;
+      beat_pulse <= 0;
+      return_valid <= 0;
+      done_valid <= 0;
     end else begin
 
-      // request hold
-      if (held && (!mreq_valid || {mreq_write, mreq_addr, mreq_beats} != held_payload))
-        fail("mreq dropped or changed before mreq_ready");
-      held = mreq_valid && !mreq_ready && !request_taken;
-      held_payload = {mreq_write, mreq_addr, mreq_beats};
+      // request hold, from the first cycle shown to the ready pulse
+      accept = 0;
+      if (request_pulse) begin
+        if (!mreq_valid) fail("mreq_valid low in the cycle of the mreq_ready pulse");
+        else if (request_held && {mreq_write, mreq_addr, mreq_beats, mreq_strb} != held_payload)
+          fail("mreq changed before mreq_ready");
+        accept = mreq_valid;
+        request_held = 0;
+      end else if (!request_ignore) begin
+        if (request_held && (!mreq_valid || {mreq_write, mreq_addr, mreq_beats, mreq_strb} != held_payload))
+          fail("mreq dropped or changed before mreq_ready");
+        request_held = mreq_valid;
+        held_payload = {mreq_write, mreq_addr, mreq_beats, mreq_strb};
+      end
 
       // request rules
-      if (mreq_valid && !request_taken) begin
+      if (mreq_valid && !request_ignore && !request_pulse) begin
         if (32'(mreq_addr[7:0]) + 32'(mreq_beats) > 255)
           fail($sformatf("burst at beat 0x%0h of %0d beats crosses 4 KiB", mreq_addr, mreq_beats + 1));
         if (!mreq_write) begin
@@ -225,8 +246,6 @@ module ids_tb_lane_memory (
                            collect.size(), collect_last ? "" : " without the last"));
         end
       end
-      accept = mreq_valid && mreq_ready && !request_taken;
-      request_taken = accept;
 
       if (accept && !mreq_write) begin
         if (overlaps_pending(mreq_addr, mreq_addr + 36'(mreq_beats)))
@@ -258,9 +277,16 @@ module ids_tb_lane_memory (
         write_beats += burst.beats;
       end
 
-      // write beats
-      beat_in = mwr_valid && mwr_ready && !beat_taken;
-      beat_taken = beat_in;
+      // write beats, held from the first cycle shown to the ready pulse
+      beat_in = 0;
+      if (beat_pulse) begin
+        if (!mwr_valid) fail("mwr_valid low in the cycle of the mwr_ready pulse");
+        beat_in = mwr_valid;
+        beat_held = 0;
+      end else if (!beat_ignore) begin
+        if (beat_held && !mwr_valid) fail("mwr_valid dropped before mwr_ready");
+        beat_held = mwr_valid;
+      end
       if (beat_in) begin
         if (collect_last && !accept) fail("write beat of a later burst before the request was accepted");
         if (collect.size() >= 16) fail("write burst of more than 16 beats");
@@ -281,9 +307,9 @@ module ids_tb_lane_memory (
       if (done_at.size() > 0 && done_at[0] <= cycle) begin
         void'(done_at.pop_front());
         void'(done_queue.pop_front());
-        mdone_valid <= 1;
+        done_valid <= 1;
       end else begin
-        mdone_valid <= 0;
+        done_valid <= 0;
       end
 
       // return beats: the slot taken now reaches the lane return_delay edges later
@@ -303,11 +329,17 @@ module ids_tb_lane_memory (
         return_line_valid[return_delay - 1] = 1;
         return_line_data[return_delay - 1] = read_beat(entry.addr);
       end
-      mret_valid <= return_line_valid[0];
+      return_valid <= return_line_valid[0];
       mret_data <= return_line_valid[0] ? return_line_data[0] : POISON;
 
-      mreq_ready <= $urandom_range(99) < request_ready_pct;
-      mwr_ready <= (region_beats < WRITE_REGION) && ($urandom_range(99) < write_ready_pct);
+      // a pulse is decided from the valid of a cycle that is not ignored, and the cycle of a
+      // pulse and the one after it are ignored
+      request_pulse <= !request_pulse && !request_ignore && mreq_valid &&
+                       $urandom_range(99) < request_ready_pct;
+      beat_pulse <= !beat_pulse && !beat_ignore && mwr_valid && region_beats < WRITE_REGION &&
+                    $urandom_range(99) < write_ready_pct;
+      request_ignore = request_pulse;
+      beat_ignore = beat_pulse;
     end
   end
 

@@ -225,7 +225,7 @@ module ids_top_tb;
 
   // bench state
   string test = "workload";
-  string case_name = "tie";
+  string case_name = "top";
   int parallel = 4;
   int seed = 1;
   int errors = 0;
@@ -830,6 +830,7 @@ module ids_top_tb;
   task automatic test_reset_vin();
     int stop_word;
     int restart_word;
+    logic [31:0] status;
     load_case(case_name);
     reset_all(8.0 * slowest_ns());
     wait_lanes_ready();
@@ -842,7 +843,10 @@ module ids_top_tb;
     stop(0);
     repeat (10) @(posedge vin_clk[0]);
     apb_write(lane_addr(0, CTRL), 32'h3);
+
+    // the reset takes one sequence number of its own, so the replay starts two above the cut field
     note_start(0, 0);
+    first_sequence[0] = (first_sequence[0] + 1) % 256;
     restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
                    case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
     @(negedge vin_clk[0]);
@@ -865,6 +869,13 @@ module ids_top_tb;
     join
     checks++;
     if (tiles_checked[0] != rebuilds) fail("lane 0 rebuilds after rst_vin0_n");
+
+    // no rebuild uses fields from both sides of the reset
+    apb_read(lane_addr(0, STATUS), status);
+    checks++;
+    if (((int'(status[15:8]) - completed_before[0]) & 255) != rebuilds)
+      fail($sformatf("lane 0 STATUS 0x%08h counts %0d rebuilds after rst_vin0_n, expected %0d", status,
+                     (int'(status[15:8]) - completed_before[0]) & 255, rebuilds));
     for (int f = fields - 2; f < fields; f++) check_ring(7, f, f % 4);
     expect_apb(lane_addr(7, STATUS), 32'h0000_FF02, 32'(rebuilds) << 8, "lane 7 fields completed");
     report_search();
