@@ -142,11 +142,18 @@ module ids_lane_regs (
         default: begin
         end
       endcase
-      if (csr_addr[7:5] == 3'b001) begin
-        shadow_hcoef[32 * csr_addr[4:0] +: 32] <= csr_wdata;
+
+      // coefficient words by a constant select, since a register-indexed part-select
+      // on the left was translated wrongly on the way to the mutant simulation
+      for (int word = 0; word < 32; word++) begin
+        if (csr_addr == 8'(32 + word)) begin
+          shadow_hcoef[32 * word +: 32] <= csr_wdata;
+        end
       end
-      if (csr_addr[7:4] == 4'b0100) begin
-        shadow_vcoef[32 * csr_addr[3:0] +: 32] <= csr_wdata;
+      for (int word = 0; word < 16; word++) begin
+        if (csr_addr == 8'(64 + word)) begin
+          shadow_vcoef[32 * word +: 32] <= csr_wdata;
+        end
       end
     end
   end

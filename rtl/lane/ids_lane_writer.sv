@@ -388,7 +388,11 @@ module ids_lane_writer (
           end else if ((outstanding == '0) && (!field_whole || field_marked)) begin
             current_buffer <= next_sequence[1:0];
             buffer_complete[next_sequence[1:0]] <= 1'b0;
-            buffer_sequence[8 * next_sequence[1:0] +: 8] <= next_sequence;
+            for (int slot = 0; slot < 4; slot++) begin
+              if (next_sequence[1:0] == 2'(slot)) begin
+                buffer_sequence[8 * slot +: 8] <= next_sequence;
+              end
+            end
             buffer_parity[next_sequence[1:0]] <= marker_parity;
             field_sequence <= next_sequence;
             field_parity <= marker_parity;
