@@ -188,7 +188,8 @@ the second cycle after the pulse.
 
 Reads. Each lane owns a 64-beat return region in the top. The lane keeps its
 own count of free return space: a request reserves ``mreq_beats + 1`` beats
-and each beat received on ``mret_valid`` frees one. A lane presents a read
+in the cycle it is first shown, and each beat received on ``mret_valid``
+frees one; a beat and a reservation in one cycle both apply. A lane presents a read
 only when the count covers it, so a read at the head of ``mreq`` is never
 refused for lack of space, and the top accepts it without looking at the
 region. While ``mret_pull`` is high the top sends the lane's beats in the
@@ -207,7 +208,9 @@ The order between a lane's reads and writes is free. A field buffer is read
 back only after every write burst of it has had its ``mdone_valid``.
 
 While ``mflush`` is high the top accepts nothing from the lane, sends no
-return beat and no ``mdone_valid``. The lane drops its partial bursts and
+return beat and no ``mdone_valid``. ``mflush`` stays high for at least 4
+clk_core cycles, and the top never accepts a request, or grants a beat,
+that the lane was showing when ``mflush`` rose. The lane drops its partial bursts and
 pending requests, resets its return-space and write-completion counts, and
 marks the fields in progress as failed. The top raises ``mflush`` in the
 first clk_core cycle after it sees ``rst_fab_n`` asserted and lowers it only
@@ -320,12 +323,15 @@ rst_vin_n  8 vin_clk    Input formatter and the FIFO's write side clear. The
                         input until the next field start and the field in
                         capture is marked failed.
 rst_core_n 8 clk_core,  Every lane's clk_core logic, the arbiter, the
-           8 clk_fab,   buses, the clk_core sides of every buffer and the
-           8 pclk and   csr bridge's clk_core side clear. The clk_fab side
-           8 vin_clk    finishes each issued AXI burst, drops the responses
-                        still owed to earlier requests (counted in clk_fab,
-                        so late responses are dropped after the release
-                        too) and accepts no new request until they have
+           8 clk_fab,   buses, the clk_core sides of every buffer, the
+           8 pclk and   count of write responses not yet sent as
+           8 vin_clk    ``mdone_valid`` and the csr bridge's clk_core side
+                        clear, and every ring buffer becomes incomplete.
+                        The clk_fab side finishes each issued AXI burst,
+                        drops the responses still owed to earlier requests,
+                        every AR and AW shown on the port included (counted
+                        in clk_fab, so late responses are dropped after the
+                        release too) and accepts no new request until they have
                         all arrived. The FIFO's vin side clears through a
                         synchronized copy. A pending APB access to a lane
                         completes with PSLVERR.
