@@ -274,7 +274,7 @@ Addr   Name            Acc  S Description
                               is running. Bits 15:8 fields completed, bits
                               23:16 fields failed (both wrap, cleared by
                               rst_core_n).
-0x02   SEARCH_MAX     RW     Longest block search in cycles since it was
+0x02   SEARCH_MAX      RW     Longest block search in cycles since it was
                               last written, bits 11:0. Any write clears it.
 0x03   IN_WIDTH        RW   S Active pixels per line, multiple of 8, 64 to
                               1920. Reset 1920.
@@ -290,20 +290,23 @@ Addr   Name            Acc  S Description
 0x09   RING_BASE       RW   S Byte address bits 39:24 of the field ring.
                               Reset 0.
 0x0A   TILE_BASE0      RW   S Byte address bits 39:12 of tile buffer 0.
+                              Reset 0.
 0x0B   TILE_BASE1      RW   S Byte address bits 39:12 of tile buffer 1.
+                              Reset 0.
 0x0C   TILE_STRIDE     RW   S Beats from one output line to the next,
                               bits 11:0. Reset 160.
 0x0D   POOR_SAD        RW   S Poor-match threshold, bits 12:0. Reset 1024.
 0x0E   FIELD_INFO      RO     Bits 7:0 sequence number of the last field
                               captured, bit 8 its parity (1 = bottom).
-0x20 + HCOEF_p          RW   S Horizontal phase p (0 to 15): taps 4k to
-2p + k                        4k+3 in bytes 0 to 3, k = 0 or 1; each tap is
-                              signed 8 bit. Reset: phase 0 is 0, 0, 0, 64,
-                              0, 0, 0, 0 (tap 3 is the centre), others as
-                              phase 0.
-0x40 + VCOEF_p          RW   S Vertical phase p: taps 0 to 3 in bytes 0 to
-p                             3, signed 8 bit. Reset 0, 64, 0, 0 for every
-                              phase (tap 1 is the centre).
+0x20   HCOEF           RW   S Horizontal phase p (0 to 15), word 0x20 +
+                              2p + k (k = 0 or 1) holds taps 4k to 4k+3 in
+                              bytes 0 to 3, each signed 8 bit. Reset: phase
+                              0 is 0, 0, 0, 64, 0, 0, 0, 0 (tap 3 is the
+                              centre), others as phase 0.
+0x40   VCOEF           RW   S Vertical phase p, word 0x40 + p holds taps 0
+                              to 3 in bytes 0 to 3, signed 8 bit. Reset 0,
+                              64, 0, 0 for every phase (tap 1 is the
+                              centre).
 ====== =============== ==== = ================================================
 
 Reset of one domain
@@ -374,7 +377,7 @@ CSR write during a field start        The field start uses the working set
 COMMIT in the cycle of a field start  The commit waits for the next field
                                       start.
 Equal SADs                            The candidate with the smaller
-                                      |dx| + |dy| wins, then the first in
+                                      ``|dx| + |dy|`` wins, then the first in
                                       scan order.
 APB access and lane reset             PSLVERR if the reset is seen first in
                                       pclk, otherwise served.

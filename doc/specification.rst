@@ -357,7 +357,8 @@ search_len_valid,        out   cycles of each block search
 search_len[11:0]
 search_done              out   pulse after the field's last vector
 interp_block_done        in    pulse per interpolated block
-wi_rd_valid, wi_rd_field, in   window read request
+wi_rd_valid,             in    window read request
+wi_rd_field,
 wi_rd_line[9:0],
 wi_rd_word[7:0]
 wi_rd_ready              out
@@ -390,7 +391,8 @@ job_vcoef[511:0]         in    phase p, tap t at bits 8 (4p+t) upwards
 vec_valid, vec_dx,       in
 vec_dy, vec_poor
 interp_block_done        out
-wi_rd_valid, wi_rd_field, out
+wi_rd_valid,             out
+wi_rd_field,
 wi_rd_line, wi_rd_word
 wi_rd_ready              in
 wi_rd_rvalid, wi_rd_data in
