@@ -31,7 +31,9 @@ Serious findings
      - FIGURE search_cycles in both benches against the locked goal of
        560; lane bench cases against the model, which scores every
        candidate of every block.
-     - PENDING
+     - Run: every lane and top bench run prints search_cycles 556 and
+       checks it against 17 x 32 + ceil(17/P) and 560; tiles match the
+       model in every case.
    * - DR-2
      - A 16-pixel refill beat of one line is two words in one window macro,
        so read return misses the 7-cycle bound.
@@ -40,7 +42,9 @@ Serious findings
        search read-ahead (specification, "Window").
      - Top bench: beat arrival at most six cycles after mret_pull at the
        lane ports.
-     - PENDING
+     - Run in part: the lane bench's texture case returns beats 6 cycles
+       after their pull. The bound inside the top is not observed from
+       the ports.
    * - DR-3
      - rst_vin_n alone with write pointer 37 and read pointer 30 leaves a
        FIFO that reports 98 words.
@@ -48,7 +52,8 @@ Serious findings
        clear together; the writer drops input and fails the field.
      - Lane bench: rst_vin_n and rst_core_n alone in mid-traffic and at
        minimum length in each cycle of a FIFO transfer.
-     - PENDING
+     - Run: lane reset_vin, reset_core, reset_min; top registers. All
+       pass.
    * - DR-4
      - rst_fab_n alone leaves reservations held and writes awaiting B, or
        credits late responses to new requests.
@@ -56,7 +61,7 @@ Serious findings
        lanes see mflush; owed responses are counted in clk_fab.
      - Top bench: rst_fab_n and rst_core_n alone during bursts, followed
        by a correct field.
-     - PENDING
+     - Run: top reset_core and reset_fab, lane flush. All pass.
    * - DR-5
      - rst_apb_n between the synchronized request and its capture clears
        address and data, so the core writes 0 to register 0 of lane 0.
@@ -64,21 +69,25 @@ Serious findings
        acknowledge are reset.
      - Top bench: rst_apb_n in each cycle of a csr write crossing, and
        rst_core_n during a read.
-     - PENDING
+     - Run: top registers (rst_apb_n in each pclk cycle of a lane write).
+       Passes.
    * - DR-6
      - Lockup latches placed where a later clock feeds an earlier one miss
        the hazard of vin into clk_core (about -170 ps of hold at FF).
      - A lockup latch at every change of domain in a chain.
      - Shift-mode hold at SS, TT and FF in the sign-off run of both levels,
        and the scan shift simulation (first full pass).
-     - NOT RUN: needs the routed layout
+     - Written: scan stitching with a lockup latch at each change of
+       domain and the shift simulation (make scan), which flushes all 72
+       chains of the placed levels. Shift-mode hold waits for the routed
+       levels.
    * - DR-7
      - A field start between writes of tile width and stride writes lines
        past the tile buffer.
      - Shadow registers copied as one set at the first field start after
        commit, with commit-pending status.
      - Lane bench: a field start in the middle of a reconfiguration.
-     - PENDING
+     - Run: lane commit. Passes.
    * - DR-8
      - An AW held at the head of one in-order queue blocks every read, and
        the lane's beats depend on its reads.
@@ -86,14 +95,16 @@ Serious findings
        region, separate read and write queues.
      - Top bench workload with slow tile writes on every lane, watchdog
        and search_cycles at most 560; protocol model.
-     - PENDING
+     - Run: top workload (30% W ready, up to 400 cycles to each B).
+       Passes; protocol model progress runs pass.
    * - DR-9
      - The 930 um clk_core trunk with RVT or LVT repeaters takes 390 to
        490 ps against 330.
      - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6.
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - NOT RUN: needs the routed layout
+     - Written: scripts/flat_timing.tcl measures insertion and skew flat
+       across the levels; waits for the routed top.
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -101,7 +112,8 @@ Serious findings
        the lane has no test clock port.
      - Flat shift-mode hold across the lane boundary at FF and the
        hold-buffer report by cause (first full pass).
-     - NOT RUN: needs the routed layout
+     - Written: scripts/flat_timing.tcl (shift mode, FF); waits for the
+       routed top.
 
 Minor findings
 --------------
@@ -122,46 +134,47 @@ Minor findings
        "Window").
      - Lane bench case with extreme vectors in consecutive blocks against
        the model.
-     - PENDING
+     - Run: lane case extreme. Passes.
    * - DR-12
      - Five field-n lines per block row give 207 MB/s, not 187.
      - Figures corrected.
      - Memory traffic count of the top bench's workload.
-     - PENDING
+     - Run: the top workload prints the AXI beat counts; they are not
+       compared with the 207 MB/s figure.
    * - DR-13
      - Four window macros stack to 86.4 um against the 81 um of the lane's
        north half.
      - Window columns against the north edge, line-history macros in a row
        below.
      - Floorplan check in CI (macro places and orientations).
-     - PENDING
+     - Run: make check-floorplan-lane on lane-place-3. Passes.
    * - DR-14
      - The top outline only reaches 62% with a strip of about 85 um.
      - The die is set from measured areas at RTL freeze.
      - Utilization script and the die area.
-     - PENDING
+     - Run: make check-floorplan-top on top-place-2 (62.2%). Passes.
    * - DR-15
      - 2% of IR drop for the top was tight while the lane drops about 0.2%.
      - 0.5% lane and 2.5% top, bumps about 40 um apart.
      - signoff ir at both levels (first full pass).
-     - NOT RUN: needs the routed layout
+     - Not run: needs the routed levels.
    * - DR-16
      - A flat 40% outside the lane understates the video and scan ports.
      - Strip-facing ports take 40%; video and scan ports derive from the
        top's budgets plus the top's wire.
      - Flat timing across the hierarchy (first full pass).
-     - NOT RUN: needs the routed layout
+     - Not run: needs the routed levels (flat timing).
    * - DR-17
      - Holding PREADY low during a lane reset hangs the processor.
      - The access completes with PSLVERR.
      - Top bench: a lane register access during rst_core_n.
-     - PENDING
+     - Run: top reset_core (PSLVERR during rst_core_n). Passes.
    * - DR-18
      - Only the found vector's SAD exists, not the smoothed vector's.
      - The interpolator recomputes it from the window pixels it reads.
      - Lane bench cases on both sides of the poor-match threshold against
        the model.
-     - PENDING
+     - Run: lane case threshold. Passes.
 
 Second review
 -------------
@@ -186,7 +199,8 @@ Second review
        master").
      - Top bench: rst_core_n during write bursts, with the memory model
        checking WLAST, strobes and valid stability; protocol model.
-     - PENDING
+     - Run: top reset_core (zero-strobe W beats after the reset, WLAST
+       checked). Passes; protocol model.
    * - DR-20
      - A read waiting at mreq for return space blocks the tile write behind
        it; the filters stop, no space frees and the lane hangs.
@@ -194,7 +208,8 @@ Second review
        the space is reserved, so the top accepts reads without a region
        check and a ready write goes first.
      - Protocol model (deadlock) and the top bench's slow-write workload.
-     - PENDING
+     - Run: protocol model (25 runs of make model pass, the no-space-
+       check variant fails); top workload passes.
    * - DR-21
      - A lane is not told of a clk_fab reset and waits for flushed beats,
        reads and mdone responses.
@@ -202,7 +217,7 @@ Second review
        reset recovery; the lane drops partial bursts, clears its counts and
        fails the fields in progress.
      - Lane bench run with mflush; top bench run with rst_fab_n.
-     - PENDING
+     - Run: lane flush, top reset_fab. Pass.
    * - DR-22
      - Responses owed before rst_core_n arrive after its release and are
        taken as the data of new requests of the same ID.
@@ -210,7 +225,8 @@ Second review
        rst_fab_n; after rst_core_n they are dropped and new requests wait
        until the counts are zero.
      - Top bench: rst_core_n with long memory latency across the release.
-     - PENDING
+     - Run: top reset_core (owed read data returned after the reset must
+       not reach a tile). Passes.
    * - DR-23
      - An asynchronously asserted reset clears one side of a crossing
        inside the setup window of the partner domain's running logic.
@@ -220,7 +236,8 @@ Second review
        while it is high (specification, "Design rules").
      - Sign-off crossings check (the raw reset reaches only synchronizer
        chains) and the reset sweeps of both benches.
-     - PENDING
+     - Run in part: the reset sweeps of both benches pass. The crossings
+       check of sign-off needs the final netlist.
    * - DR-24
      - A field cut by rst_vin_n spoils the three rebuilds it serves, but
        only the field in progress is marked failed.
@@ -229,4 +246,5 @@ Second review
        of alternating parity, otherwise the field fails and the previous
        tile stays (specification, "Field ring" and "Rebuild schedule").
      - Lane bench rst_vin_n run; the parity case of the model.
-     - PENDING
+     - Run: lane reset_vin and reset_min (no rebuild spans a vin reset).
+       Pass.
