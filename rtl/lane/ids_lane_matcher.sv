@@ -96,10 +96,11 @@ module ids_lane_matcher #(
     return (value == 5'd20) ? 5'd0 : value + 5'd1;
   endfunction
 
-  function automatic logic block_ready(input logic [7:0] row, input logic [7:0] column);
+  // a block is ready once its band is in and its last column is written
+  function automatic logic block_ready(input logic [7:0] row, input logic [7:0] column, input logic [7:0] band, input logic [7:0] written, input logic [7:0] total_columns, input logic [7:0] total_rows);
     logic [8:0] needed;
     needed = 9'(column) + 9'(SPAN + 1);
-    return running && (row < rows) && (load_band == row) && ((9'(load_columns) >= needed) || (load_columns == columns));
+    return (row < total_rows) && (band == row) && ((9'(written) >= needed) || (written == total_columns));
   endfunction
 
   always_comb begin
@@ -126,8 +127,8 @@ module ids_lane_matcher #(
     end
   end
 
-  assign current_ready = block_ready(current_row, current_column);
-  assign successor_ready = block_ready(successor_row, successor_column);
+  assign current_ready = running && block_ready(current_row, current_column, load_band, load_columns, columns, rows);
+  assign successor_ready = running && block_ready(successor_row, successor_column, load_band, load_columns, columns, rows);
   assign search_row = current_row;
   assign search_column = current_column;
 

@@ -67,6 +67,10 @@ module ids_lane_matcher_reader #(
     return 3'(sum);
   endfunction
 
+  function automatic logic [6:0] word_address(input logic [2:0] row, input logic [4:0] column_slot);
+    return 7'(row * 7'd21) + 7'(column_slot);
+  endfunction
+
   function automatic logic [4:0] slot_step(input logic [4:0] value);
     if (FIELD) begin
       return (value == 5'd20) ? 5'd0 : value + 5'd1;
@@ -76,7 +80,6 @@ module ids_lane_matcher_reader #(
   endfunction
 
   assign request = (mode == READING) && (ahead < 3'd4);
-  assign address = 7'(line_row * 7'd21) + 7'(slot);
   assign landed = ahead - 3'(inflight);
   assign write_enable = inflight;
   assign enter_current = (mode == WAIT_CURRENT) && current_ready;
@@ -129,6 +132,7 @@ module ids_lane_matcher_reader #(
       slot_start <= current_slot;
       row_mod6 <= current_row_mod6;
       line_row <= line_row_of(current_row_mod6, 5'd0);
+      address <= word_address(line_row_of(current_row_mod6, 5'd0), current_slot);
     end else if (enter_successor) begin
       row_index <= 5'd0;
       word_index <= 5'd0;
@@ -136,15 +140,18 @@ module ids_lane_matcher_reader #(
       slot_start <= successor_slot;
       row_mod6 <= successor_row_mod6;
       line_row <= line_row_of(successor_row_mod6, 5'd0);
+      address <= word_address(line_row_of(successor_row_mod6, 5'd0), successor_slot);
     end else if (grant) begin
       if (word_index == 5'(LAST_WORD)) begin
         word_index <= 5'd0;
         slot <= slot_start;
         row_index <= row_index + 5'd1;
         line_row <= line_row_of(row_mod6, row_index + 5'd1);
+        address <= word_address(line_row_of(row_mod6, row_index + 5'd1), slot_start);
       end else begin
         word_index <= word_index + 5'd1;
         slot <= slot_step(slot);
+        address <= word_address(line_row, slot_step(slot));
       end
     end
   end

@@ -56,7 +56,7 @@ module ids_lane_search_loader #(
   logic [7:0]         column;
   logic [4:0]         column_slot;
   logic signed [13:0] interp_ahead;
-  logic [6:0]         outstanding;
+  logic [8:0]         outstanding;
   logic [3:0]         issue_pair;
   logic               issue_field;
   logic [3:0]         issue_word;
@@ -74,7 +74,6 @@ module ids_lane_search_loader #(
   logic               band_allowed;
   logic               last_request;
 
-  assign band_words = (columns > 8'(SPAN)) ? 4'(SPAN + 1) : columns[3:0];
   assign load_band = band;
   assign interp_open = interp_ahead < 14'(signed'({6'd0, columns}));
 
@@ -92,7 +91,7 @@ module ids_lane_search_loader #(
   assign rd0_req_beats = (state == BAND_ISSUE) ? burst - 4'd1 : 4'd0;
   assign accept = rd0_req_valid && rd0_req_ready;
   assign last_request = issue_field && (issue_pair == pair_high);
-  assign drained = (outstanding == 7'd0) && !fill_busy;
+  assign drained = (outstanding == 9'd0) && !fill_busy;
 
   // the slot of column x is reused by x + 21, so x - 21 must be behind the search and the interpolator
   assign column_allowed = ((band == rows) || (search_row != band) || (9'(column) <= 9'(search_column) + 9'(SPAN + 1)))
@@ -163,6 +162,12 @@ module ids_lane_search_loader #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      band_words <= (columns > 8'(SPAN)) ? 4'(SPAN + 1) : columns[3:0];
+    end
+  end
+
   // interpolator progress against the band; a band moves it back by one block row
   always_ff @(posedge clk) begin
     if (!rst_n || job_abort) begin
@@ -176,9 +181,9 @@ module ids_lane_search_loader #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_abort || job_start) begin
-      outstanding <= 7'd0;
+      outstanding <= 9'd0;
     end else begin
-      outstanding <= outstanding + (accept ? 7'(rd0_req_beats) + 7'd1 : 7'd0) - 7'(rd0_ret_valid);
+      outstanding <= outstanding + (accept ? 9'(rd0_req_beats) + 9'd1 : 9'd0) - 9'(rd0_ret_valid);
     end
   end
 
