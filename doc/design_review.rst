@@ -6,6 +6,8 @@ finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Findings DR-1 to DR-18
 come from the first review of the plan. Findings DR-19 to DR-24 come from a
 second review of the plan and were checked against the design as built.
+DR-25 was found while the matcher was designed and changes the plan's
+matcher.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
 
@@ -248,3 +250,32 @@ Second review
      - Lane bench rst_vin_n run; the parity case of the model.
      - Run: lane reset_vin and reset_min (no rebuild spans a vin reset).
        Pass.
+
+Design changes
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-25
+     - At P = 2 the plan's column pass takes ceil(17/2) = 9 cycles after
+       the 544 of the rows, and with a pipeline of up to 11 a block takes
+       564 cycles against the limit of 560, so P = 2, which the plan
+       accepts, cannot meet it. The column pass also needs a second copy
+       of the column words.
+     - An edge unit scores the candidates at dx = +16P in the last step of
+       each row from the same window registers and keeps its own best,
+       merged after the last row with the row pass winning ties, so the
+       tie order of the specification holds. The matcher has P + 1 units
+       of 32 differences (specification, "Matcher").
+     - FIGURE search_cycles in both benches at P = 4; the tie and extreme
+       cases against the model.
+     - Run at P = 4: 556 cycles, tie and extreme cases pass. P = 2 and 3
+       were run only in the unit's own test outside the repository (559
+       and 557 cycles).

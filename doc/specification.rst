@@ -240,8 +240,14 @@ Each of the P units sums 32 absolute differences of 8-bit luma. A cycle
 scores P candidates of adjacent dx. The P scores go through a pipelined
 minimum with its index, and only the running best compare-and-update is a
 one-cycle loop. The row pass takes 17 x 32 cycles (at any P, since each row
-has 32P candidates) and the column pass ``ceil(17 / P)`` cycles, plus a
-pipeline of at most 11 cycles: at most 560 cycles a block. The cycle count
+has 32P candidates). The 17 candidates at dx = M are scored by an edge unit,
+a further unit of 32 differences that works in the last step of each row
+from the same window registers and keeps a running best of its own; the two
+results are merged after the last row, the row pass winning a tie, so the
+choice is that of the scan order above. With a pipeline of at most 11
+cycles a block takes at most 555 cycles at any P. A separate column pass
+would add ``ceil(17 / P)`` cycles, 9 at P = 2, which would put P = 2 over
+560 (see the design review). The cycle count
 of each block, from the first window read to the vector's output, is sent to
 the register block for SEARCH_MAX.
 
