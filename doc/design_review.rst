@@ -29,7 +29,8 @@ Serious findings
        slots.
      - Rows over dx = -16P to 16P-1 (544 cycles), a 17-candidate column
        pass at dx = +16P (5 cycles at P = 4), pipeline at most 11 cycles
-       (specification, "Matcher").
+       (specification, "Matcher"). The column pass was later replaced by
+       an edge unit (DR-25).
      - FIGURE search_cycles in both benches against the locked goal of
        560; lane bench cases against the model, which scores every
        candidate of every block.
