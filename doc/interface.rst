@@ -212,8 +212,8 @@ return beat and no ``mdone_valid``. ``mflush`` stays high for at least 4
 clk_core cycles, and the top never accepts a request, or grants a beat,
 that the lane was showing when ``mflush`` rose. The lane drops its partial bursts and
 pending requests, resets its return-space and write-completion counts, and
-marks the fields in progress as failed. The top raises ``mflush`` in the
-first clk_core cycle after it sees ``rst_fab_n`` asserted and lowers it only
+marks the fields in progress as failed. The top raises ``mflush`` at the
+lane port two clk_core cycles after it sees ``rst_fab_n`` asserted and lowers it only
 after the clk_fab side has left reset and every queue and buffer region of
 the lane is empty.
 

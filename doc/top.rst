@@ -33,27 +33,67 @@ one Gray pointer through ``ids_sync`` and one further register.
 Lane handshakes
 ---------------
 
-Every lane port is registered inside the lane, so a lane learns of
-``mreq_ready`` or ``mwr_ready`` one cycle after the transfer. Its request or
-beat is still on the port in that cycle. The top therefore captures each
-lane's request and write beat in a slot register above the lane, and after
-a transfer it ignores the lane's valid in the cycle of the ready and in the
-next one. The lane must show its next request or beat, or none, from the
-second cycle after the ready. The timing of one request is:
+Every lane port is registered inside the lane, and every top signal at a
+lane port is driven or captured by a register in the strip above that lane.
+The die is 1,335 um wide, so lane 0 and lane 7 stand about 590 um from the
+middle of the strip, where the arbiter, the buses and the buffers are. A
+path between a lane's register and the middle therefore passes one more
+register on the way, so that no path crosses more than about 340 um of the
+strip in one cycle. For lane-specific signals this is a relay register for
+each lane. For the return data, the write data and the csr bus it is one
+register for each half of the lane row (lanes 0 to 3 and 4 to 7), at the
+middle of that half.
+
+========================= ======================== ============================
+Signal                    Register above the lane  Between it and the middle
+========================= ======================== ============================
+``mreq_*`` (in)           request capture          request relay
+``mreq_ready``            ``mreq_ready``           ready relay
+``mwr_valid`` (in)        beat capture             beat relay
+``mwr_data``,             beat capture             half-row write stage
+``mwr_last`` (in)
+``mwr_ready``             ``mwr_ready``            ready relay
+``mret_pull`` (in)        pull capture             pull relay
+``mret_valid``,           ``mret_*``               half-row return stage
+``mret_data``
+``mdone_valid``           ``mdone_valid``          completion relay
+``mflush``                ``mflush``               flush relay
+``csr_valid``,            ``csr_*``                half-row csr stage
+``csr_write``,
+``csr_addr``,
+``csr_wdata``
+``csr_rvalid``,           answer capture           half-row answer stage
+``csr_rdata`` (in)
+========================= ======================== ============================
+
+A lane learns of ``mreq_ready`` or ``mwr_ready`` one cycle after the
+transfer, so its request or beat is still on the port in that cycle. The
+top ignores the lane's valid in the cycle of the ready and in the next one.
+The lane must show its next request or beat, or none, from the second cycle
+after the ready. The capture and relay registers copy the port every cycle.
+The slot in the middle of the strip is loaded from the relay, and after an
+accept it stays closed for five cycles, which covers the two cycles of the
+ready on its way out, the two ignored cycles at the port and the two
+cycles of capture and relay on the way back in. The timing of one request
+is:
 
 ===== ==========================================================
 Cycle Event
 ===== ==========================================================
 t     the lane shows ``mreq_valid``
-t+1   the slot above the lane holds the request; the arbiter picks it
-t+2   accepted register; the entry is written into its queue at the end
-t+3   ``mreq_ready`` at the lane port (the transfer)
-t+4   ignored: the lane has only now registered the ready
-t+5   the lane's next request is taken
+t+1   request capture above the lane
+t+2   request relay
+t+3   the slot holds the request; the arbiter picks it
+t+4   accepted register; the entry is written into its queue at the end
+t+5   ready relay
+t+6   ``mreq_ready`` at the lane port (the transfer)
+t+7   ignored: the lane has only now registered the ready
+t+8   the lane's next request is on the port
+t+10  the next request reaches the slot, which has just reopened
 ===== ==========================================================
 
-A lane can thus transfer one request, or one write beat, every five cycles.
-That is 4.75 GB/s of write beats for each lane against the 311 MB/s a lane
+A lane can thus transfer one request, or one write beat, every eight cycles.
+That is 2.97 GB/s of write beats for each lane against the 311 MB/s a lane
 needs.
 
 Request arbiter and queues
@@ -67,6 +107,14 @@ the eight entries are used in steady flow. A read is taken without a region chec
 reserves its own return space. A write is taken only once the beat that
 carried ``mwr_last`` has been written into the lane's write region, so all
 beats of the burst are in the buffer before the request enters its queue.
+
+The captures above the lane take nothing while ``mflush`` is high at the
+port, and the slots load nothing while the flush state is set in the middle
+of the strip. A request or beat that the lane showed just before ``mflush``
+rose reaches the relay at most three cycles after the flush state was set.
+The flush state stays set for at least the minimum length of ``rst_fab_n``
+(8 clk_fab cycles, about 12 clk_core cycles), so such a request is never
+taken.
 
 Reads and writes cross to clk_fab in separate queues of eight register
 entries. Each side keeps a 4-bit pointer and sends it to the other side in
@@ -86,10 +134,14 @@ Write bus and write buffer
 --------------------------
 
 The write bus grants one beat a cycle, round robin over the lanes whose slot
-holds a beat and whose region has space. The grant register selects the
-beat in one register for each half of the lane row (lanes 0 to 3 and 4 to
-7), and a second register in the middle of the strip writes it into the
-buffer. Each lane has a grant pointer, counted when a beat is granted, and a
+holds a beat and whose region has space. The slot holds only the beat's
+valid. The beat itself stays in the capture register above the lane, which
+holds it while the lane holds it on the port. The grant register is copied
+to the middle of each half of the lane row, where it selects the beat into
+that half's register one cycle later. A register in the middle of the strip
+then writes it into the buffer. The beat is taken from the capture register
+two cycles after the grant, while ``mwr_ready`` is on its way out, so the
+lane still shows it. Each lane has a grant pointer, counted when a beat is granted, and a
 fill pointer, counted when it is written. The region has space while the
 grant pointer is less than 32 beats ahead of the drain pointer that returns
 from clk_fab.
@@ -129,38 +181,46 @@ a 7-bit fill pointer in clk_fab, sent to clk_core in Gray code, and a 7-bit
 drain pointer in clk_core. The drain pointer does not cross, since the lanes
 reserve their space.
 
-The return bus serves one beat a cycle, round robin over the lanes whose
-pull register is set and whose region is not empty. The beat goes through
-one register for each half of the lane row and then to the register above
-its lane, which drives ``mret_valid`` and ``mret_data``. A beat reaches the
-lane port exactly six cycles after the ``mret_pull`` it was picked on, so a
-beat can arrive up to five cycles after the pull falls.
+The return bus serves one beat a cycle, round robin over the lanes whose pull
+relay is set and whose region is not empty. ``mret_pull`` is captured above
+the lane and passes a relay register before the arbiter sees it. The beat
+goes from the buffer output register through one register for each half of
+the lane row and then to the register above its lane, which drives
+``mret_valid`` and ``mret_data``. A beat reaches the lane port exactly seven
+cycles after the ``mret_pull`` it was picked on, so a beat can arrive up to
+six cycles after the pull falls. That is the limit the lane is built for.
 
 ==== ======================================================= ===============
 Step Cycle in which the value is held                        Budget count
 ==== ======================================================= ===============
 t    ``mret_pull`` at the lane port
-t+1  pull register above the lane; the arbiter picks a lane
-t+2  read command register at the macro pins
-t+3  macro read data                                         1 buffer read
-t+4  buffer output register                                  2
-t+5  strip stage one, at the middle of each half of the row  3
-t+6  strip stage two, above the lane; the lane port          4
-t+7  lane input register                                     5
-t+8  window write                                            6
-t+9  window write after one cycle of wait for a search read  7
+t+1  pull capture above the lane
+t+2  pull relay; the arbiter picks a lane
+t+3  read command register at the macro pins
+t+4  macro read data                                         1 buffer read
+t+5  buffer output register                                  2
+t+6  strip stage one, at the middle of each half of the row  3
+t+7  strip stage two, above the lane; the lane port          4
+t+8  lane input register                                     5
+t+9  window write                                            6
+t+10 window write after one cycle of wait for a search read  7
 ==== ======================================================= ===============
 
-From the buffer read to the window write this is at most 7 clk_core cycles,
-the bound the refill schedule needs. The strip stages are each about 225 um
-of wire from the buffers in the middle of the north edge.
+From the buffer read to the window write this is still at most 7 clk_core
+cycles, the bound the refill schedule needs, because the pull relay sits
+ahead of the buffer read and the stages after it are unchanged. The buffers
+are in the middle of the north edge. Strip stage one is about 340 um from
+them, and the lane farthest from stage one (lane 0 or lane 3 in the west
+half) is about 250 um further.
 
 Write completion
 ----------------
 
 clk_fab keeps a 4-bit count of completed bursts for each lane and sends it
 in Gray code. clk_core compares it with its own count and pulses
-``mdone_valid`` once per difference, one a cycle. Responses arrive at most
+``mdone_valid`` once per difference, one a cycle. The pulse passes a relay
+register, as the flush state does, so a pulse never reaches a lane port in
+a cycle in which ``mflush`` is high there. Responses arrive at most
 one every clk_fab cycle over all lanes, so the difference stays well below
 16.
 
@@ -172,9 +232,11 @@ APB access takes at least one wait state, because ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are registered. A lane access raises a
 four-phase request to clk_core with the lane, word address, direction and
 write data held in registers that have no reset. clk_core sends the access
-on the csr bus through a register above the lane, captures the answer in a
-register above the lane, keeps the read data in a held register and raises
-its acknowledge. pclk completes the access when it sees the acknowledge and
+on the csr bus through a register for each half of the lane row and a
+register above the lane. It captures the answer above the lane, merges the
+answers of each half in one register at the middle of that half, keeps the
+read data in a held register and raises its acknowledge. The bus thus adds
+four clk_core cycles to the lane's own answer time. pclk completes the access when it sees the acknowledge and
 lowers its request, and starts no new access until the acknowledge has
 fallen. The bridge waits for ``csr_rvalid`` with no time-out and relies on
 the lane answering within 4 cycles.
@@ -246,11 +308,15 @@ Reset                        Effect at the top
 ============================ ===================================================
 ``rst_fab_n``                The AXI master, both queues and every region clear
                              on both sides. From the first clk_core cycle that
-                             sees the reset, every lane's ``mflush`` rises, its
-                             slots and pipeline registers clear, and no return
-                             beat and no ``mdone_valid`` is sent.
-                             ``mflush`` falls once clk_fab is seen out of reset
-                             and the lane's slots and regions are empty.
+                             sees the reset, the flush state of every lane is
+                             set, the slots and pipeline registers in the
+                             middle of the strip clear, and no new return beat
+                             and no new ``mdone_valid`` is sent. ``mflush``
+                             rises at the lane port two cycles later, after
+                             the flush relay. The flush state clears once
+                             clk_fab is seen out of reset and the lane's slots
+                             and regions are empty, and ``mflush`` falls two
+                             cycles after that.
 ``rst_core_n``               The clk_core side clears and every lane resets.
                              clk_fab clears the queues' read pointers and the
                              region pointers, holds a valid AR or AW until it

@@ -121,6 +121,7 @@ module ids_top (
   logic [7:0]          mwr_last;
   logic [7:0]          mdone_valid;
   logic [7:0]          mflush;
+  logic [7:0]          flush;
   logic [7:0]          csr_valid;
   logic [7:0]          csr_write;
   logic [7:0][7:0]     csr_addr;
@@ -261,6 +262,7 @@ module ids_top (
     .mreq_strb       (mreq_strb),
     .mreq_ready      (mreq_ready),
     .mflush          (mflush),
+    .flush           (flush),
     .burst_landed    (burst_landed),
     .burst_claim     (burst_claim),
     .lane_idle       (write_region_empty & return_region_empty),
@@ -312,6 +314,7 @@ module ids_top (
     .rst_n                (core_rst_n),
     .fab_down             (fab_down_core),
     .lane_enable          (lane_enable),
+    .flush                (flush),
     .mflush               (mflush),
     .mwr_valid            (mwr_valid),
     .mwr_data             (mwr_data),
@@ -355,6 +358,7 @@ module ids_top (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .fab_down            (fab_down_core),
+    .flush               (flush),
     .mflush              (mflush),
     .mret_pull           (mret_pull),
     .mret_valid          (mret_valid),
@@ -370,7 +374,7 @@ module ids_top (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .fab_down    (fab_down_core),
-    .mflush      (mflush),
+    .flush       (flush),
     .done_gray   (done_gray),
     .mdone_valid (mdone_valid)
   );

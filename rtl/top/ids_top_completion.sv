@@ -2,7 +2,7 @@ module ids_top_completion (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            fab_down,
-  input  logic [7:0]      mflush,
+  input  logic [7:0]      flush,
   input  logic [7:0][3:0] done_gray,
   output logic [7:0]      mdone_valid
 );
@@ -10,6 +10,7 @@ module ids_top_completion (
   logic [7:0][3:0] done_seen;
   logic [7:0][3:0] done_count;
   logic [7:0]      advance;
+  logic [7:0]      done_relay;
 
   for (genvar n = 0; n < 8; n++) begin : g_done
     ids_top_pointer_receive #(
@@ -29,16 +30,26 @@ module ids_top_completion (
     end
   end
 
-  // one pulse a cycle for each completed burst; none while the lane is flushed
+  // one pulse a cycle for each completed burst; none while the lane is flushed.
+  // The pulse passes a relay register, as the flush state does on its way to mflush.
   always_ff @(posedge clk) begin
     if (!rst_n || fab_down) begin
       done_count <= '0;
-      mdone_valid <= 8'd0;
+      done_relay <= 8'd0;
     end else begin
       for (int n = 0; n < 8; n++) begin
         done_count[n] <= done_count[n] + 4'(advance[n]);
       end
-      mdone_valid <= advance & ~mflush;
+      done_relay <= advance & ~flush;
+    end
+  end
+
+  // mdone_valid above each lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mdone_valid <= 8'd0;
+    end else begin
+      mdone_valid <= done_relay;
     end
   end
 

@@ -42,8 +42,22 @@ module ids_top_csr (
   logic             bus_write;
   logic [7:0]       bus_addr;
   logic [31:0]      bus_wdata;
+  logic [3:0]       west_valid;
+  logic [3:0]       east_valid;
+  logic             west_write;
+  logic             east_write;
+  logic [7:0]       west_addr;
+  logic [7:0]       east_addr;
+  logic [31:0]      west_wdata;
+  logic [31:0]      east_wdata;
   logic [7:0]       answer_valid;
   logic [7:0][31:0] answer_data;
+  logic [31:0]      west_answer_select;
+  logic [31:0]      east_answer_select;
+  logic             west_answer_valid;
+  logic             east_answer_valid;
+  logic [31:0]      west_answer;
+  logic [31:0]      east_answer;
   logic             answer;
   logic [31:0]      answer_merged;
   logic [7:0][15:0] field_counts;
@@ -164,38 +178,80 @@ module ids_top_csr (
     end
   end
 
+  // one register for each half of the lane row on the way out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid <= 4'd0;
+      east_valid <= 4'd0;
+    end else begin
+      west_valid <= bus_valid[3:0];
+      east_valid <= bus_valid[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_write <= bus_write;
+    west_addr <= bus_addr;
+    west_wdata <= bus_wdata;
+    east_write <= bus_write;
+    east_addr <= bus_addr;
+    east_wdata <= bus_wdata;
+  end
+
   // registers above each lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_valid <= 8'd0;
       answer_valid <= 8'd0;
     end else begin
-      csr_valid <= bus_valid;
+      csr_valid <= {east_valid, west_valid};
       answer_valid <= csr_rvalid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      if (bus_valid[n]) begin
-        csr_write[n] <= bus_write;
-        csr_addr[n] <= bus_addr;
-        csr_wdata[n] <= bus_wdata;
+    for (int n = 0; n < 4; n++) begin
+      if (west_valid[n]) begin
+        csr_write[n] <= west_write;
+        csr_addr[n] <= west_addr;
+        csr_wdata[n] <= west_wdata;
       end
-      if (csr_rvalid[n]) begin
-        answer_data[n] <= csr_rdata[n];
+      if (east_valid[n]) begin
+        csr_write[n + 4] <= east_write;
+        csr_addr[n + 4] <= east_addr;
+        csr_wdata[n + 4] <= east_wdata;
       end
     end
+    answer_data <= csr_rdata;
   end
 
+  // one register for each half of the lane row on the way back
   always_comb begin
-    answer_merged = 32'd0;
-    for (int n = 0; n < 8; n++) begin
-      answer_merged = answer_merged | (answer_data[n] & {32{answer_valid[n]}});
+    west_answer_select = 32'd0;
+    east_answer_select = 32'd0;
+    for (int n = 0; n < 4; n++) begin
+      west_answer_select = west_answer_select | (answer_data[n] & {32{answer_valid[n]}});
+      east_answer_select = east_answer_select | (answer_data[n + 4] & {32{answer_valid[n + 4]}});
     end
   end
 
-  assign answer = answer_valid != 8'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_answer_valid <= 1'b0;
+      east_answer_valid <= 1'b0;
+    end else begin
+      west_answer_valid <= answer_valid[3:0] != 4'd0;
+      east_answer_valid <= answer_valid[7:4] != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_answer <= west_answer_select;
+    east_answer <= east_answer_select;
+  end
+
+  assign answer = west_answer_valid || east_answer_valid;
+  assign answer_merged = west_answer | east_answer;
   assign field_counts_polled = answer_merged[23:8];
 
 endmodule

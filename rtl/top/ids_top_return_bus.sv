@@ -2,6 +2,7 @@ module ids_top_return_bus (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              fab_down,
+  input  logic [7:0]        flush,
   input  logic [7:0]        mflush,
   input  logic [7:0]        mret_pull,
   output logic [7:0]        mret_valid,
@@ -16,6 +17,7 @@ module ids_top_return_bus (
   logic              clear;
   logic [7:0][6:0]   fill_pointer;
   logic [7:0][6:0]   drain_pointer;
+  logic [7:0]        pull_capture;
   logic [7:0]        pull;
   logic [7:0]        eligible;
   logic [7:0]        pick;
@@ -49,19 +51,27 @@ module ids_top_return_bus (
     );
   end
 
-  // pull registers above each lane
+  // pull capture above each lane, then a relay register that the arbiter reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_capture <= 8'd0;
+    end else begin
+      pull_capture <= mret_pull & ~mflush;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       pull <= 8'd0;
     end else begin
-      pull <= mret_pull & ~mflush;
+      pull <= pull_capture;
     end
   end
 
   // one beat a cycle over the lanes that pull and have one
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      eligible[n] = pull[n] && !mflush[n] && drain_pointer[n] != fill_pointer[n];
+      eligible[n] = pull[n] && !flush[n] && drain_pointer[n] != fill_pointer[n];
       region_empty[n] = drain_pointer[n] == fill_pointer[n];
     end
   end
@@ -111,10 +121,18 @@ module ids_top_return_bus (
     if (!rst_n || clear) begin
       west_valid <= 1'b0;
       east_valid <= 1'b0;
-      mret_valid <= 8'd0;
     end else begin
       west_valid <= out_valid && !out_lane[2];
       east_valid <= out_valid && out_lane[2];
+    end
+  end
+
+  // a beat already in the half stage when the clk_fab side goes down still goes
+  // out. It reaches the lane before mflush does.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mret_valid <= 8'd0;
+    end else begin
       for (int n = 0; n < 4; n++) begin
         mret_valid[n] <= west_valid && west_lane == 2'(n);
         mret_valid[n + 4] <= east_valid && east_lane == 2'(n);

@@ -3,6 +3,7 @@ module ids_top_write_bus (
   input  logic              rst_n,
   input  logic              fab_down,
   input  logic [7:0]        lane_enable,
+  input  logic [7:0]        flush,
   input  logic [7:0]        mflush,
   input  logic [7:0]        mwr_valid,
   input  logic [7:0][127:0] mwr_data,
@@ -18,10 +19,13 @@ module ids_top_write_bus (
 );
 
   logic              clear;
+  logic [7:0]        capture_valid;
+  logic [7:0][127:0] capture_data;
+  logic [7:0]        capture_last;
+  logic [7:0]        relay_valid;
+  logic [7:0]        ready_relay;
   logic [7:0]        slot_valid;
-  logic [7:0][127:0] slot_data;
-  logic [7:0]        slot_last;
-  logic [7:0][1:0]   hold_off;
+  logic [7:0][2:0]   hold_off;
   logic [7:0]        slot_load;
   logic [7:0][5:0]   grant_pointer;
   logic [7:0][5:0]   drain_pointer;
@@ -32,6 +36,9 @@ module ids_top_write_bus (
   logic [2:0]        pick_index;
   logic [7:0]        granted;
   logic [2:0]        granted_index;
+  logic [3:0]        west_grant;
+  logic [3:0]        east_grant;
+  logic [2:0]        select_index;
   logic              west_valid;
   logic [2:0]        west_lane;
   logic [127:0]      west_data;
@@ -64,28 +71,42 @@ module ids_top_write_bus (
     );
   end
 
-  // beat slots above each lane
+  // beat capture above each lane. The beat stays in the capture register until it
+  // is selected, because the lane holds it on the port until after mwr_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 8'd0;
+      relay_valid <= 8'd0;
+    end else begin
+      capture_valid <= mwr_valid & ~mflush;
+      relay_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= mwr_data;
+    capture_last <= mwr_last;
+  end
+
+  // beat slots, closed for five cycles after a grant as the request slots are
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      slot_load[n] = mwr_valid[n] && !slot_valid[n] && hold_off[n] == 2'd0 && lane_enable[n] && !mflush[n];
+      slot_load[n] = relay_valid[n] && !slot_valid[n] && hold_off[n] == 3'd0 && lane_enable[n] && !flush[n];
       region_used[n] = grant_pointer[n] - drain_pointer[n];
     end
   end
 
-  // as for mreq, the lane shows an accepted beat once more after mwr_ready
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       slot_valid <= 8'd0;
       hold_off <= '0;
-      mwr_ready <= 8'd0;
     end else begin
       for (int n = 0; n < 8; n++) begin
-        mwr_ready[n] <= granted[n];
         if (granted[n]) begin
           slot_valid[n] <= 1'b0;
-          hold_off[n] <= 2'd2;
-        end else if (hold_off[n] != 2'd0) begin
-          hold_off[n] <= hold_off[n] - 2'd1;
+          hold_off[n] <= 3'd5;
+        end else if (hold_off[n] != 3'd0) begin
+          hold_off[n] <= hold_off[n] - 3'd1;
         end else if (slot_load[n]) begin
           slot_valid[n] <= 1'b1;
         end
@@ -93,19 +114,10 @@ module ids_top_write_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      if (slot_load[n]) begin
-        slot_data[n] <= mwr_data[n];
-        slot_last[n] <= mwr_last[n];
-      end
-    end
-  end
-
   // one grant a cycle, only into a region with space
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      eligible[n] = slot_valid[n] && !granted[n] && lane_enable[n] && !mflush[n] && !region_used[n][5];
+      eligible[n] = slot_valid[n] && !granted[n] && lane_enable[n] && !flush[n] && !region_used[n][5];
     end
   end
 
@@ -122,29 +134,46 @@ module ids_top_write_bus (
     if (!rst_n || clear) begin
       granted <= 8'd0;
       grant_pointer <= '0;
+      ready_relay <= 8'd0;
+      west_grant <= 4'd0;
+      east_grant <= 4'd0;
     end else begin
       granted <= pick;
       for (int n = 0; n < 8; n++) begin
         grant_pointer[n] <= grant_pointer[n] + 6'(pick[n]);
       end
+      ready_relay <= granted;
+      west_grant <= granted[3:0];
+      east_grant <= granted[7:4];
     end
   end
 
   always_ff @(posedge clk) begin
     granted_index <= pick_index;
+    select_index <= granted_index;
   end
 
-  // strip stage, one register for each half of the lane row
+  // mwr_ready above each lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mwr_ready <= 8'd0;
+    end else begin
+      mwr_ready <= ready_relay;
+    end
+  end
+
+  // strip stage, one register for each half of the lane row. The grant reaches it
+  // one cycle after the grant register, while the lane still holds the beat.
   always_comb begin
     west_select = '0;
     east_select = '0;
     west_select_last = 1'b0;
     east_select_last = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      west_select = west_select | (slot_data[n] & {128{granted[n]}});
-      east_select = east_select | (slot_data[n + 4] & {128{granted[n + 4]}});
-      west_select_last = west_select_last | (slot_last[n] & granted[n]);
-      east_select_last = east_select_last | (slot_last[n + 4] & granted[n + 4]);
+      west_select = west_select | (capture_data[n] & {128{west_grant[n]}});
+      east_select = east_select | (capture_data[n + 4] & {128{east_grant[n]}});
+      west_select_last = west_select_last | (capture_last[n] & west_grant[n]);
+      east_select_last = east_select_last | (capture_last[n + 4] & east_grant[n]);
     end
   end
 
@@ -153,22 +182,22 @@ module ids_top_write_bus (
       west_valid <= 1'b0;
       east_valid <= 1'b0;
     end else begin
-      west_valid <= granted[3:0] != 4'd0;
-      east_valid <= granted[7:4] != 4'd0;
+      west_valid <= west_grant != 4'd0;
+      east_valid <= east_grant != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted[3:0] != 4'd0) begin
+    if (west_grant != 4'd0) begin
       west_data <= west_select;
       west_last <= west_select_last;
     end
-    if (granted[7:4] != 4'd0) begin
+    if (east_grant != 4'd0) begin
       east_data <= east_select;
       east_last <= east_select_last;
     end
-    west_lane <= granted_index;
-    east_lane <= granted_index;
+    west_lane <= select_index;
+    east_lane <= select_index;
   end
 
   // buffer write stage
