@@ -76,6 +76,7 @@
       "+test=case +case=threshold +seed=4",
       "+test=case +case=filter +seed=5",
       "+test=case +case=texture +seed=2 +slow_memory",
+      "+test=case +case=stripes",
       "+test=reset_vin +case=tie +seed=6",
       "+test=reset_core +case=tie +seed=7",
       "+test=flush +case=tie +seed=8",

@@ -96,7 +96,8 @@ threshold   48               42, 42, 42 at (-2, 0)     14, 15, 14
 filter      36               30, 30, 30 at (1, 0)      0
 tie         24               ties: 6 by distance, 54   6, 18, 6
                              by scan order
-top         16               12, 12, 12 at (2, 0)      1, 0, 0
+stripes     16               12, 12, 12 at (1, 0)      4, 4, 4
+top         16               2, 3, 4 at (2, 0)         1, 0, 0
 =========== ================ ========================= ======================
 
 Blocks outside these counts are at the field's edge, where the motion is

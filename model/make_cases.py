@@ -326,6 +326,28 @@ def tie_case():
     return case
 
 
+def stripes_case():
+    case = Case("stripes", 64, 8)
+    case.config.ring_base = 0x00B0
+    case.config.tile_base = [0x0B00000, 0x0B00100]
+    # output columns past the frame reach every line-history macro; a 776-column rebuild from
+    # 64-pixel lines needs a longer field than the raster gives, hence the long blanking
+    case.config.out_width = 776
+    case.vblank = 16
+    # search values (Y[9:2]) all have bit 1 clear, so an error in that bit of a difference shows
+    period = [0x40, 0x140, 0x240, 0x340, 0xC0, 0x1C0]
+    motion = 1
+    case.fields = []
+    for s in range(FIELDS):
+        rows = []
+        for y in range(case.stream_lines):
+            rows.append([pixel(period[(x - s * motion) % len(period)], 0x200 + 5 * ((x + 3 * y) % 48))
+                         for x in range(case.stream_width)])
+        case.fields.append([case.parity(s), rows])
+    case.expected_vector = (motion, 0)
+    return case
+
+
 def parity_case():
     case = Case("parity", 64, 8)
     case.config.ring_base = 0x0090
@@ -368,11 +390,27 @@ def top_case():
     case.config.tile_base = [0x3000000, 0x3000800]
     case.config.tile_stride = 12
     case.config.poor_sad = 700
-    case.config.hcoef[0] = [0, 0, 8, 48, 8, 0, 0, 0]
-    case.config.vcoef[15] = [4, 56, 4, 0]
+    # phase 0 of both filters is the only one used at the reset steps, so every tap is set there
+    case.config.hcoef[0] = [-2, 3, 9, 43, 9, 3, -2, 1]
+    case.config.vcoef[0] = [-4, 44, 28, -4]
     motion = (2, 0)
-    case.scene_fields(lambda s, x, y: smooth_luma(121, x - s * motion[0], y - s * motion[1]),
-                      lambda s, x, y: smooth_chroma(121, x - s * motion[0], y - s * motion[1]))
+    band = (-1, 0)
+
+    # a textured band moving against the background gives the median windows of mixed vectors
+    def inside(s, x):
+        return 24 + s * band[0] <= x < 48 + s * band[0]
+
+    def luma(s, x, y):
+        if inside(s, x):
+            return noise_luma(123, x - s * band[0], y)
+        return smooth_luma(121, x - s * motion[0], y - s * motion[1])
+
+    def chroma(s, x, y):
+        if inside(s, x):
+            return noise_chroma(123, x - s * band[0], y)
+        return smooth_chroma(121, x - s * motion[0], y - s * motion[1])
+
+    case.scene_fields(luma, chroma)
     case.expected_vector = motion
     return case
 
@@ -384,6 +422,7 @@ CASES = {
     "threshold": threshold_case,
     "filter": filter_case,
     "tie": tie_case,
+    "stripes": stripes_case,
     "parity": parity_case,
     "lanes": lane_cases,
     "top": top_case,

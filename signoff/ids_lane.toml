@@ -13,6 +13,14 @@ sdc = ["constraints/ids_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/ids_lane_shift.sdc"]
 
+# scan, swapped in after the floorplan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan; in the RTL scan_mode and scan_en reach only clock gates, clock muxes, reset synchronizers and SRAM write blocks"
+
 # port budgets of the partition, derived from the top's and not locked
 
 [[timing.port]]
