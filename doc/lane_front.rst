@@ -163,6 +163,15 @@ read client can take the beats it has asked for.
 Arbitration
 ~~~~~~~~~~~
 
+Each read client's request is first taken into a holding register of its
+own. ``rdK_req_ready`` is high while that register is empty and neither
+``job_abort`` nor ``mflush`` is high, so it depends on no arbitration and
+the client's next request can be taken in the cycle after the held one is
+loaded. Arbitration and the free return space see only the held requests,
+which puts one cycle between a client's transfer and the earliest load of
+its read into the request register. ``job_abort`` and ``mflush`` empty both
+holding registers.
+
 A read is loaded into the request register only when the lane's free return
 space covers ``mreq_beats + 1`` beats. The space is reserved when the read is
 loaded and freed by one for every beat received. The loader and the field
@@ -191,7 +200,10 @@ Return and completion routing
 Each loaded read enters the return order queue with its client and length.
 Returned beats go to the client at the head of the queue, straight from the
 lane edge register, so a window refill beat reaches ``ids_lane_search`` in
-the cycle after it arrives at the lane. Each loaded write enters the
+the cycle after it arrives at the lane. The client, length and drop flag of
+the head entry are copied into registers of their own whenever the head
+moves or a read is loaded into the entry that becomes the head, so that a
+returned beat is steered without a choice among the 32 entries. Each loaded write enters the
 completion queue, and each ``mdone_valid`` pulses ``wrK_done`` of the client
 at its head.
 

@@ -1,5 +1,5 @@
 Lane rebuild units
-=================
+==================
 
 ``ids_lane_rebuild`` turns the block vectors of the search into the scaled
 tile. It takes one vector a block in raster order, smooths it, builds the
@@ -101,6 +101,11 @@ that a block row has open, packs pixels into the YC layout and sends each
 full beat, or the last beat of a line with zero slots after the last pixel,
 as a burst of one beat. ``tile_done`` is pulsed when the last line is sent
 and every burst has had ``wr1_done``.
+
+The start address of the next line steps by TILE_STRIDE at every line start
+in two cycles. The low 12 bits are added first, and a carry out of them
+increments the upper 24 bits in the next cycle, during which the tile
+writer takes no pixel. This costs at most one cycle an output line.
 
 Cycle budget
 ------------

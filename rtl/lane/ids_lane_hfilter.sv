@@ -67,9 +67,18 @@ module ids_lane_hfilter (
   logic [9:0]  send_column;
   logic [13:0] luma_index;
   logic [13:0] chroma_index;
+  logic [25:0] luma_step_next;
+  logic [25:0] chroma_step_next;
 
   assign luma_index = luma_step[25:12];
   assign chroma_index = chroma_step[25:12];
+
+  // next positions are summed a cycle ahead and trail the positions by one cycle. A position
+  // steps at the end of an item and never in the cycle after it.
+  always_ff @(posedge clk) begin
+    luma_step_next <= luma_step + {10'd0, job_h_step};
+    chroma_step_next <= chroma_step + {10'd0, job_h_step};
+  end
 
   // readiness, registered every cycle from the positions
   logic       luma_go;
@@ -256,10 +265,10 @@ module ids_lane_hfilter (
     end else if ((state == ISSUE) && issue_end) begin
       if (issue_chroma) begin
         chroma_sample <= chroma_sample + 9'd1;
-        chroma_step <= chroma_step + {10'd0, job_h_step};
+        chroma_step <= chroma_step_next;
       end else begin
         luma_column <= luma_column + 10'd1;
-        luma_step <= luma_step + {10'd0, job_h_step};
+        luma_step <= luma_step_next;
       end
     end
   end

@@ -81,6 +81,14 @@ module ids_lane_memctl #(
   logic                 read_turn;
   logic                 write_waited;
 
+  // read requests held as they arrive
+  logic                 rd0_held;
+  logic [35:0]          rd0_held_addr;
+  logic [3:0]           rd0_held_beats;
+  logic                 rd1_held;
+  logic [35:0]          rd1_held_addr;
+  logic [3:0]           rd1_held_beats;
+
   // read selection
   logic [6:0]           credit;
   logic                 rd0_fits;
@@ -97,6 +105,11 @@ module ids_lane_memctl #(
   logic [READ_BITS-1:0]  read_head;
   logic [READ_BITS-1:0]  read_tail;
   logic [READ_BITS:0]    read_count;
+  logic [READ_BITS-1:0]  head_next;
+  logic                  head_advance;
+  logic                  head_client;
+  logic                  head_drop;
+  logic [3:0]            head_length;
   logic [3:0]            return_index;
   logic                  return_last;
   logic                  return_live;
@@ -130,13 +143,47 @@ module ids_lane_memctl #(
   assign request_accept = mreq_ready && request_valid_prev && !request_accept_prev;
   assign mwr_accept = mwr_ready && mwr_valid_prev && !mwr_accept_prev;
 
+  // a read request is registered before it meets the credit and the arbitration, so that
+  // neither reaches back into the client. The client sees ready only while its register is empty.
+  assign rd0_req_ready = !rd0_held && !job_abort && !flush;
+  assign rd1_req_ready = !rd1_held && !job_abort && !flush;
+
+  always_ff @(posedge clk) begin
+    if (rd0_req_valid && rd0_req_ready) begin
+      rd0_held_addr <= rd0_req_addr;
+      rd0_held_beats <= rd0_req_beats;
+    end
+    if (rd1_req_valid && rd1_req_ready) begin
+      rd1_held_addr <= rd1_req_addr;
+      rd1_held_beats <= rd1_req_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || job_abort) begin
+      rd0_held <= 1'b0;
+      rd1_held <= 1'b0;
+    end else begin
+      if (rd0_req_valid && rd0_req_ready) begin
+        rd0_held <= 1'b1;
+      end else if (load_read && !pick_rd1) begin
+        rd0_held <= 1'b0;
+      end
+      if (rd1_req_valid && rd1_req_ready) begin
+        rd1_held <= 1'b1;
+      end else if (load_read && pick_rd1) begin
+        rd1_held <= 1'b0;
+      end
+    end
+  end
+
   // read selection, loader and field fetch alternate
-  assign rd0_fits = rd0_req_valid && (credit >= ({3'd0, rd0_req_beats} + 7'd1));
-  assign rd1_fits = rd1_req_valid && (credit >= ({3'd0, rd1_req_beats} + 7'd1));
+  assign rd0_fits = rd0_held && (credit >= ({3'd0, rd0_held_beats} + 7'd1));
+  assign rd1_fits = rd1_held && (credit >= ({3'd0, rd1_held_beats} + 7'd1));
   assign read_space = read_count < (READ_BITS + 1)'(READ_DEPTH);
   assign read_go = (rd0_fits || rd1_fits) && read_space && !job_abort;
   assign pick_rd1 = rd1_fits && (!rd0_fits || read_turn);
-  assign read_beats = pick_rd1 ? rd1_req_beats : rd0_req_beats;
+  assign read_beats = pick_rd1 ? rd1_held_beats : rd0_held_beats;
 
   assign done_space = done_count < (DONE_BITS + 1)'(DONE_DEPTH);
   assign write_go = (write_state == WRITE_REQUEST) && done_space;
@@ -146,13 +193,10 @@ module ids_lane_memctl #(
   assign load_read = request_load && read_go && !(write_go && write_waited);
   assign load_write = request_load && write_go && !load_read;
 
-  assign rd0_req_ready = load_read && !pick_rd1;
-  assign rd1_req_ready = load_read && pick_rd1;
-
   always_ff @(posedge clk) begin
     if (load_read) begin
       mreq_write <= 1'b0;
-      mreq_addr <= pick_rd1 ? rd1_req_addr : rd0_req_addr;
+      mreq_addr <= pick_rd1 ? rd1_held_addr : rd0_held_addr;
       mreq_beats <= read_beats;
       mreq_strb <= 2'b00;
     end else if (load_write) begin
@@ -205,7 +249,9 @@ module ids_lane_memctl #(
 
   // read order queue
   assign return_live = read_count != '0;
-  assign return_last = return_index == read_length[read_head];
+  assign return_last = return_index == head_length;
+  assign head_advance = mret_valid && return_live && return_last;
+  assign head_next = head_advance ? read_head + 1'b1 : read_head;
 
   always_ff @(posedge clk) begin
     if (load_read) begin
@@ -233,7 +279,7 @@ module ids_lane_memctl #(
       end
 
       if (mret_valid && return_live) begin
-        if (return_last) begin
+        if (head_advance) begin
           return_index <= '0;
           read_head <= read_head + 1'b1;
         end else begin
@@ -249,8 +295,33 @@ module ids_lane_memctl #(
     end
   end
 
-  assign rd0_ret_valid = mret_valid && return_live && !read_drop[read_head] && !read_client[read_head];
-  assign rd1_ret_valid = mret_valid && return_live && !read_drop[read_head] && read_client[read_head];
+  // the head entry is kept in registers of its own, so that a returned beat reaches its client
+  // without the choice among 32 entries. A read loaded into the entry that becomes the head is
+  // taken as it is written.
+  always_ff @(posedge clk) begin
+    if (load_read && (read_tail == head_next)) begin
+      head_client <= pick_rd1;
+      head_length <= read_beats;
+    end else if (head_advance) begin
+      head_client <= read_client[head_next];
+      head_length <= read_length[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      head_drop <= 1'b0;
+    end else if (job_abort) begin
+      head_drop <= 1'b1;
+    end else if (load_read && (read_tail == head_next)) begin
+      head_drop <= 1'b0;
+    end else if (head_advance) begin
+      head_drop <= read_drop[head_next];
+    end
+  end
+
+  assign rd0_ret_valid = mret_valid && return_live && !head_drop && !head_client;
+  assign rd1_ret_valid = mret_valid && return_live && !head_drop && head_client;
   assign rd0_ret_data = mret_data;
   assign rd1_ret_data = mret_data;
 

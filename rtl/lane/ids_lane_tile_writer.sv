@@ -30,6 +30,7 @@ module ids_lane_tile_writer (
   logic [2:0]  slot_fill    [4];
   logic [35:0] slot_address [4];
   logic [35:0] next_line_address;
+  logic        line_carry;
 
   logic        accept;
   logic [1:0]  slot;
@@ -43,7 +44,7 @@ module ids_lane_tile_writer (
   logic        beat_pending;
   logic        active;
 
-  assign pixel_ready = active && !request_pending && !beat_pending;
+  assign pixel_ready = active && !request_pending && !beat_pending && !line_carry;
   assign accept = pixel_valid && pixel_ready;
   assign slot = pixel_line[1:0];
   assign line_start = (pixel_column == 10'd0);
@@ -77,11 +78,28 @@ module ids_lane_tile_writer (
     end
   end
 
+  // the line address steps by the stride in two cycles, the low 12 bits first and their carry
+  // in the next cycle. Pixels are held off while the carry is pending, which costs a cycle at
+  // most once an output line.
+  logic [12:0] line_low_sum;
+
+  assign line_low_sum = {1'b0, next_line_address[11:0]} + {1'b0, job_tile_stride};
+
   always_ff @(posedge clk) begin
     if (job_start) begin
       next_line_address <= {job_tile_base, 8'd0};
     end else if (accept && line_start) begin
-      next_line_address <= next_line_address + {24'd0, job_tile_stride};
+      next_line_address[11:0] <= line_low_sum[11:0];
+    end else if (line_carry) begin
+      next_line_address[35:12] <= next_line_address[35:12] + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start || job_abort) begin
+      line_carry <= 1'b0;
+    end else begin
+      line_carry <= accept && line_start && line_low_sum[12];
     end
   end
 

@@ -41,6 +41,7 @@ module ids_lane_vfilter (
   logic [7:0]  row;
   logic [9:0]  first_line;
   logic [25:0] line_step;
+  logic [25:0] line_step_next;
   logic [2:0]  line_count;
   logic [2:0]  line_base  [4];
   logic [3:0]  line_phase [4];
@@ -51,6 +52,13 @@ module ids_lane_vfilter (
 
   assign step_index = line_step[25:12];
   assign frame_lines = {job_in_lines, 1'b0};
+
+  // the next step position is summed a cycle ahead, so the wide add has a cycle of its own. It
+  // trails line_step by one cycle, which is safe because line_step never steps in two
+  // consecutive cycles.
+  always_ff @(posedge clk) begin
+    line_step_next <= line_step + {10'd0, job_v_step};
+  end
 
   always_ff @(posedge clk) begin
     if (state == SETUP_CHECK) begin
@@ -307,7 +315,7 @@ module ids_lane_vfilter (
         SETUP_NEXT: begin
           if (line_active) begin
             line_count <= line_count + 3'd1;
-            line_step <= line_step + {10'd0, job_v_step};
+            line_step <= line_step_next;
             state <= SETUP_CHECK;
           end else begin
             state <= WAIT_COLUMN;
@@ -350,7 +358,7 @@ module ids_lane_vfilter (
           if (credit) begin
             if (last_column) begin
               first_line <= first_line + 10'd1;
-              line_step <= line_step + {10'd0, job_v_step};
+              line_step <= line_step_next;
               state <= TAIL_CHECK;
             end else begin
               state <= TAIL_READ;
