@@ -78,7 +78,7 @@
       "+test=case +case=texture +seed=2 +slow_memory",
       "+test=case +case=stripes",
       "+test=reset_vin +case=tie +seed=6",
-      "+test=reset_core +case=tie +seed=7",
+      "+test=reset_core +case=tie +seed=7 +full_fifo_points=3",
       "+test=flush +case=tie +seed=8",
       "+test=commit +case=tie +seed=9",
       "+test=csr +case=tie +seed=10",

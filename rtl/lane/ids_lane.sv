@@ -238,13 +238,14 @@ module ids_lane #(
   );
 
   ids_lane_input_formatter u_formatter (
-    .clk          (vin_clock),
-    .rst_n        (vin_rst_n),
-    .enable       (enable_vin),
-    .vin_data     (vin_data_in),
-    .push         (fifo_push),
-    .push_data    (fifo_push_data),
-    .push_dropped (fifo_push_dropped)
+    .clk           (vin_clock),
+    .rst_n         (vin_rst_n),
+    .enable        (enable_vin),
+    .vin_data      (vin_data_in),
+    .push          (fifo_push),
+    .push_data     (fifo_push_data),
+    .push_dropped  (fifo_push_dropped),
+    .partner_clear (!core_rst_vin_n)
   );
 
   ids_lane_input_fifo u_input_fifo (

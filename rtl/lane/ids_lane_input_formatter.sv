@@ -8,7 +8,8 @@ module ids_lane_input_formatter #(
   input  logic [19:0] vin_data,
   output logic        push,
   output logic [63:0] push_data,
-  input  logic        push_dropped
+  input  logic        push_dropped,
+  input  logic        partner_clear
 );
 
   // trs alignment
@@ -200,8 +201,9 @@ module ids_lane_input_formatter #(
         send_field <= 1'b0;
       end
 
-      // a dropped word fails the line through the next line-end marker
-      if (line_end_sent) begin
+      // a dropped word fails the line through the next line-end marker; a FIFO cleared by
+      // rst_core_n takes the dropped word with it, so the flag goes too
+      if (line_end_sent || partner_clear) begin
         overflow <= 1'b0;
       end else if (push_dropped) begin
         overflow <= 1'b1;
