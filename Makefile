@@ -1,5 +1,6 @@
-# Cuneo-IDS build: synthesis, floorplan and placement of ids_lane and ids_top, and the early
-# sign-off checks. The tools' own commands stand in tools/tools.mk (see tools/README.rst).
+# Cuneo-IDS build: synthesis, floorplan, placement, clock trees and routing of ids_lane and
+# ids_top, the lane's views and GDS, and the early sign-off checks. The tools' own commands
+# stand in tools/tools.mk (see tools/README.rst).
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
@@ -25,10 +26,11 @@ TOP_DIR  = $(BUILD)/ids_top
 FLOW_COMMON = flow/common.tcl flow/scan_swap.tcl
 
 .PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
-        early-lane early-top function-lane function-top lane top ci model clean FORCE
+        cts-lane global-route-lane route-lane views-lane gds-lane clocks-lane cts-top global-route-top route-top \
+        pictures early-lane early-top function-lane function-top lane top ci model clean FORCE
 .DELETE_ON_ERROR:
 
-all: place-lane place-top
+all: lane top
 
 # A stamp holds the hash of a stage's inputs: the upstream stamp, the files and the settings.
 # It is rewritten only when that hash changes, so a stage reruns on a change of content.
@@ -63,14 +65,14 @@ synth-top: $(TOP_DIR)/synth.v
 
 # layout
 LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(2) RESULTS_DIR=$(1) REPORTS_DIR=$(1) \
-    SDC_FILE=constraints/$(2)_func.sdc SYNTH_NETLIST_FILES=$(1)/synth.v \
-    ADDITIONAL_LEFS="$(3)" ADDITIONAL_LIBS="$(4)"
+    SDC_FILE=constraints/$(2)_func.sdc SHIFT_SDC_FILE=constraints/$(2)_shift.sdc SYNTH_NETLIST_FILES=$(1)/synth.v \
+    ADDITIONAL_LEFS="$(3)" ADDITIONAL_LIBS="$(4)" CORNER_LIBS="$(5)"
 LANE_LEFS = $(LANE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 LANE_LIBS = $(LANE_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 TOP_LEFS  = $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(LANE_DIR)/ids_lane.lef
 TOP_LIBS  = $(TOP_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 LANE_LAYOUT = $(call LAYOUT_ENV,$(LANE_DIR),ids_lane,$(LANE_LEFS),$(LANE_LIBS))
-TOP_LAYOUT  = $(call LAYOUT_ENV,$(TOP_DIR),ids_top,$(TOP_LEFS),$(TOP_LIBS))
+TOP_LAYOUT  = $(call LAYOUT_ENV,$(TOP_DIR),ids_top,$(TOP_LEFS),$(TOP_LIBS),$(LANE_DIR)/ids_lane_%.lib)
 
 $(LANE_DIR)/floorplan.stamp: $(LANE_DIR)/synth.stamp FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl,)
@@ -85,13 +87,72 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp $(LANE_DIR)/floorplan.odb
 	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/place,flow/lane/place.tcl,placement power_grid timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/place.summary.rpt
 
-$(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/place.odb
+$(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,)
+
+# From the clock tree on, the check that every end is timed is left out: scan_in has no load
+# until the scan chains are stitched.
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp $(LANE_DIR)/place.odb
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(LANE_DIR)/cts.summary.rpt
+
+$(LANE_DIR)/global_route.stamp: $(LANE_DIR)/cts.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,)
+
+$(LANE_DIR)/global_route.odb: $(LANE_DIR)/global_route.stamp $(LANE_DIR)/cts.odb
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(LANE_DIR)/global_route.summary.rpt
+
+$(LANE_DIR)/detail_route.stamp: $(LANE_DIR)/global_route.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,)
+
+$(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_route.odb
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(LANE_DIR)/detail_route.summary.rpt
+
+$(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb
 	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/abstract,flow/lane/abstract.tcl,placement) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+
+# timing views of the routed lane, one corner a session
+CORNERS = ss tt ff
+LANE_VIEWS = $(CORNERS:%=$(LANE_DIR)/ids_lane_%.lib)
+
+$(LANE_DIR)/ids_lane_%.lib: $(LANE_DIR)/detail_route.odb flow/lane/views.tcl
+	@echo "layout: $@"; VIEW_CORNER=$* $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/view_$*,flow/lane/views.tcl,) > /dev/null || { tail -5 $(LANE_DIR)/view_$*.log; exit 1; }
+
+# GDS: the routed DEF with the cells' layouts; the SRAM macros have none and stay as outlines
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_DIR)/ids_lane.gds: $(LANE_DIR)/detail_route.odb flow/stream.py
+	@echo "stream: $@"; PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(CELL_LEFS) $(LANE_LEFS)" GDS_FILES="$(CELL_GDS)" GDS_ALLOW_EMPTY='fake.*' \
+	    klayout -zz -r flow/stream.py -rd def_file=$(LANE_DIR)/detail_route.def -rd top=ids_lane -rd out_file=$@ > $(LANE_DIR)/stream.log 2>&1 || { tail -5 $(LANE_DIR)/stream.log; exit 1; }
+
+# pictures of the routed levels for the documents, generated by flow/picture.tcl and committed
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(CELL_LEFS) $(2)" PICTURE_FILE=$(3) PICTURE_RESOLUTION=$(4) \
+    openroad -no_init -exit flow/picture.tcl > $(basename $(1)).picture.log 2>&1 || { tail -5 $(basename $(1)).picture.log; exit 1; }
+
+doc/lane_layout.png: $(LANE_DIR)/detail_route.odb flow/picture.tcl
+	$(call PICTURE,$(LANE_DIR)/detail_route.def,$(LANE_LEFS),$@,0.5)
+
+doc/top_layout.png: $(TOP_DIR)/detail_route.odb flow/picture.tcl
+	$(call PICTURE,$(TOP_DIR)/detail_route.def,$(TOP_LEFS),$@,1.6)
+
+pictures: doc/lane_layout.png doc/top_layout.png
+
+# clock insertion and skew of the routed lane against its budgets, at every corner and mode
+clocks-lane: $(LANE_DIR)/detail_route.odb
+	CLOCK_STAGE=detail_route CLOCK_MODE=func $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/clocks_func,flow/lane/clocks.tcl,) > /dev/null; \
+	    func=$$?; cat $(LANE_DIR)/detail_route.clocks.func.rpt; \
+	CLOCK_STAGE=detail_route CLOCK_MODE=shift $(call LAYOUT_ENV,$(LANE_DIR),ids_lane,$(LANE_LEFS),$(LANE_LIBS)) SDC_FILE=constraints/ids_lane_shift.sdc \
+	    $(call PNR_RUN,$(LANE_DIR)/clocks_shift,flow/lane/clocks.tcl,) > /dev/null; \
+	    shift=$$?; cat $(LANE_DIR)/detail_route.clocks.shift.rpt; \
+	test $$func -eq 0 -a $$shift -eq 0
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp FORCE
 	$(call stamp,$(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,)
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(LANE_DIR)/ids_lane.lef
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(LANE_DIR)/ids_lane.lef $(LANE_VIEWS)
 	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/floorplan,flow/top/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
@@ -101,12 +162,41 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
 	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/place,flow/top/place.tcl,placement power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/place.summary.rpt
 
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/top/settings.tcl flow/top/cts.tcl,)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(TOP_DIR)/cts.summary.rpt
+
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/global_route.tcl,)
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp $(TOP_DIR)/cts.odb
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(TOP_DIR)/global_route.summary.rpt
+
+$(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/global_route.stamp FORCE
+	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/detail_route.tcl,)
+
+$(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.stamp $(TOP_DIR)/global_route.odb
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@cat $(TOP_DIR)/detail_route.summary.rpt
+
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-lane: $(LANE_DIR)/place.odb
+cts-lane: $(LANE_DIR)/cts.odb
+global-route-lane: $(LANE_DIR)/global_route.odb
+route-lane: $(LANE_DIR)/detail_route.odb
+views-lane: $(LANE_DIR)/ids_lane.lef $(LANE_VIEWS)
+gds-lane: $(LANE_DIR)/ids_lane.gds
 place-top: $(TOP_DIR)/place.odb
-lane: place-lane
-top: place-top
+cts-top: $(TOP_DIR)/cts.odb
+global-route-top: $(TOP_DIR)/global_route.odb
+route-top: $(TOP_DIR)/detail_route.odb
+lane: route-lane views-lane gds-lane
+top: route-top
 
 # early sign-off: constraints and taps on the placed DEF
 early-lane: $(LANE_DIR)/place.odb
@@ -125,12 +215,14 @@ function-top:
 	signoff run signoff/ids_top.toml --only lock,design,bench --out $(BUILD)/signoff/ids_top.function
 
 # the protocol models have their own include
-ifneq ($(wildcard model/model.mk),)
-include model/model.mk
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
 else
 model:
-	@echo "model: model/model.mk is missing"; exit 1
+	@echo "model: model/murphi/model.mk is missing"; exit 1
 endif
+
+include tests/tests.mk
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)

@@ -49,8 +49,9 @@ Lane floorplan
 --------------
 
 The eight search-window macros (``fakeram7_128x64``, 16.72 x 21.6 um) stand
-in two columns of four against the north edge, 86.4 um tall, with the
-matcher between them. The field n-1 column is on the west edge, mirrored so
+in two columns of four against the north edge, 0.48 um apart and 87.84 um
+tall, with the matcher between them. Abutted, a macro's lowest pin had no
+spacing from the macro below (run ``lane-route-3``). The field n-1 column is on the west edge, mirrored so
 that its pins face east; the field n+1 column is on the east edge in its
 own orientation, pins facing west. Macros of one column are assigned by the
 sorted instance names, field n-1 first, as the window numbers its macros
@@ -64,7 +65,10 @@ facing the video pins to its west. The four vector-row macros
 (``fakeram7_64x28``) form a 2 x 2 block in the south-east corner, below the
 filters and beside the median. Rows are kept 2 um clear of every macro.
 
-Macros are found by their master's name, never by instance path.
+Macros are found by their master's name, never by instance path. They are
+placed on the routing grid, a few nm from the place asked for, since exact
+places left their M4 pins off the tracks and the router found no access to
+them (run ``lane-route-3``).
 
 Lane pins
 ---------
@@ -144,15 +148,110 @@ own output until the chains are stitched by location. Synthesis bars the
 flops that have no scan twin, so the swap leaves none behind; the only other
 flops are the ``DFFASRHQN`` stages of the reset synchronizers.
 
-Clocks
-------
+Clock trees
+-----------
 
-The clock trees are not built yet; placement times with ideal clocks. The
-structure to build is the plan's: clk_core enters at the south-west corner,
-passes the clk_core/scan_clk mux and runs along the south margin to a
-balanced tree that reaches every lane's clk_core pin at the same length,
-with a branch up the channel between lanes 3 and 4 to the strip. The lane
-tree has 280 ps of the 650 ps insertion budget.
+Lane
+~~~~
+
+The lane's clk_core tree is built by the tree builder from the lane's
+``clk_core`` pin with SLVT buffers (``BUFx4f`` to ``BUFx12f``). Clock wires are
+estimated with M5 values and routed on M4 to M6. Skew is bounded to 55 ps, of
+which up to 30 ps may be spent on purpose; the specification allows 60 ps in
+a lane. The 41 clock gates stay in the tree, and the builder balances their
+branches against the ungated registers.
+
+The builder does not pass the vin clock mux, which is an ``AO22x2`` gate, so
+the net behind it gets a tree of its own in a second call. The mux must not
+be copied by the builder, since a copy would lack its clk_core input. During
+the build the mux's clk_core input is taken off the clk_core net and put back
+on the port's own net afterwards. Left on, it hung on a leaf of the clk_core
+tree, and in shift the vin registers came a whole clk_core tree late.
+
+In shift the vin registers take clk_core through the mux. A chain of
+``BUFx2`` cells at the mux output brings their mean arrival up to that of
+the clk_core registers at SS, so that the functional paths between the two
+domains need no hold delay in shift. The chain is sized by the script, one
+cell at a time, from the measured mean arrivals (5 cells in run
+``lane-route-5``). The vin insertion stays well inside its budget.
+
+The SRAM clock pins are taken off the net before the tree is built. After
+it, each gets a ``BUFx12f`` of its own, fed from the net that drives the
+leaf buffer of the nearest register of its clock, so that the SRAM is
+clocked about when the registers around it are. Hung directly on a leaf net,
+a window macro was clocked 100 ps after its registers (run ``lane-cts-1``).
+
+After the tree the SDC is read again with the tree marked as built, so that
+port delays count from the registers' mean arrival. Setup is repaired at SS,
+and hold at SS, TT and FF in both modes, ``func`` and ``shift``, with 6 ps
+of margin on top of the SDC's 8 ps of uncertainty.
+
+The insertion delay and skew of the routed lane are measured by
+``flow/lane/clocks.tcl`` (``make clocks-lane``) at every corner and mode,
+from the lane's clock pin to every register, SRAMs and clock gates left out.
+Insertion is the latest late arrival, with the derates, and skew is the
+spread of late arrivals at one corner. The script fails when a figure is
+over its budget; run against budgets of 200 ps and 15 ps it failed on three
+figures, as it should.
+
+======= ====== ========== ========== ========== ========== ==========
+Mode    Corner Clock      Registers  Insertion  Skew (ps)  Budget
+                                     (ps)                  (ps)
+======= ====== ========== ========== ========== ========== ==========
+func    SS     clk_core   24,703     257.9      21.1       280, 60
+func    TT     clk_core   24,703     198.3      18.7       280, 60
+func    FF     clk_core   24,703     167.3      17.8       280, 60
+func    SS     vin        263        270.1      5.0        380
+func    TT     vin        263        192.3      4.8        380
+func    FF     vin        263        149.3      5.1        380
+shift   SS     scan_clk   24,966     258.0      21.2       280, 60
+shift   TT     scan_clk   24,966     198.3      21.0       280, 60
+shift   FF     scan_clk   24,966     167.3      32.4       280, 60
+======= ====== ========== ========== ========== ========== ==========
+
+The figures are from run ``lane-route-5``. Every video register stands
+within 27 um of the south edge: placement keeps the 263 vin registers in a
+band of that height.
+
+Top
+~~~
+
+clk_core enters at the south-west corner and passes the clk_core/scan_clk
+mux there. A ``BUFx12f`` beside the mux drives a trunk of SLVT ``BUFx12f``
+repeaters along the south margin to its centre between lanes 3 and 4, and
+from there a balanced binary tree on the line of lane pins: each node stands
+at the middle of its group, so every lane pin is the same length of wire
+(1,245 um) and the same count of repeaters (9) from the mux. Repeaters are
+133 to 166 um apart, and the trunk's wires have a rule of double width and
+spacing on M6 and M7. The trunk is built by ``flow/top/cts.tcl`` from the
+lane pins' places, which it finds by query, and is kept from later repair.
+
+A branch climbs the channel between lanes 3 and 4 to the bottom of the
+strip, where the tree builder makes the strip's own tree. The strip
+registers are balanced to the lanes' mean register arrival: the arrival at a
+lane pin plus the mean of the earliest and latest clock paths of the lane's
+slow Liberty view. ``BUFx2`` cells ahead of the strip tree make up the
+difference, one at a time.
+
+In shift the test clock enters at the east pins. A second line of repeaters
+runs down the east margin and west along the south margin to the clk_core
+mux. The scan_clk inputs of the clk_fab and pclk muxes are taken from the
+clk_core strip branch at the strip tap, ahead of the strip's delay cells,
+and the pclk mux's through a line of repeaters to the east end of the
+strip. That is the same logic, since the clk_core mux passes scan_clk
+whenever those muxes do, and it puts the three domains behind one trunk in
+shift. Fed from the east pins directly, the pclk registers were clocked
+about 4 ns before the clk_core registers in shift, and the crossings missed
+hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
+built by the tree builder behind their muxes.
+
+The clk_core budget of 650 ps from the port to any register is missed. The
+lane pins are reached at 415.5 ps at SS and the lanes' registers at 652.5
+ps on average (run ``top-cts-3``), because every lane pin is 1,245 um of
+wire from the mux on a die 1,335 um wide, where the plan had about 966 um;
+the trunk takes 415 ps against the plan's 330 ps, at about the plan's 0.3
+ps/um. Closing it needs the clk_core port nearer the middle of the south
+edge, a trunk above M6 or a narrower die, each a change of the plan.
 
 Constraints
 -----------
@@ -196,6 +295,73 @@ synchronizer, a Gray-coded pointer or a handshake whose data are held
 stable. Reset ports get the same bound, as their assertion is asynchronous
 and their release passes a reset synchronizer. There is no false path
 inside one clock and no multicycle path.
+
+Routing
+-------
+
+The lane routes signals on M2 to M6 and the top on M2 to M7; clock nets use
+M4 and above. Global routing takes 15% off the capacity of every routing
+layer. The stage counts overflow from the router's final congestion table,
+since its congestion report is written only when overflow is left, and fails
+if any is left. Setup, hold and electrical limits are then repaired on the
+global routes, in both modes, and the routes are updated where cells moved.
+The technology LEF of ASAP7 has no antenna rules, so the antenna check
+finds nothing and no diode is inserted; the check stays in the flow.
+
+Before detailed routing every row gap is filled with decap and filler cells
+of all three threshold voltages, so that the router sees their rails and no
+decap lands next to a wire later. After detailed routing the timing is
+repaired once more on extracted wires, the layout is extracted, and the SPEF
+is read back before the reports. Each stage writes an ODB, a DEF and a
+netlist; the routed stage also writes its SPEF.
+
+Views
+-----
+
+The routed lane gives the top its abstract and its timing views
+(``make views-lane``). The abstract LEF has the lane's pins, its M6 supply
+pins and every used layer blocked over the whole lane, so the top crosses
+lanes on M7 alone. The Liberty views are written one corner a session (SS,
+TT and FF), since with several corners loaded the fast view takes the slow
+corner's clock to output. Each reads the routed lane's SPEF and the
+functional SDC without its input driver, which the model would otherwise
+count into every arc. The views carry the lane's clock latency, which the
+top's trunk uses to balance its strip registers.
+
+The GDS of a level (``make gds-lane``) is the routed DEF with the cells'
+layouts merged in by KLayout (``flow/stream.py``). The SRAM macros have no
+layout in the platform and stay empty cells. The pictures in ``doc/`` are
+drawn from the routed DEF by ``flow/picture.tcl`` (``make pictures``), and
+are committed.
+
+.. image:: lane_layout.png
+   :width: 40%
+
+Results
+-------
+
+Timing is read at the slow corner for setup and at the worst of every
+corner and both modes for hold, with scan flops, clock gates, derates and
+uncertainty. Placement uses ideal clocks; the later stages propagate them.
+
+=============== ============== ========== ========== ========== ========== ====== ==============
+Level           Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router Run
+                                                                           markers
+=============== ============== ========== ========== ========== ========== ====== ==============
+ids_lane        placement      -60.5      -14,393.6  -6.7       ~          ~      lane-route-5
+ids_lane        clock tree     -57.4      -9,949.4   7.8        ~          ~      lane-route-5
+ids_lane        global route   -52.1      -4,437.7   8.8        0          ~      lane-route-5
+ids_lane        detailed route -48.6      -3,117.4   9.1        0          0      lane-route-5
+=============== ============== ========== ========== ========== ========== ====== ==============
+
+The lane's setup misses are logic depth. The RTL of run ``lane-route-5``
+missed by 60.5 ps at placement with ideal clocks, where that of
+``lane-place-3`` missed by 9.1 ps; the worst ends are the horizontal
+filter's phase steps (``u_rebuild.u_hfilter.luma_step``, ``chroma_step``,
+a 26-bit ripple of full adders from ``u_regs.h_step``), the vertical
+filter's products and the horizontal filter's dot product. The tree builder
+found little to gain by skew on purpose. Hold buffers are 0.54% of the
+lane's standard-cell area and SLVT cells 9.8% of its cells.
 
 Placement results
 -----------------

@@ -1,6 +1,6 @@
 # libraries and constraints shared by every stage of both levels
 
-proc read_libraries {} {
+proc read_libraries {{corners ss}} {
     set platform $::env(PLATFORM_DIR)
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
@@ -10,25 +10,50 @@ proc read_libraries {} {
         read_lef $lef
     }
 
-    # slow corner only: setup is closed here, hold at the fast corner after the clock tree
+    # up to placement the slow corner alone; from the clock tree on, hold is repaired at every corner
     set libs $platform/lib/NLDM
-    foreach vt {RVT LVT SLVT} {
-        foreach file [list \
-                asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-                asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-                asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-                asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
-            read_liberty $libs/$file
-        }
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    foreach lib $::env(ADDITIONAL_LIBS) {
-        read_liberty $lib
+    foreach corner $corners {
+        set process [string toupper $corner]
+        set option [expr {$several ? [list -corner $corner] : {}}]
+        foreach vt {RVT LVT SLVT} {
+            foreach file [list \
+                    asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+                    asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                    asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+                    asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+                    asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+                read_liberty {*}$option $libs/$file
+                lappend ::corner_libraries($corner) $libs/$file
+            }
+        }
+        # the SRAM macros have one typical view, which serves every corner; a hardened block
+        # has a view for each corner, named with % for the corner
+        foreach lib $::env(ADDITIONAL_LIBS) {
+            read_liberty {*}$option $lib
+            lappend ::corner_libraries($corner) $lib
+        }
+        if {[info exists ::env(CORNER_LIBS)]} {
+            foreach lib $::env(CORNER_LIBS) {
+                read_liberty {*}$option [string map [list % $corner] $lib]
+                lappend ::corner_libraries($corner) [string map [list % $corner] $lib]
+            }
+        }
     }
 }
 
-proc read_constraints {} {
+proc read_constraints {{modes func}} {
+    set_mode func
     read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {"shift" in $modes} {
+        read_shift_constraints
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 }
@@ -49,4 +74,87 @@ proc report_stage {name} {
     report_worst_slack -min -digits 1 >> $reports/$name.summary.rpt
     report_design_area >> $reports/$name.summary.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.electrical.rpt
+}
+
+proc report_clocks {name} {
+    set file $::env(REPORTS_DIR)/$name.clock.rpt
+    with_output_to_variable text {
+        report_clock_latency -digits 1
+        report_clock_skew -setup -digits 1
+        report_clock_skew -hold -digits 1
+    }
+    set out [open $file w]
+    puts $out $text
+    close $out
+}
+
+# the registers of a clock whose cell reaches above a height, and the highest one
+proc report_band_registers {clock height} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set outside 0
+    set highest 0.0
+    foreach register [get_cells [all_registers -clock $clock]] {
+        set top [expr {[[[$block findInst [get_full_name $register]] getBBox] yMax] / double($dbu)}]
+        set highest [expr {max($highest, $top)}]
+        if {$top > $height} { incr outside }
+    }
+    puts "registers of $clock above $height um: $outside, highest edge at [format %.2f $highest] um"
+}
+
+# Global routing with its overflow kept: the tracks over capacity in the final congestion table
+# of a full route, and the edges that an incremental route leaves over. Where the router says
+# that every such edge still has free tracks, the edges only reach into the reserve of the layer
+# adjustments and are counted apart. The router writes its congestion report only when there is
+# overflow, so that file alone can be stale.
+set ::route_overflow 0
+set ::route_reserve 0
+proc global_route_counted {args} {
+    if {"-end_incremental" ni $args && "-verbose" ni $args} {
+        lappend args -verbose
+    }
+    tee -variable text [list global_route {*}$args]
+    set found 0
+    set over 0
+    foreach {line total} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text] {
+        set found 1
+        set over $total
+    }
+    foreach {line edges} [regexp -all -inline -line {GRT-9010\] (\d+) gcell edges exceed} $text] {
+        set found 1
+        set over [expr {max($over, $edges)}]
+    }
+    if {!$found && "-end_incremental" ni $args} {
+        error "global route printed no congestion table"
+    }
+    if {[regexp {GRT-9010\][^\n]*all have free tracks} $text]} {
+        set ::route_reserve $over
+        set ::route_overflow 0
+    } elseif {$found} {
+        set ::route_reserve 0
+        set ::route_overflow $over
+    }
+}
+
+proc report_overflow {} {
+    puts "global route overflow: $::route_overflow; gcell edges into the reserve, with free tracks: $::route_reserve"
+    if {$::route_overflow} {
+        error "global route left an overflow of $::route_overflow"
+    }
+}
+
+# The shift constraints as a second mode, timed at every corner beside the functional ones, so
+# that hold repair sees the test clock too. The scenes come first: the SDC places its port
+# delays from the clock arrivals in them.
+proc read_shift_constraints {} {
+    set_mode shift
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach corner [lsort [array names ::corner_libraries]] {
+        if {"${corner}_shift" ni $scenes} {
+            define_scene ${corner}_shift -mode shift -liberty $::corner_libraries($corner)
+        }
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode func
 }

@@ -11,3 +11,22 @@ top-place-2,ids_top,placement,23.0,0.0,-6.4,not run,not run,299141,"rst_core_n m
 lane-early-1,ids_lane,early sign-off,,,,not run,not run,,"scratch configuration; SIGNOFF FAIL on sdc (no port entries for the lane) and exceptions (case analysis without reasons); see lane-early-1.rst"
 top-early-1,ids_top,early sign-off,,,,not run,not run,,"scratch configuration on top-place-2; exceptions and constrained pass; sdc fails on func scan port delays that the limits do not give"
 top-early-2,ids_top,early sign-off,,,,not run,not run,,"scratch configuration on top-place-2 with func scan ports bounded by set_max_delay; SIGNOFF PARTIAL: lock, placement, constrained, exceptions, sdc pass"
+lane-cts-1,ids_lane,clock tree,-29.6,-1706.5,8.0,not run,not run,24183,"SRAM clocks on leaf nets came 100 ps late; vin tree not built behind the mux; failed the timed check on scan_in; see lane-cts-1.rst"
+lane-grt-1,ids_lane,global route,-28.0,-805.4,7.5,2,not run,24305,"adjustment 0.25; overflow on one gcell edge over the adjusted capacity; see lane-grt-3.rst"
+lane-grt-2,ids_lane,global route,-30.5,-835.1,9.4,1,not run,24226,"vin tree, SRAM clock buffers BUFx4f, vin delay, adjustment 0.20"
+lane-grt-3,ids_lane,global route,-20.4,-229.2,7.8,0,not run,24294,"SRAM clock buffers BUFx12f, 30 ps of skew on purpose, adjustment 0.15"
+lane-route-1,ids_lane,detailed route,,,,0,not run,,"stopped at filler placement: no LVT fillers given (DPL-0050)"
+lane-route-2,ids_lane,detailed route,,,,0,not run,,"new RTL from synthesis; 1442 SRAM pins without access point, macros placed off the track grid; see lane-route-3.rst"
+lane-route-3,ids_lane,detailed route,,,,0,6,24242,"6 spacing markers where stacked window macros abut; slack read without parasitics; see lane-route-3.rst"
+lane-route-4,ids_lane,detailed route,-42.1,-1385.2,8.8,0,0,24305,"routed; clock check in shift: scan_clk insertion 323.9 ps and skew 108.4 ps at SS, shift hold -60.8 ps; see lane-route-5.rst"
+lane-route-5,ids_lane,detailed route,-48.6,-3117.4,9.1,0,0,24316,"routed; hold in both modes; clock budgets met at every corner and mode; see lane-route-5.rst"
+top-cts-1,ids_top,clock tree,-115.5,-5593.6,-3876.1,not run,not run,299769,"trunk from the mux gate, unbuffered scan_clk from the east pins; lane registers at 739 ps; see top-cts-3.rst"
+top-cts-2,ids_top,clock tree,-94.6,-3752.6,-1875.8,not run,not run,299937,"repeater at the mux; lane registers at 652.5 ps; shift hold still far off"
+top-cts-3,ids_top,clock tree,-116.4,-13612.1,1.0,not run,not run,299995,"scan_clk trunk, fab and pclk mux scan inputs from the strip branch; see top-cts-3.rst"
+top-grt-1,ids_top,global route,,,,401,not run,,"adjustment 0.15; overflow on M6 above the lanes' north edges; see top-route-1.rst"
+top-grt-2,ids_top,global route,-249.2,-38561.4,1.0,351,not run,301169,"M6 without reserve; 68 after the full route, 351 edges over the reserve after hold repair"
+top-grt-3,ids_top,global route,-305.2,-56365.2,0.8,0,not run,300958,"adjustment 0.05; 104 edges into the reserve with free tracks, counted apart"
+top-route-1,ids_top,detailed route,,,,0,7000,,"4 rounds, markers over the lane pin band and between the buffer macros; extraction refused 1480 shorts; see top-route-1.rst"
+lane-place-4,ids_lane,placement,-64.1,-4049.1,-7.1,not run,not run,23998,"RTL before the long-path changes; synthesis 101118 cells, estimate -157 ps; see lane-place-5.rst"
+lane-place-5,ids_lane,placement,-6.6,-12.0,-7.0,not run,not run,24067,"read requests held in the memory client, head entry in registers, split steps in the filters and tile writer; 101698 cells; see lane-place-5.rst"
+top-route-2,ids_top,detailed route,-163.3,-29357.5,7.2,0,8381,301515,"new top RTL; slack and hold at global route (extraction refused the routed layout); band above the lanes kept free, buffer macros 12 um apart; hold buffers 13.9% of cell area; see top-route-1.rst"

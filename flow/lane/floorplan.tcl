@@ -28,6 +28,9 @@ proc macros_of {master} {
     return [lsort -dictionary $found]
 }
 
+# Macros are let snap onto the routing grid, a few nm from the place asked for: a macro put
+# exactly leaves its M4 pins off the tracks, and the router finds no access point to them.
+
 # search window: field n-1 west and mirrored, field n+1 east, both columns against the north
 # edge with their pins facing the matcher between them
 set window [macros_of fakeram7_128x64]
@@ -35,15 +38,16 @@ set window_height 21.6
 set window_width 16.72
 set index 0
 foreach name $window {
-    set y [expr {$core_top - ($index % 4 + 1) * $window_height}]
+    set row [expr {$index % 4}]
+    set y [expr {$core_top - ($row + 1) * $window_height - $row * $window_stack_gap}]
     if {$index < 4} {
-        place_macro -macro_name $name -location [list $core_left $y] -orientation MY -exact
+        place_macro -macro_name $name -location [list $core_left $y] -orientation MY
     } else {
-        place_macro -macro_name $name -location [list [expr {$core_right - $window_width}] $y] -orientation R0 -exact
+        place_macro -macro_name $name -location [list [expr {$core_right - $window_width}] $y] -orientation R0
     }
     incr index
 }
-set window_bottom [expr {$core_top - 4 * $window_height}]
+set window_bottom [expr {$core_top - 4 * $window_height - 3 * $window_stack_gap}]
 
 # line history: a row across the lane under the window, a routing gap west of each macro at its pins
 set history [macros_of fakeram_256x64]
@@ -51,13 +55,13 @@ set history_top [expr {$window_bottom - $window_gap}]
 set history_bottom [expr {$history_top - 42.0}]
 set x [expr {$core_left + $history_offset}]
 foreach name $history {
-    place_macro -macro_name $name -location [list $x $history_bottom] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $history_bottom] -orientation R0
     set x [expr {$x + $history_pitch}]
 }
 
 # input FIFO on the south edge, pins facing the video pins to its west
 foreach name [macros_of fakeregfile_64x64] {
-    place_macro -macro_name $name -location [list $fifo_x $core_bottom] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $fifo_x $core_bottom] -orientation R0
 }
 
 # vector rows in the south-east corner, under the filters and beside the median
@@ -68,7 +72,7 @@ set row 0
 foreach name [macros_of fakeram7_64x28] {
     set x [expr {$core_right - (2 - $column) * ($vector_width + $vector_gap) + $vector_gap}]
     set y [expr {$core_bottom + $row * ($vector_height + $vector_gap)}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
     incr column
     if {$column == 2} { set column 0; incr row }
 }

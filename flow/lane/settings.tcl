@@ -4,6 +4,8 @@ set die_height 229.16
 set core_margin 1.08
 set macro_halo 2.0
 set window_gap 3.0
+# between stacked window macros: abutted, the lowest pin of a macro has no room from the one below
+set window_stack_gap 0.48
 set history_pitch 38.0
 set history_offset 12.0
 set fifo_x 70.0
@@ -16,5 +18,34 @@ set video_pin_span {40.0 68.0}
 # power grid
 set strap_pitch 5.4
 
-# placement
+# placement; the video registers stay under this height, with margin to the 30 um limit
 set place_density 0.70
+set video_band_height 27.0
+
+# clock tree and hold
+set timing_corners {ss tt ff}
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 55
+set clock_useful_skew 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set video_delay_cell BUFx2_ASAP7_75t_R
+set video_delay_step 20.0
+set video_delay_limit 16
+set hold_margin 6
+
+# repairs: cell area is cheap against the period here, with rows about 68% full
+set area_per_period 20
+
+# routing
+set route_adjustment 0.15
+# fillers of every threshold voltage, since each row segment takes the implant of its neighbours
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# clock budgets in the lane, in ps at every corner: insertion from the lane's pin to any register,
+# and skew, which the specification bounds for clk_core alone; in shift the test clock takes the
+# clk_core tree and, through the mux, the vin tree
+set clock_budgets {
+    func {clk_core {280 60} vin {380 none}}
+    shift {scan_clk {280 60}}
+}

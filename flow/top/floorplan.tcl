@@ -30,11 +30,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set core [[ord::get_db_block] getCoreArea]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
+# Macros and lanes are let snap onto the routing grid, a few nm from the place asked for, so
+# that their pins stand on the router's tracks.
+
 # lanes 0 to 7 west to east along the south edge, above their video pins
 set lane 0
 foreach name [instances_of ids_lane] {
     set x [expr {$side_margin + $lane * ($lane_width + $lane_channel)}]
-    place_macro -macro_name $name -location [list $x $south_margin] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $south_margin] -orientation R0
     incr lane
 }
 set lanes_top [expr {$south_margin + $lane_height}]
@@ -47,7 +50,7 @@ set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 set row_width [expr {[llength $buffers] * ($buffer_width + $buffer_gap) - $buffer_gap}]
 set x [expr {($die_width - $row_width) / 2}]
 foreach name $buffers {
-    place_macro -macro_name $name -location [list $x [expr {$core_top - $buffer_height}]] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x [expr {$core_top - $buffer_height}]] -orientation R0
     set x [expr {$x + $buffer_width + $buffer_gap}]
 }
 

@@ -8,6 +8,18 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
+# Cells are kept out of a band above each lane's north edge. Packed against the lane pins,
+# repeaters and hold buffers left the router thousands of markers there.
+set block [ord::get_db_block]
+set band [expr {round($lane_pin_band * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ids_lane"} continue
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+    # soft, since the taps of those rows stand there already
+    $blockage setSoft
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

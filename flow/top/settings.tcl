@@ -5,7 +5,8 @@ set side_margin 7.0
 set south_margin 8.0
 set lane_channel 8.0
 set macro_halo 2.0
-set buffer_gap 4.0
+# the buffers' pins all face west, into the gap beside the next buffer
+set buffer_gap 12.0
 
 # pins
 set axi_pin_span 300.0
@@ -17,3 +18,36 @@ set mesh_pitch 21.6
 
 # placement
 set place_density 0.65
+# no cells in a band above each lane, where its strip-facing pins come up
+set lane_pin_band 4.0
+
+# clock trunk: SLVT repeaters along the south margin, about 140 um apart
+set timing_corners {ss tt ff}
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set trunk_spacing 140.0
+set trunk_y 4.0
+set scan_trunk_y 2.0
+set strip_tap_gap 3.0
+# slew at the lane pins, at which the lane view's clock latency is read
+set trunk_slew 30.0
+
+# clock trees and hold
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 40
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set strip_delay_cell BUFx2_ASAP7_75t_R
+set strip_delay_step 20.0
+set strip_delay_limit 16
+set hold_margin 6
+
+# repairs
+set area_per_period 20
+
+# routing
+# The top uses about 5% of its tracks, all at the lanes' north edges, where every lane pin
+# comes up into the strip; a larger reserve left edges over the reserve with free tracks.
+set route_adjustment 0.05
+set strip_layer_adjustment 0.0
+# fillers of every threshold voltage, since each row segment takes the implant of its neighbours
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/lane/settings.tcl
+
+read_libraries $timing_corners
+read_db $::env(RESULTS_DIR)/global_route.odb
+set ::clock_tree_built 1
+read_constraints {func shift}
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Fillers go in ahead of the router, so that it sees their rails; decaps placed after routing
+# can break spacing to the wires.
+filler_placement $filler_cells
+check_placement -verbose
+
+set route_options {-bottom_routing_layer M2 -top_routing_layer M6}
+detailed_route -output_drc $::env(REPORTS_DIR)/detail_route.drc.rpt {*}$route_options -verbose 1
+check_wiring
+save_stage detail_route
+
+# repair on extracted wires; the timer sees an extraction only once it is read back
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin 0 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $rules] \
+    -route_args $route_options
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/detail_route.spef
+read_spef $::env(RESULTS_DIR)/detail_route.spef
+
+report_stage detail_route
+report_clocks detail_route
+save_stage detail_route

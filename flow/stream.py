@@ -1,0 +1,54 @@
+import os
+import re
+import sys
+
+import pya
+
+# KLayout batch script: klayout -zz -r flow/stream.py -rd def_file=... -rd top=... -rd out_file=...
+# with LEF_FILES, GDS_FILES and GDS_ALLOW_EMPTY in the environment.
+
+technology = pya.Technology()
+technology.load(os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# The LEF paths are given in full, because the technology's own paths count from the DEF's
+# folder and a DEF read from elsewhere would lose its vias without an error.
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in os.environ["LEF_FILES"].split()]
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+design = layout.cell(top)
+if design is None:
+    sys.exit(f"stream: {top} is not in {def_file}")
+
+# cells keep only the via cells that the DEF made; their layouts come from the GDS libraries
+for cell in layout.each_cell():
+    if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in os.environ["GDS_FILES"].split():
+    layout.read(name)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(design)
+
+errors = 0
+allowed = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))
+for cell in merged.each_cell():
+    if cell.name == top:
+        continue
+    if cell.is_empty():
+        if allowed.match(cell.name):
+            print(f"stream: {cell.name} has no layout and stays empty (allowed)")
+        else:
+            print(f"stream: {cell.name} has no layout")
+            errors += 1
+    if cell.parent_cells() == 0:
+        print(f"stream: {cell.name} is not placed in {top}")
+        errors += 1
+
+if errors:
+    sys.exit(f"stream: {errors} errors, {out_file} not written")
+merged.write(out_file)
+print(f"stream: wrote {out_file}")

@@ -1,0 +1,215 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/clocking.tcl
+
+read_libraries $timing_corners
+read_db $::env(RESULTS_DIR)/place.odb
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set sram_clocks [detach_sram_clocks]
+
+# clk_core loads: the eight lane pins, and the strip registers, which move to the strip branch
+set core_net [$block findNet [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_mux/Y]]]]
+set lane_pins {}
+set strip_pins {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster ids_lane]} {
+        set box [$iterm getBBox]
+        lappend lane_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
+    } else {
+        lappend strip_pins $iterm
+    }
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+foreach iterm [concat [lmap pair $lane_pins { lindex $pair 1 }] $strip_pins] {
+    $iterm disconnect
+}
+
+# trunk cells: placed where the plan puts them and kept as built
+proc trunk_buffer {x y input} {
+    set name trunk_[incr ::trunk_count]
+    place_inst -name $name -cell $::trunk_cell -location [list $x $y] -status PLACED
+    set inst [[ord::get_db_block] findInst $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend ::trunk_nets $output
+    return $output
+}
+
+# repeaters about evenly spaced between two places, the last one standing at the far place
+proc trunk_run {from to input} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, round($length / $::trunk_spacing))}]
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set net [trunk_buffer [expr {$x0 + ($x1 - $x0) * $stage / $stages}] \
+            [expr {$y0 + ($y1 - $y0) * $stage / $stages}] $net]
+    }
+    return $net
+}
+
+# A balanced binary tree on the line of lane pins: each node stands at the middle of its group,
+# so every pin is the same length of wire and the same count of repeaters from the centre.
+proc trunk_tree {pins x input} {
+    if {[llength $pins] <= 2} {
+        foreach pair $pins { [lindex $pair 1] connect $input }
+        return
+    }
+    set half [expr {[llength $pins] / 2}]
+    foreach group [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
+        set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+        set net [trunk_run [list $x $::trunk_y] [list $middle $::trunk_y] $input]
+        trunk_tree $group $middle $net
+    }
+}
+
+# the clk_core/scan_clk mux at the south-west corner, by the clk_core pin
+set trunk_count 0
+set trunk_nets {}
+set mux_x [expr {$side_margin / 2}]
+place_inst -name u_core_clock_mux.u_mux -location [list $mux_x $trunk_y] -status PLACED
+set centre [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
+# a repeater right at the mux, whose and-or gate is too weak for the first stretch of wire
+set mux_net [trunk_buffer [expr {$mux_x + 1.0}] $trunk_y $core_net]
+set centre_net [trunk_run [list [expr {$mux_x + 1.0}] $trunk_y] [list $centre $trunk_y] $mux_net]
+trunk_tree $lane_pins $centre $centre_net
+
+# strip branch up the channel between lanes 3 and 4 to the bottom of the strip
+set lane_height [expr {[[[ord::get_db] findMaster ids_lane] getHeight] / double($dbu)}]
+set strip_tap_y [expr {$south_margin + $lane_height + $strip_tap_gap}]
+set strip_net [trunk_run [list $centre $trunk_y] [list $centre $strip_tap_y] $centre_net]
+foreach iterm $strip_pins {
+    $iterm connect $strip_net
+}
+set core_trunk_count $trunk_count
+puts "clk_core trunk: $trunk_count repeaters, centre at [format %.1f $centre] um"
+
+# In shift the test clock enters at the east pins and must reach the clk_core mux at the
+# south-west corner: repeaters run down the east margin and west along the south margin.
+set scan_port [$block findBTerm scan_clk]
+set scan_box [[lindex [$scan_port getBPins] 0] getBBox]
+set scan_x [expr {[$scan_box xMin] / double($dbu)}]
+set scan_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu}]
+set scan_net [$scan_port getNet]
+set east_x [expr {$scan_x - $side_margin / 2}]
+
+# the placement's buffers on scan_clk go; the muxes' scan_clk inputs (B1) are wired anew
+set mux_scan_pins {}
+foreach mux {u_core_clock_mux.u_mux u_fab_clock_mux.u_mux u_apb_clock_mux.u_mux} {
+    set iterm [[$block findInst $mux] findITerm B1]
+    lappend mux_scan_pins $iterm
+    $iterm disconnect
+}
+set nets [list $scan_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            error "scan_clk reaches [$inst getName], which the trunk does not serve"
+        }
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            lappend nets $output
+        }
+    }
+    if {$net ne $scan_net} {
+        odb::dbNet_destroy $net
+    }
+}
+set scan_corner_net [trunk_run [list $east_x $scan_y] [list $east_x $scan_trunk_y] \
+    [trunk_buffer $east_x $scan_y $scan_net]]
+set scan_mux_net [trunk_run [list $east_x $scan_trunk_y] [list [expr {$mux_x + 1.0}] $scan_trunk_y] $scan_corner_net]
+
+[lindex $mux_scan_pins 0] connect $scan_mux_net
+
+# trunk wires on M6 at double width and spacing, the channel branch on M7
+create_ndr -name trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk -net [$net getName]
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+detailed_placement
+set_dont_touch [get_cells trunk_*]
+foreach net $trunk_nets {
+    if {$net ne $strip_net} { set_dont_touch [get_nets [$net getName]] }
+}
+
+# trees under the trunk's strip tap and behind the clk_fab and pclk muxes
+set fab_net [get_full_name [get_nets -of_objects [get_pins u_fab_clock_mux.u_mux/Y]]]
+set apb_net [get_full_name [get_nets -of_objects [get_pins u_apb_clock_mux.u_mux/Y]]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -clk_nets [list [$strip_net getName] $fab_net $apb_net]
+attach_sram_clocks $sram_clocks $clock_buffers $sram_clock_buffer
+
+# The strip registers are balanced to the lanes' mean register arrival: the arrival at a lane
+# pin plus the lane's own clock latency from its slow view. Buffers at the strip tap delay
+# the whole strip tree until it gets there.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+for {set stage 1} {$stage <= $core_trunk_count} {incr stage} {
+    lassign [[$block findInst trunk_$stage] getLocation] x y
+    puts [format "trunk_%d at (%.1f, %.1f) um: %.1f ps at ss" $stage [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [pin_arrival [get_pins trunk_$stage/Y] clk_core ss]]
+}
+set lane_pin [get_pins "[[[lindex $lane_pins 0 1] getInst] getName]/clk_core"]
+set lane_latency [liberty_clock_latency [string map {% ss} [lindex $::env(CORNER_LIBS) 0]] clk_core $trunk_slew]
+set lane_arrival [expr {[pin_arrival $lane_pin clk_core ss] + $lane_latency}]
+set strip_arrival [mean_clock_arrival clk_core ss]
+puts "mean arrival at ss: lane registers [format %.1f $lane_arrival] ps, strip registers [format %.1f $strip_arrival] ps"
+lassign [[$block findInst trunk_$core_trunk_count] getLocation] x y
+set stages 0
+while {$strip_arrival + $strip_delay_step / 2 < $lane_arrival && $stages < $strip_delay_limit} {
+    set loads [lmap iterm [$strip_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -load_pins $loads -buffer_cell $strip_delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name strip_delay -net_name strip_delay
+    incr stages
+    estimate_parasitics -placement
+    set strip_arrival [mean_clock_arrival clk_core ss]
+}
+puts "strip delay: $stages buffers, strip registers now at [format %.1f $strip_arrival] ps"
+
+# The scan_clk inputs of the clk_fab and pclk muxes are taken from the strip tap, ahead of the
+# delay above. That is the same logic, since the clk_core mux passes scan_clk whenever these
+# muxes do, and it puts the three domains behind one trunk in shift. Behind the delay, the
+# clk_fab registers came 385 ps after the mean in shift, and the AXI inputs missed hold.
+lassign $mux_scan_pins core_pin fab_pin apb_pin
+$fab_pin connect $strip_net
+lassign [[$apb_pin getInst] getLocation] x y
+$apb_pin connect [trunk_run [list $centre $strip_tap_y] [list [expr {$x / double($dbu)}] $strip_tap_y] $strip_net]
+detailed_placement
+
+# port budgets now count from the built trees; hold is repaired in both modes
+read_constraints {func shift}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_opt_config -area_per_period $area_per_period
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_stage cts
+report_clocks cts
+save_stage cts
