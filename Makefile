@@ -81,7 +81,7 @@ $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.stamp $(LANE_DIR)/synth.v
 	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/floorplan,flow/lane/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 $(LANE_DIR)/place.stamp: $(LANE_DIR)/floorplan.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/place.tcl,)
+	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/lane/settings.tcl flow/lane/place.tcl,)
 
 $(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp $(LANE_DIR)/floorplan.odb
 	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/place,flow/lane/place.tcl,placement power_grid timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
@@ -156,7 +156,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(LANE_D
 	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/floorplan,flow/top/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/place.tcl,)
+	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/top/settings.tcl flow/top/place.tcl,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
 	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/place,flow/top/place.tcl,placement power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
@@ -206,7 +206,8 @@ early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/ids_top.toml --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
 
 # continuous integration: run with make -k, so that every part reports
-ci: function-lane function-top early-lane early-top
+ci: model-test function-lane function-top mutants-lane mutants-top xcheck early-lane early-top \
+    check-floorplan-lane check-floorplan-top scan lane top
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function
@@ -223,6 +224,7 @@ model:
 endif
 
 include tests/tests.mk
+include tests/scan/scan.mk
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)

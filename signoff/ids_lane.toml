@@ -85,3 +85,8 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one at each change of clock domain in a chain, transparent while the launching clock is low"

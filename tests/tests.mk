@@ -24,3 +24,14 @@ check-floorplan-lane: $(LANE_DIR)/place.odb
 
 check-floorplan-top: $(TOP_DIR)/place.odb
 	@$(call CHECK_FLOORPLAN,top,$(TOP_DIR)/place.def,$(TOP_LEFS))
+
+# the reference model's own tests, and the mutant checks of both benches
+.PHONY: model-test mutants-lane mutants-top
+model-test:
+	python3 model/test_model.py
+
+mutants-lane:
+	signoff run signoff/ids_lane.toml --only mutants --out $(BUILD)/signoff/ids_lane.mutants
+
+mutants-top:
+	signoff run signoff/ids_top.toml --only mutants --out $(BUILD)/signoff/ids_top.mutants

@@ -23,6 +23,9 @@ foreach register [get_cells [all_registers -clock vin]] {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# scan chains by location, before repair buffers the new nets
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
