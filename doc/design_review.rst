@@ -6,8 +6,8 @@ finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Findings DR-1 to DR-18
 come from the first review of the plan. Findings DR-19 to DR-24 come from a
 second review of the plan and were checked against the design as built.
-DR-25 was found while the matcher was designed and changes the plan's
-matcher.
+DR-25 and DR-26 were found during design and change the plan; each has its
+row below.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
 
@@ -280,3 +280,17 @@ Design changes
      - Run at P = 4: 556 cycles, tie and extreme cases pass. P = 2 and 3
        were run only in the unit's own test outside the repository (559
        and 557 cycles).
+   * - DR-26
+     - The lane is three times its planned area, so the die is 1,335 um
+       wide and lane 0's chains are 1.3 mm from scan pins on the east
+       edge. In func a scan input keeps a bound of one clk_core period,
+       and the placed top missed it by up to 168 ps (run top-route-2's
+       placement).
+     - Each lane's 16 scan pins stand on the south edge under that lane,
+       beside its video pins, and cross the lane on M7 to its north pins.
+       The top's own chains 64 to 71, scan_mode, scan_en and scan_clk stay
+       east.
+     - The floorplan check (pins of chains 0 to 63 under their lane) and
+       the placed top's timing.
+     - Written; the floorplan check fails on the earlier placement as it
+       should. The placed figures wait for the next top run.

@@ -285,8 +285,27 @@ if {$level eq "lane"} {
   check_pins clk_fab north
   check_pins apb_* east
   check_pins pclk east
-  check_pins scan_* east
+  check_pins scan_mode east
+  check_pins scan_en east
+  check_pins scan_clk east
+  check_pins {scan_in\[6[4-9]\]} east
+  check_pins {scan_in\[7[01]\]} east
+  check_pins {scan_out\[6[4-9]\]} east
+  check_pins {scan_out\[7[01]\]} east
   check_pins vin*_data* south
+
+  # each lane's own chains under the lane
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction chain] || $chain >= 64} {
+      continue
+    }
+    lassign [pin_edge $bterm] edge x y
+    lassign [lindex $lanes [expr {$chain / 8}]] lane
+    lassign [box_of $lane] x0 y0 x1 y1
+    if {$edge ne "south" || $x < $x0 || $x > $x1} {
+      fail [format "pin [$bterm getName] at (%.1f, %.1f) on the $edge edge, expected under lane [expr {$chain / 8}]" $x $y]
+    }
+  }
   check_corner clk_core 30.0
   check_keepout 1.0
   set layer_files {flow/top/place.tcl flow/top/global_route.tcl flow/top/detail_route.tcl}

@@ -59,9 +59,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/top/pdn.tcl
 
-# pins: AXI and clk_fab north at the middle, APB, pclk and scan east, video under each lane,
-# clk_core at the south-west corner; rst_core_n at the middle of the south edge, so that its
-# bound of one clk_core period reaches both end lanes
+# pins: AXI and clk_fab north at the middle, APB, pclk and the top's own scan east, video and
+# the lane's scan chains under each lane, clk_core at the south-west corner; rst_core_n at the
+# middle of the south edge, so that its bound of one clk_core period reaches both end lanes.
+# A lane's chains leave the east pins because in func they keep a bound of one clk_core period,
+# which 1.3 mm of strip to lane 0 cannot meet; from under the lane they cross it on M7.
 proc port_names {pattern} {
     set names {}
     foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
@@ -71,11 +73,19 @@ set middle [expr {$die_width / 2}]
 set axi_pins [concat [port_names axi_*] [port_names clk_fab] [port_names rst_fab_n]]
 set_io_pin_constraint -pin_names $axi_pins \
     -region top:[expr {$middle - $axi_pin_span / 2}]-[expr {$middle + $axi_pin_span / 2}]
-set east_pins [concat [port_names apb_*] [port_names pclk] [port_names rst_apb_n] [port_names scan_*]]
+set top_scan_pins [concat [port_names scan_mode] [port_names scan_en] [port_names scan_clk]]
+for {set chain 64} {$chain < 72} {incr chain} {
+    lappend top_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set east_pins [concat [port_names apb_*] [port_names pclk] [port_names rst_apb_n] $top_scan_pins]
 set_io_pin_constraint -pin_names $east_pins -region right:[join $east_pin_span -]
 for {set lane 0} {$lane < 8} {incr lane} {
     set x [expr {$side_margin + $lane * ($lane_width + $lane_channel)}]
-    set_io_pin_constraint -pin_names [concat [port_names vin${lane}_*] [port_names rst_vin${lane}_n]] \
+    set lane_scan_pins {}
+    for {set chain [expr {8 * $lane}]} {$chain < 8 * $lane + 8} {incr chain} {
+        lappend lane_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set_io_pin_constraint -pin_names [concat [port_names vin${lane}_*] [port_names rst_vin${lane}_n] $lane_scan_pins] \
         -region bottom:[expr {$x + 10}]-[expr {$x + $lane_width - 10}]
 }
 place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$south_margin / 2}]] -force_to_die_boundary
