@@ -90,24 +90,22 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp $(LANE_DIR)/floorplan.odb
 $(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,)
 
-# From the clock tree on, the check that every end is timed is left out: scan_in has no load
-# until the scan chains are stitched.
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp $(LANE_DIR)/place.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/cts.summary.rpt
 
 $(LANE_DIR)/global_route.stamp: $(LANE_DIR)/cts.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,)
 
 $(LANE_DIR)/global_route.odb: $(LANE_DIR)/global_route.stamp $(LANE_DIR)/cts.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/global_route.summary.rpt
 
 $(LANE_DIR)/detail_route.stamp: $(LANE_DIR)/global_route.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,)
 
 $(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_route.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/detail_route.summary.rpt
 
 $(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb

@@ -15,19 +15,19 @@ Sizes
 Every area below comes from a run recorded in ``runs/runs.csv``; the run is
 named in brackets.
 
-=================================== ============== ==============
-Figure                              ids_lane       ids_top
-=================================== ============== ==============
-Synthesized cells                   100,329        25,357
-Registers                           24,960         7,427
-Standard-cell area                  14,806 um2     3,763 um2
-Scan flop swap (+0.073 um2 a flop)  1,822 um2      542 um2
-SRAM macro area                     6,283 um2      3,371 um2
-Lane footprints                     ~              8 x 36,244 um2
-Utilization target                  64%            62%
-Core                                156.0 x 227.0  1333.1 x 360.0
+=================================== =============== ================
+Figure                              ids_lane        ids_top
+=================================== =============== ================
+Synthesized cells                   100,329         25,357
+Registers                           24,960          7,427
+Standard-cell area                  14,806 um2      3,763 um2
+Scan flop swap (+0.073 um2 a flop)  1,822 um2       542 um2
+SRAM macro area                     6,283 um2       3,371 um2
+Lane footprints                     ~               8 x 36,244 um2
+Utilization target                  64%             62%
+Core                                156.0 x 227.0   1333.1 x 360.0
 Die                                 158.16 x 229.16 1335.28 x 362.16
-=================================== ============== ==============
+=================================== =============== ================
 
 The lane figures are from run ``lane-synth-3`` at ``PARALLEL_CANDIDATES`` =
 4. The lane is about three times the planned 34,000 cells, and P moves it
@@ -173,7 +173,7 @@ In shift the vin registers take clk_core through the mux. A chain of
 the clk_core registers at SS, so that the functional paths between the two
 domains need no hold delay in shift. The chain is sized by the script, one
 cell at a time, from the measured mean arrivals (5 cells in run
-``lane-route-5``). The vin insertion stays well inside its budget.
+``lane-route-7``). The vin insertion stays well inside its budget.
 
 The SRAM clock pins are taken off the net before the tree is built. After
 it, each gets a ``BUFx12f`` of its own, fed from the net that drives the
@@ -198,18 +198,18 @@ figures, as it should.
 Mode    Corner Clock      Registers  Insertion  Skew (ps)  Budget
                                      (ps)                  (ps)
 ======= ====== ========== ========== ========== ========== ==========
-func    SS     clk_core   24,703     257.9      21.1       280, 60
-func    TT     clk_core   24,703     198.3      18.7       280, 60
-func    FF     clk_core   24,703     167.3      17.8       280, 60
-func    SS     vin        263        270.1      5.0        380
-func    TT     vin        263        192.3      4.8        380
-func    FF     vin        263        149.3      5.1        380
-shift   SS     scan_clk   24,966     258.0      21.2       280, 60
-shift   TT     scan_clk   24,966     198.3      21.0       280, 60
-shift   FF     scan_clk   24,966     167.3      32.4       280, 60
+func    SS     clk_core   24,930     253.6      23.8       280, 60
+func    TT     clk_core   24,930     195.4      20.7       280, 60
+func    FF     clk_core   24,930     166.5      21.7       280, 60
+func    SS     vin        263        253.4      12.8       380
+func    TT     vin        263        180.9      9.3        380
+func    FF     vin        263        140.6      7.0        380
+shift   SS     scan_clk   25,193     253.6      24.7       280, 60
+shift   TT     scan_clk   25,193     195.4      33.7       280, 60
+shift   FF     scan_clk   25,193     166.5      41.8       280, 60
 ======= ====== ========== ========== ========== ========== ==========
 
-The figures are from run ``lane-route-5``. Every video register stands
+The figures are from run ``lane-route-7``. Every video register stands
 within 27 um of the south edge: placement keeps the 263 vin registers in a
 band of that height.
 
@@ -245,12 +245,13 @@ about 4 ns before the clk_core registers in shift, and the crossings missed
 hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
 built by the tree builder behind their muxes.
 
-The clk_core budget of 650 ps from the port to any register is missed. The
-lane pins are reached at 415.5 ps at SS and the lanes' registers at 652.5
-ps on average (run ``top-cts-3``), because every lane pin is 1,245 um of
-wire from the mux on a die 1,335 um wide, where the plan had about 966 um;
-the trunk takes 415 ps against the plan's 330 ps, at about the plan's 0.3
-ps/um. Closing it needs the clk_core port nearer the middle of the south
+The clk_core budget of 650 ps from the port to any register is missed. In
+run ``top-route-3`` the lane pins are reached at 436 ps at SS, the lanes'
+registers at 646.9 ps on average and the latest at about 666 ps by the
+lane's slow view, because every lane pin is 1,245 um of wire from the mux on
+a die 1,335 um wide, where the plan had about 966 um; the trunk takes about
+415 ps to its last repeater against the plan's 330 ps, at about the plan's
+0.3 ps/um. Closing it needs the clk_core port nearer the middle of the south
 edge, a trunk above M6 or a narrower die, each a change of the plan.
 
 Constraints
@@ -343,25 +344,39 @@ Results
 Timing is read at the slow corner for setup and at the worst of every
 corner and both modes for hold, with scan flops, clock gates, derates and
 uncertainty. Placement uses ideal clocks; the later stages propagate them.
+The routed lane's figures come from its extracted wires. The top's come
+from its global routes, since the extraction refused its routed layout.
 
-=============== ============== ========== ========== ========== ========== ====== ==============
-Level           Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router Run
-                                                                           markers
-=============== ============== ========== ========== ========== ========== ====== ==============
-ids_lane        placement      -60.5      -14,393.6  -6.7       ~          ~      lane-route-5
-ids_lane        clock tree     -57.4      -9,949.4   7.8        ~          ~      lane-route-5
-ids_lane        global route   -52.1      -4,437.7   8.8        0          ~      lane-route-5
-ids_lane        detailed route -48.6      -3,117.4   9.1        0          0      lane-route-5
-=============== ============== ========== ========== ========== ========== ====== ==============
+=========== ============== ========== ========== ========== ========== ======== ============
+Level       Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router   Run
+                                                                       markers
+=========== ============== ========== ========== ========== ========== ======== ============
+ids_lane    placement      -9.0       -9.0       -6.9       ~          ~        lane-route-7
+ids_lane    clock tree     -34.2      -99.2      6.1        ~          ~        lane-route-7
+ids_lane    global route   -8.6       -18.5      6.6        0          ~        lane-route-7
+ids_lane    detailed route 2.3        0.0        5.4        0          0        lane-route-7
+ids_top     placement      -98.2      -1,950.9   -6.6       ~          ~        top-route-3
+ids_top     clock tree     -39.8      -825.6     1.6        ~          ~        top-route-3
+ids_top     global route   -92.7      -6,830.7   6.0        0          ~        top-route-3
+ids_top     detailed route not read   not read   not read   0          12,060   top-route-3
+=========== ============== ========== ========== ========== ========== ======== ============
 
-The lane's setup misses are logic depth. The RTL of run ``lane-route-5``
-missed by 60.5 ps at placement with ideal clocks, where that of
-``lane-place-3`` missed by 9.1 ps; the worst ends are the horizontal
-filter's phase steps (``u_rebuild.u_hfilter.luma_step``, ``chroma_step``,
-a 26-bit ripple of full adders from ``u_regs.h_step``), the vertical
-filter's products and the horizontal filter's dot product. The tree builder
-found little to gain by skew on purpose. Hold buffers are 0.54% of the
-lane's standard-cell area and SLVT cells 9.8% of its cells.
+The routed lane meets setup and hold at every corner and in both modes, and
+its clock budgets. Hold buffers are 0.83% of its standard-cell area and SLVT
+cells 15.4% of its cells. It has 111,991 cells and 24,726 um2 of cells and
+macros, 70% of the core.
+
+The top does not route clean. Its markers lie in the strip just above the
+lanes, where every lane's 580 strip-facing pins turn onto M4 and M2, and
+around the buffer macros (run record ``top-route-1``). Setup misses by 93 ps
+at global route, on the arbiter's slot registers fed from lane requests
+across half the die, the AXI write data and the csr answer. Hold buffers
+take 9.8% of its standard-cell area, against the specification's 7%; SLVT
+cells are 23.4% of its cells. The top used the lane views of run
+``lane-route-7``.
+
+.. image:: top_layout.png
+   :width: 100%
 
 Placement results
 -----------------

@@ -38,7 +38,8 @@ reaches them about 100 ps early.
 
 The check that every end is timed failed on ``scan_in[0]`` to ``[7]``,
 which have no load until the scan chains are stitched. From the clock tree
-on, the stages leave that check out, and this stays a known gap.
+on, the stages left that check out until the chains were stitched in the
+placement stage; it is back in every stage since run ``lane-route-7``.
 
 =============================== ============ ============
 Figure (SS unless named)        lane-cts-1   lane-grt-3

@@ -30,3 +30,6 @@ top-route-1,ids_top,detailed route,,,,0,7000,,"4 rounds, markers over the lane p
 lane-place-4,ids_lane,placement,-64.1,-4049.1,-7.1,not run,not run,23998,"RTL before the long-path changes; synthesis 101118 cells, estimate -157 ps; see lane-place-5.rst"
 lane-place-5,ids_lane,placement,-6.6,-12.0,-7.0,not run,not run,24067,"read requests held in the memory client, head entry in registers, split steps in the filters and tile writer; 101698 cells; see lane-place-5.rst"
 top-route-2,ids_top,detailed route,-163.3,-29357.5,7.2,0,8381,301515,"new top RTL; slack and hold at global route (extraction refused the routed layout); band above the lanes kept free, buffer macros 12 um apart; hold buffers 13.9% of cell area; see top-route-1.rst"
+lane-route-6,ids_lane,detailed route,16.9,0.0,8.2,0,0,24575,"RTL with the filter paths shortened, from synthesis in one make call; setup met; see lane-route-7.rst"
+lane-route-7,ids_lane,detailed route,2.3,0.0,5.4,0,0,24726,"newer RTL again, one make call; setup and hold met in both modes, clock budgets met; views and GDS from this run; see lane-route-7.rst"
+top-route-3,ids_top,detailed route,-92.7,-6830.7,6.0,0,12060,301472,"scan pins under the lanes, lane views of lane-route-7; slack and hold at global route; lane registers at 646.9 ps mean; hold buffers 9.8% of cell area; see top-route-1.rst"

@@ -60,3 +60,12 @@ SLVT cells                   ~             22.4%         28%
 Hold buffers are 12,040 cells and 1,014 um2 at the top. Most sit on the
 AXI inputs and on the paths into the lanes' strip-facing pins, whose views
 ask for hold against the lanes' own clock latency.
+
+Run ``top-route-3`` repeated the flow after the scan pins moved under their
+lanes and with the views of run ``lane-route-7``. The clock tree then
+missed setup by 39.8 ps and global route by 92.7 ps (TNS -6,831 ps), with no
+overflow (31 edges into the reserve) and hold met in both modes. Detailed
+routing stopped with 12,060 markers, 8,813 of them between y = 241 and
+260 um and 2,067 around the buffer macros, so the cause above stands. Hold
+buffers are 8,309 cells, 9.8% of the standard-cell area, and SLVT cells
+23.4%. The lanes' registers are clocked at 646.9 ps on average at SS.
