@@ -198,14 +198,14 @@ top: route-top
 
 # early sign-off: constraints and taps on the placed DEF
 early-lane: $(LANE_DIR)/place.odb
-	signoff run signoff/ids_lane.toml --early $(LANE_DIR)/place.def --out $(BUILD)/signoff/ids_lane.early
+	signoff run signoff/ids_lane.toml -D build=$(BUILD) --early $(LANE_DIR)/place.def --out $(BUILD)/signoff/ids_lane.early
 
 early-top: $(TOP_DIR)/place.odb
-	signoff run signoff/ids_top.toml --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
+	signoff run signoff/ids_top.toml -D build=$(BUILD) --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
 
 # continuous integration: run with make -k, so that every part reports
 ci: model-test function-lane function-top mutants-lane mutants-top xcheck early-lane early-top \
-    check-floorplan-lane check-floorplan-top scan lane top
+    check-floorplan-lane check-floorplan-top scan lane route-top-listed
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function

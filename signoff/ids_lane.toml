@@ -1,9 +1,13 @@
 include = "signoff/ids_lane.limits.toml"
 design = "designs/ids_lane.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/ids_lane/synth.v"
-def = "build/ids_lane/place.def"
+synth = "$build/ids_lane/synth.v"
+def = "$build/ids_lane/detail_route.def"
+gds = "$build/ids_lane/ids_lane.gds"
 
 [[mode]]
 name = "func"

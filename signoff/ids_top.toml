@@ -1,9 +1,12 @@
 include = "signoff/ids_top.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/ids_top/synth.v"
-def = "build/ids_top/place.def"
+synth = "$build/ids_top/synth.v"
+def = "$build/ids_top/detail_route.def"
 
 [[mode]]
 name = "func"
@@ -25,7 +28,9 @@ reason = "scan flops and chains are added after the floorplan; in the RTL scan_m
 
 [[macro]]
 name = "ids_lane"
-lef = "build/ids_lane/ids_lane.lef"
+lef = "$build/ids_lane/ids_lane.lef"
+gds = "$build/ids_lane/ids_lane.gds"
+lib = { slow = "$build/ids_lane/ids_lane_ss.lib", typical = "$build/ids_lane/ids_lane_tt.lib", fast = "$build/ids_lane/ids_lane_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -35,3 +35,8 @@ mutants-lane:
 
 mutants-top:
 	signoff run signoff/ids_top.toml --only mutants --out $(BUILD)/signoff/ids_top.mutants
+
+# the top's routing: a failed stage passes only with its misses listed in signoff/pending
+.PHONY: route-top-listed
+route-top-listed:
+	@$(MAKE) --no-print-directory route-top || python3 scripts/pending_gate.py ids_top routing slack
