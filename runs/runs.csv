@@ -33,3 +33,4 @@ top-route-2,ids_top,detailed route,-163.3,-29357.5,7.2,0,8381,301515,"new top RT
 lane-route-6,ids_lane,detailed route,16.9,0.0,8.2,0,0,24575,"RTL with the filter paths shortened, from synthesis in one make call; setup met; see lane-route-7.rst"
 lane-route-7,ids_lane,detailed route,2.3,0.0,5.4,0,0,24726,"newer RTL again, one make call; setup and hold met in both modes, clock budgets met; views and GDS from this run; see lane-route-7.rst"
 top-route-3,ids_top,detailed route,-92.7,-6830.7,6.0,0,12060,301472,"scan pins under the lanes, lane views of lane-route-7; slack and hold at global route; lane registers at 646.9 ps mean; hold buffers 9.8% of cell area; see top-route-1.rst"
+top-place-3,ids_top,placement,40.8,0.0,-6.6,not run,not run,299632,"each lane's scan pins under the lane, func scan outputs off timing, lane views of lane-route-7; 24945 cells; see top-place-3.rst"
