@@ -55,6 +55,7 @@ Plusarg                          Meaning
                                  (at least 4), which make N - 3 rebuilds.
 ``+traffic=HEX``                 Top only: lanes that get video (default 0x81).
 ``+error_lane=N``                Top only: write responses of ID N are SLVERR.
+``+read_error_lane=N``           Top only: read responses of ID N are DECERR.
 ``+watchdog_us=N``               Simulated time limit.
 ``+full_fifo_points=N``          Lane ``reset_core`` only: full-FIFO points to
                                  run (default 2; 3 adds the point described
@@ -243,14 +244,27 @@ complete a rebuild from fields on both sides of it.
 Top runs
 --------
 
-The top bench runs the following, in ``design.json``. To keep the runs short
+The top bench runs the following, in ``design.json``. Every run gives all
+eight lanes video and memory traffic at once, because a mutant in one lane
+instance shows only in a run that drives that lane. To keep the runs short
 they play the top case, whose fields are 64 x 8 pixels with two blanking
 lines, and whose registers are written only where they differ from their
 reset values. Its band moving against the background gives the median
-windows of mixed vectors, and phase 0 of both filters has every tap in use. The workload plays five fields at the nominal periods, two
+windows of mixed vectors, and phase 0 of both filters has every tap in use.
+The top case has eight words a line, which the search loader takes whole
+as its first band, so ``reset_fab`` plays the top_wide case instead (96 x 8,
+twelve words a line), in which the loader walks three more block columns
+and the lower block row has candidates that would leave the field. The
+workload plays five fields at the nominal periods, two
 rebuilds per lane, so both tile buffers are written. The other runs play
 four fields with vin_clk at four clk_core cycles, one rebuild per lane,
 because at that rate a second rebuild would be overrun by the next field.
+``reset_fab`` runs vin_clk at five clk_core cycles (``+vin_ns=3.3672``).
+At four, eight lanes of top_wide lost input words on lane 0 with
+``+seed=1`` (STATUS 0x00060002, field 2 of the replay short of data), most
+likely because the write traffic of eight lanes at five times the video
+rate exceeds what the bench's AXI memory accepts at 80% W ready. Seeds 1
+to 5 and 12 pass at five cycles.
 With one blanking line a field, the workload run of the bench check
 (``signoff run signoff/ids_top.toml --only bench``) completed no rebuild on
 any lane (STATUS 0x00050002),
@@ -264,9 +278,17 @@ Run                         What it checks, and the finding or case it covers
 ``workload``                All eight lanes at the nominal periods, with 30% W ready
                             and up to 400 clk_fab cycles to each write response, so
                             tile writes are slow on every lane while the windows
-                            refill (DR-8). Write responses of lane 3 are SLVERR,
-                            which must still complete its bursts and set bit 11 of
-                            IRQ_STATUS. Rings, tiles, STATUS, FIELD_INFO,
+                            refill (DR-8). Write responses of lane 3 are SLVERR and
+                            read responses of lane 6 DECERR, which must still
+                            complete their bursts and set bits 11 and 14 of
+                            IRQ_STATUS. Once every lane has taken the case's commit,
+                            registers 0x03 to 0x0D of every lane are rewritten back
+                            to back with no commit, which the rings and tiles must
+                            not follow. The field bits of IRQ_STATUS are cleared
+                            after the first field event of every lane and must be
+                            set again by the end. Then the 48 coefficient words of
+                            each lane are written and every shadowed register of
+                            the lane is read back. Rings, tiles, STATUS, FIELD_INFO,
                             IRQ_STATUS, ``apb_irq`` and its clearing, and
                             ``FIGURE search_cycles``, the longest SEARCH_MAX of any
                             lane, read over APB.
@@ -277,8 +299,8 @@ Run                         What it checks, and the finding or case it covers
                             as a marked pattern, which must not reach a tile, and the
                             run fails if none was returned. W beats after the reset
                             are checked for WLAST and strobe. The case must follow
-                            on both lanes (DR-4).
-``reset_fab``               ``rst_fab_n`` alone at 8 clk_fab cycles in mid-rebuild,
+                            on every lane (DR-4).
+``reset_fab``, top_wide     ``rst_fab_n`` alone at 8 clk_fab cycles in mid-rebuild,
                             the AXI memory reset with it. Each lane must show the
                             failed rebuild (the result of ``mflush``), then the
                             replayed case (DR-4).
@@ -296,10 +318,12 @@ Run                         What it checks, and the finding or case it covers
                             each of 16 clk_core cycles of a lane read crossing, and
                             ``rst_fab_n`` and ``rst_apb_n`` alone at minimum length.
                             Last, all resets together at minimum length, the case on
-                            lanes 0 and 7, and ``rst_vin0_n`` alone in field 1 of
-                            lane 0 while lane 7 goes on. Lane 0 resumes in the first
-                            vin_clk cycle after the reset ends and must make its
-                            rebuild, and lane 7 must not notice (DR-3).
+                            all eight lanes, and ``rst_vinN_n`` alone in field 1 of
+                            each lane N from 0 to 6, 7N words into active line
+                            N + 1 (counting from 0), while lane 7 goes on. Each lane resumes
+                            in the first vin_clk cycle after its reset ends and
+                            must make its rebuild, and lane 7 must not notice
+                            (DR-3).
 =========================== ===========================================================
 
 Minimum reset lengths at the top are those of the interface reference,
@@ -331,6 +355,13 @@ Not observed
   lane bench.
 - ``scan_clk`` is never toggled. Shift mode is verified by the scan shift
   simulation, not by these benches.
+- The delay from a lane's count moving to its IRQ_STATUS bit is not
+  checked. The STATUS poll waits while bridge accesses follow each other,
+  and in a trial of the workload that wrote and read back the shadow
+  registers of every lane (944 accesses) alongside the stream, the bits of
+  the first field events rose only after the last of those accesses. The workload therefore
+  clears the bits before the coefficient accesses and waits 2,400 clk_core
+  cycles after the last access before it reads IRQ_STATUS.
 
 Results
 -------
@@ -342,7 +373,14 @@ lock,design,bench`` (``build/mutants/bench_top``), on the RTL of the same
 checkout. Every run passes, and every run that prints it gives ``FIGURE
 search_cycles 556``. The twelve lane runs took 33.0 s of simulation together
 and the four top runs 22.0 s, with the machine's load at about 13 on 15
-processors. The hold checks of the ``mreq`` and ``mwr`` handshake and the
+processors. After the changes for the top's mutants, the four top runs of
+the bench check in ``build/topmut/mut2`` took 32.7 s together, at a load
+of about 4, with ``reset_fab`` still at four clk_core cycles a vin_clk
+cycle. With the present run list the bench check in ``build/topmut/bench3``
+took 42.5 s, with the check held to four processors that other jobs also
+used, and signoff notes that this is over the 40 s budget. The workload,
+at 113 us of simulated time against 77 us before the shadow and coefficient
+accesses, is the longest run. The hold checks of the ``mreq`` and ``mwr`` handshake and the
 checks of the rebuild count in STATUS after a reset have not yet been seen
 to fail on a bad input.
 
@@ -354,7 +392,7 @@ first line captured after it is marked failed. Field 0 of the replay is
 then incomplete and the rebuild of field 1 is refused (STATUS 0x00020002
 where BUSY and one failed field are expected). The specification has the
 field complete. The point is left out of the run list, because a failing
-run stops the mutant check from drawing, and it stands in ``tb/pending``.
+run stops the mutant check from drawing, and it stands in ``signoff/pending``.
 
 Mutants
 ~~~~~~~
@@ -396,11 +434,26 @@ the full-FIFO points and the new top case are kept in
      - 18 of 30
      - 12 of 20
      - four runs, with the band and every filter tap in the top case (1075 s)
+   * - ids_top
+     - ``build/topmut/mut1``
+     - 17 of 30
+     - 11 of 20
+     - the same four runs, on the RTL with a register above each lane (1742 s)
+   * - ids_top
+     - ``build/topmut/mut2``
+     - 22 of 30
+     - 14 of 20
+     - four runs on all eight lanes, with the shadow, interrupt and vin reset
+       checks, DECERR reads and the top_wide case, ``reset_fab`` still at
+       four clk_core cycles a vin_clk cycle (1624 s)
 
-The bars are 26 of 30 and 14 of 20, so the lane passes and the top does not
-yet, which ``tb/pending`` lists. The new top case caught the vertical
-filter's tap select (mutant 9), and the other top survivors are as before.
-The lane's survivors in
+The bars are 26 of 30 and 14 of 20. The lane passes both. The top passes
+the control bar and not the whole one, which ``signoff/pending`` lists. The new
+top case caught the vertical filter's tap select (mutant 9 of
+``build/mutants/mut_top1``). The register above each lane and the lane's
+latest RTL renumbered the draw and replaced a few of its mutants, and
+``build/topmut/mut1`` and ``build/topmut/mut2`` draw the same mutants
+from identical mutated netlists. The lane's survivors in
 ``build/mutants/mut_lane1`` were read against the RTL as follows.
 
 =========================================== ==================================================
@@ -432,3 +485,89 @@ clock mux                                   enter. The clock mux is not a clock 
 =========================================== ==================================================
 
 Survivors 8, 19, 27, 92 and 94 rest on reasoning, not on a proof.
+
+Of the survivors of ``build/topmut/mut1``, the checks added to the top runs
+caught in ``build/topmut/mut2`` the event crossing's request of lane 3 (19), the video reset of lane 5's writer
+(20), the arbiter's flush release (21), the search loader's column slot and
+column limit of lanes 5 and 6 (14, 103) and the shadow coefficient select
+and working OUT_WIDTH of lanes 3 and 6 (95, 99). The top's survivors in
+``build/topmut/mut2`` were read against the RTL as follows.
+
+=========================================== ==================================================
+Survivor                                    Why no run shows it
+=========================================== ==================================================
+0, ``field_marked`` of lane 1's writer      ``field_marked`` is read only together with
+never reset                                 ``field_whole``, which the reset clears, and the
+                                            next field start clears ``field_marked`` before
+                                            ``field_whole`` can be set again.
+4, ``successor_bottom[5]`` inverted in      The room below the next block changes by 32
+lane 0's matcher                            lines, so candidates below the field become
+                                            valid in the lower block row. No run made such a
+                                            candidate the least SAD, although top_wide moves
+                                            its background down.
+11, ``state == PLAN`` stuck at 0 in the     Not analysed yet.
+clear of lane 0's ``response_line``
+12, one difference bit stuck at 0 in a      Lowers by 128 the SAD of candidates with a large
+SAD unit of lane 6                          difference at one position. Only poor candidates
+                                            have such differences in the top cases, so the
+                                            least SAD does not move.
+13, ``!slot_valid`` stuck at 1 in the       ``region_empty`` only releases ``flush``, and no
+write bus's ``region_empty``                beat slot can load while ``flush`` is set, since
+                                            the clk_fab reset that sets it also empties the
+                                            slots.
+15, ``axi_arlen[0]`` stuck at 0 in the      Counts one beat too few for each burst of an
+count of owed read beats                    even length, so after ``rst_core_n`` new
+                                            requests start while owed beats still arrive. A
+                                            scratch copy of the RTL showed the count short
+                                            by 11 to 14 beats a lane in ``reset_core``. The
+                                            lanes read again only three fields after the
+                                            reset, when every owed beat is in. Holding the
+                                            owed beats back that long also holds the capture
+                                            writes, and the case is lost.
+17, ``poll_timer[3]`` stuck at 0 in         Counted as caught, by ``reset_fab``, only because
+``issue_poll``                              polling a lane 8 cycles early shifted the run's
+                                            timing into the lost input words described under
+                                            "Top runs", which the same run shows without a
+                                            mutant at ``+seed=1``. Its own effect, IRQ_STATUS
+                                            bits rising sooner, stays within the bound of the
+                                            top's description, so it is in truth a survivor.
+24, reset of ``running_at_start`` in        Shows only when a rebuild ends in the three
+lane 7's control inverted                   cycles between a field start and the launch
+                                            decision, which the ports cannot place.
+29, ``out_valid && !out_lane[2]`` stuck at  ``west_data`` and ``west_lane`` also load for east
+1 in the return bus's west stage            beats, but they are only read with ``west_valid``.
+91, ``!pick_rd1`` stuck at 0 in lane 4's    Not analysed yet.
+read turn
+92, ``~scan_mode`` stuck at 1 in a return   Shows only while ``scan_mode`` is 1, which these
+buffer macro's write enable                 benches never apply. The gate is not a clock
+                                            gate, so ``[[inserted]]`` does not set it aside,
+                                            and the report says that survivors were not
+                                            tried for unused differences on a design of
+                                            this size.
+96, ``head_advance`` inverted for lane 7's  Not analysed yet.
+``head_length``
+100, ``west_lane == n`` stuck at 1 for      Every west beat also loads ``mret_data`` of the
+``mret_data``                               other west lanes, whose ``mret_valid`` stays low,
+                                            and the lane takes ``mret_data`` only with
+                                            ``mret_valid``.
+108, ``abort_request`` stuck at 0 in        Not analysed yet.
+lane 0's writer, state DISPATCH
+109, ``state == SHIFT`` stuck at 0 for      Not analysed yet.
+lane 4's median ``window_dx``
+=========================================== ==================================================
+
+Survivors 0, 12, 13, 17, 24, 29 and 100 rest on reasoning, not on a proof,
+and 15 on reasoning and the scratch copy. Without mutant 17 the whole draw
+has 21 of 30 caught. After ``reset_fab`` moved to five clk_core cycles a
+vin_clk cycle, mutants 14 and 103 were run again by hand on that run with
+the mutated netlist of ``build/topmut/mut2`` and still fail it. The mutant
+check itself has not been rerun with the present run list.
+
+The checks added for these mutants were each seen to fail on a bad input,
+in scratch copies of the RTL under ``build/topmut/probe`` that are not part
+of the design. The shadow read back failed when one coefficient word took
+the writes to every other address, the rings and tiles failed when
+OUT_WIDTH followed its shadow without a commit, the interrupt check failed
+when lane 3's event request never fell, and bit 14 of IRQ_STATUS was
+missing when read responses were taken as OKAY. The per-lane video resets
+and the top_wide case failed on mutants 20, 14 and 103 above.

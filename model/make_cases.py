@@ -415,6 +415,39 @@ def top_case():
     return case
 
 
+def top_wide_case():
+    case = Case("top_wide", 96, 8, first_parity=1)
+    case.vblank = 2
+    case.changed_only = True
+    case.config.ring_base = 0x0380
+    case.config.tile_base = [0x3800000, 0x3800800]
+    case.config.poor_sad = 700
+    case.config.hcoef[0] = [1, -3, 8, 42, 12, 2, -1, 3]
+    case.config.vcoef[0] = [-3, 40, 31, -4]
+    # twelve words a line, so the search loader walks columns 9 to 11 after the band's
+    # first nine, and the background moves down so that the lower block row has
+    # candidates that would leave the field
+    motion = (3, 2)
+    band = (-1, 0)
+
+    def inside(s, x):
+        return 40 + s * band[0] <= x < 64 + s * band[0]
+
+    def luma(s, x, y):
+        if inside(s, x):
+            return noise_luma(131, x - s * band[0], y)
+        return smooth_luma(129, x - s * motion[0], y - s * motion[1])
+
+    def chroma(s, x, y):
+        if inside(s, x):
+            return noise_chroma(131, x - s * band[0], y)
+        return smooth_chroma(129, x - s * motion[0], y - s * motion[1])
+
+    case.scene_fields(luma, chroma)
+    case.expected_vector = (motion[0], motion[1] // 2)
+    return case
+
+
 CASES = {
     "smooth": smooth_case,
     "texture": texture_case,
@@ -426,6 +459,7 @@ CASES = {
     "parity": parity_case,
     "lanes": lane_cases,
     "top": top_case,
+    "top_wide": top_wide_case,
 }
 
 

@@ -65,6 +65,7 @@ module ids_tb_axi_memory (
   int read_latency = 40;
   int write_latency = 40;
   int error_lane = -1;
+  int read_error_lane = -1;
   logic [3:0] expect_cache = 4'h3;
   logic [2:0] expect_prot = 3'h0;
 
@@ -98,6 +99,7 @@ module ids_tb_axi_memory (
     void'($value$plusargs("axi_read_latency=%d", read_latency));
     void'($value$plusargs("axi_write_latency=%d", write_latency));
     void'($value$plusargs("error_lane=%d", error_lane));
+    void'($value$plusargs("read_error_lane=%d", read_error_lane));
     awready = 0;
     wready = 0;
     arready = 0;
@@ -269,7 +271,7 @@ module ids_tb_axi_memory (
           chosen = candidates[$urandom_range(candidates.size() - 1)];
           rvalid <= 1;
           rid <= 3'(chosen);
-          rresp <= 2'b00;
+          rresp <= chosen == read_error_lane ? 2'b11 : 2'b00;
           if (reads[chosen][0].epoch != epoch) begin
             rdata <= STALE;
             stale_read_beats++;

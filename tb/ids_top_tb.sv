@@ -651,6 +651,79 @@ module ids_top_tb;
     configure_traffic();
   endtask
 
+  // shadow registers rewritten without a commit, on every traffic lane
+
+  function automatic logic [31:0] shadow_mask(input logic [7:0] addr);
+    case (addr)
+      8'h03: return 32'h7FF;
+      8'h04, 8'h05, 8'h06: return 32'h3FF;
+      8'h07, 8'h08, RING_BASE: return 32'hFFFF;
+      TILE_BASE0, TILE_BASE1: return 32'hFFF_FFFF;
+      TILE_STRIDE: return 32'hFFF;
+      8'h0D: return 32'h1FFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] shadow_value(input int lane, input logic [7:0] addr);
+    logic [31:0] value;
+    value = {8'(lane) ^ 8'hA5, addr, 8'(lane * 29) ^ addr, ~addr};
+    return value & shadow_mask(addr);
+  endfunction
+
+  function automatic bit shadowed(input logic [7:0] addr);
+    return (addr >= 8'h03 && addr <= 8'h0D) || (addr >= 8'h20 && addr < 8'h50);
+  endfunction
+
+  // once every lane has taken the case's commit, each lane's shadow copies get new
+  // values back to back, which the working set must not follow. The coefficient
+  // words come later, after the interrupt bits are cleared, because back-to-back
+  // bridge accesses hold off the STATUS poll that raises them.
+  task automatic rewrite_shadows();
+    logic [31:0] status;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      do begin
+        repeat (50) @(posedge pclk);
+        apb_read(lane_addr(lane, STATUS), status);
+      end while (status[0]);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      for (int addr = 8'h03; addr <= 8'h0D; addr++)
+        apb_write(lane_addr(lane, 8'(addr)), shadow_value(lane, 8'(addr)));
+    end
+    $display("shadow registers of lanes 0x%02h rewritten without a commit", traffic);
+  endtask
+
+  task automatic rewrite_coefficients();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      for (int addr = 8'h20; addr < 8'h50; addr++)
+        apb_write(lane_addr(lane, 8'(addr)), shadow_value(lane, 8'(addr)));
+      for (int addr = 8'h03; addr < 8'h50; addr++)
+        if (shadowed(8'(addr)))
+          expect_apb(lane_addr(lane, 8'(addr)), shadow_mask(8'(addr)), shadow_value(lane, 8'(addr)),
+                     $sformatf("lane %0d shadow 0x%02h", lane, addr));
+    end
+    $display("coefficient shadows of lanes 0x%02h written and read back", traffic);
+  endtask
+
+  // field bits of IRQ_STATUS cleared after the first field event of every lane, so
+  // each lane must raise its bit again
+  task automatic rearm_interrupts();
+    logic [31:0] value;
+    do begin
+      repeat (100) @(posedge pclk);
+      apb_read(IRQ_STATUS, value);
+    end while ((value[7:0] & traffic) != traffic);
+    apb_write(IRQ_STATUS, 32'(traffic));
+    apb_read(IRQ_STATUS, value);
+    checks++;
+    if ((value[7:0] & traffic) == traffic) fail($sformatf("IRQ_STATUS 0x%08h not cleared", value));
+    $display("field bits of IRQ_STATUS cleared in mid-run");
+  endtask
+
   // tests
 
   // every traffic lane runs the case, with slow W and B responses during the refills
@@ -664,7 +737,17 @@ module ids_top_tb;
     wait_lanes_ready();
     start_traffic();
     apb_write(IRQ_ENABLE, 32'(traffic));
-    run_case(1);
+    fork
+      run_case(1);
+      begin
+        rewrite_shadows();
+        rearm_interrupts();
+        rewrite_coefficients();
+      end
+    join
+
+    // the poll raises an IRQ_STATUS bit at most about 2,100 clk_core cycles after a count moves
+    repeat (2400) @(posedge clk_core);
     // a cut stream ends with the rebuild of field n - 2 done and only field 0 failed
     if (fields == case_data.value(case_data.INFO_FIELDS)) begin
       expected_status = case_data.info[case_data.INFO_STATUS];
@@ -679,9 +762,11 @@ module ids_top_tb;
       expect_apb(lane_addr(lane, STATUS), 32'hFFFF_FFFF, expected_status, $sformatf("lane %0d final STATUS", lane));
       expect_apb(lane_addr(lane, FIELD_INFO), 32'h1FF, expected_info, $sformatf("lane %0d final FIELD_INFO", lane));
     end
-    // write responses of error_lane are SLVERR, which still complete the bursts
+    // write responses of error_lane are SLVERR and read responses of read_error_lane
+    // DECERR, which still complete the bursts
     expected_irq = 32'(traffic);
     if (memory.error_lane >= 0) expected_irq |= 32'h100 << memory.error_lane;
+    if (memory.read_error_lane >= 0) expected_irq |= 32'h100 << memory.read_error_lane;
     expect_apb(IRQ_STATUS, 32'hFFFF, expected_irq, "IRQ_STATUS after the fields");
     checks++;
     if (!apb_irq) fail("apb_irq low with enabled IRQ_STATUS bits set");
@@ -826,56 +911,80 @@ module ids_top_tb;
     end
   endtask
 
-  // all resets at minimum length, then rst_vin0_n in mid-field while lane 7 goes on
-  task automatic test_reset_vin();
+  // rst_vinN_n alone in mid-field, then the replay from the SAV of field 0's last
+  // blanking line, resumed in the first vin_clk cycle after the reset ends
+  bit cut_go [8];
+  bit cut_busy [8];
+
+  task automatic cut_and_replay(input int lane);
     int stop_word;
     int restart_word;
     logic [31:0] status;
+    stop_word = case_data.field_word(1) +
+                (case_data.value(case_data.INFO_VBLANK) + 1 + lane) * case_data.value(case_data.INFO_LINE_TOTAL) +
+                7 * lane;
+    wait_word(lane, stop_word);
+    rst_vin_n[lane] = 0;
+    stop(lane);
+    repeat (10) @(posedge vin_clk[lane]);
+    apb_write(lane_addr(lane, CTRL), 32'h3);
+
+    // the reset takes one sequence number of its own, so the replay starts two above the cut field
+    note_start(lane, 0);
+    first_sequence[lane] = (first_sequence[lane] + 1) % 256;
+    restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
+                   case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
+    @(negedge vin_clk[lane]);
+    rst_vin_n[lane] = 1;
+    @(posedge vin_clk[lane]);
+    @(posedge vin_clk[lane]);
+    play(lane, restart_word, played_words - restart_word);
+    stream_done[lane] = 0;
+    tiles_checked[lane] = 0;
+    fork
+      begin
+        while (play_busy[lane]) @(negedge vin_clk[lane]);
+        stream_done[lane] = 1;
+      end
+      ring_watch(lane);
+      tile_watch(lane);
+    join
+    checks++;
+    if (tiles_checked[lane] != rebuilds) fail($sformatf("lane %0d rebuilds after rst_vin%0d_n", lane, lane));
+
+    // no rebuild uses fields from both sides of the reset
+    apb_read(lane_addr(lane, STATUS), status);
+    checks++;
+    if (((int'(status[15:8]) - completed_before[lane]) & 255) != rebuilds)
+      fail($sformatf("lane %0d STATUS 0x%08h counts %0d rebuilds after rst_vin%0d_n, expected %0d", lane, status,
+                     (int'(status[15:8]) - completed_before[lane]) & 255, lane, rebuilds));
+  endtask
+
+  for (genvar n = 0; n < 8; n++) begin : gen_cut
+    initial forever begin
+      while (!cut_go[n]) @(posedge pclk);
+      cut_go[n] = 0;
+      cut_and_replay(n);
+      cut_busy[n] = 0;
+    end
+  end
+
+  // all resets at minimum length, then the vin reset of every traffic lane but lane 7
+  // in its own line of field 1, while lane 7 goes on
+  task automatic test_reset_vin();
+    logic [7:0] cut;
     load_case(case_name);
     reset_all(8.0 * slowest_ns());
     wait_lanes_ready();
     start_traffic();
-    stop_word = case_data.field_word(1) +
-                (case_data.value(case_data.INFO_VBLANK) + 5) * case_data.value(case_data.INFO_LINE_TOTAL);
+    cut = traffic & 8'h7F;
     for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
-    wait_word(0, stop_word);
-    rst_vin_n[0] = 0;
-    stop(0);
-    repeat (10) @(posedge vin_clk[0]);
-    apb_write(lane_addr(0, CTRL), 32'h3);
-
-    // the reset takes one sequence number of its own, so the replay starts two above the cut field
-    note_start(0, 0);
-    first_sequence[0] = (first_sequence[0] + 1) % 256;
-    restart_word = (case_data.value(case_data.INFO_VBLANK) - 1) * case_data.value(case_data.INFO_LINE_TOTAL) +
-                   case_data.value(case_data.INFO_LINE_TOTAL) - 4 - case_data.value(case_data.INFO_STREAM_WIDTH);
-    @(negedge vin_clk[0]);
-    rst_vin_n[0] = 1;
-    @(posedge vin_clk[0]);
-    @(posedge vin_clk[0]);
-    play(0, restart_word, played_words - restart_word);
-    stream_done[0] = 0;
-    tiles_checked[0] = 0;
-    fork
-      begin
-        while (play_busy[0]) @(negedge vin_clk[0]);
-        stream_done[0] = 1;
-      end
-      ring_watch(0);
-      tile_watch(0);
-      begin
-        while (play_busy[7]) @(negedge vin_clk[7]);
-      end
-    join
-    checks++;
-    if (tiles_checked[0] != rebuilds) fail("lane 0 rebuilds after rst_vin0_n");
-
-    // no rebuild uses fields from both sides of the reset
-    apb_read(lane_addr(0, STATUS), status);
-    checks++;
-    if (((int'(status[15:8]) - completed_before[0]) & 255) != rebuilds)
-      fail($sformatf("lane 0 STATUS 0x%08h counts %0d rebuilds after rst_vin0_n, expected %0d", status,
-                     (int'(status[15:8]) - completed_before[0]) & 255, rebuilds));
+    for (int lane = 0; lane < 8; lane++) begin
+      cut_busy[lane] = cut[lane];
+      cut_go[lane] = cut[lane];
+    end
+    while (play_busy[7]) @(negedge vin_clk[7]);
+    for (int lane = 0; lane < 8; lane++) while (cut_busy[lane]) @(posedge pclk);
     for (int f = fields - 2; f < fields; f++) check_ring(7, f, f % 4);
     expect_apb(lane_addr(7, STATUS), 32'h0000_FF02, 32'(rebuilds) << 8, "lane 7 fields completed");
     report_search();
