@@ -107,6 +107,7 @@ proc report_band_registers {clock height} {
 # that every such edge still has free tracks, the edges only reach into the reserve of the layer
 # adjustments and are counted apart. The router writes its congestion report only when there is
 # overflow, so that file alone can be stale.
+source tools/log_patterns.tcl
 set ::route_overflow 0
 set ::route_reserve 0
 proc global_route_counted {args} {
@@ -120,14 +121,14 @@ proc global_route_counted {args} {
         set found 1
         set over $total
     }
-    foreach {line edges} [regexp -all -inline -line {GRT-9010\] (\d+) gcell edges exceed} $text] {
+    foreach {line edges} [regexp -all -inline -line $::route_reserve_edges_pattern $text] {
         set found 1
         set over [expr {max($over, $edges)}]
     }
     if {!$found && "-end_incremental" ni $args} {
         error "global route printed no congestion table"
     }
-    if {[regexp {GRT-9010\][^\n]*all have free tracks} $text]} {
+    if {[regexp $::route_reserve_free_pattern $text]} {
         set ::route_reserve $over
         set ::route_overflow 0
     } elseif {$found} {

@@ -11,10 +11,7 @@ Three faults were found in the log and the reports.
 
 The tree builder stopped at the vin clock mux, an ``AO22x2`` gate, and
 reported the ``vin_clk`` tree with one sink. The 263 video registers hung
-unbuffered on the mux output::
-
-  [INFO CTS-0010]  Clock net "vin_clk" has 1 sinks.
-  [INFO CTS-0901]  Latency 34.1 - 34.1 ps, skew 0.0 ps, ...
+unbuffered on the mux output (log lines in ``tools/log_excerpts.rst``, run ``lane-cts-1``).
 
 A second call of the builder on the mux output net alone built that tree
 (263 sinks, 78 to 84 ps) and kept the clk_core tree. A first try that named
@@ -25,10 +22,7 @@ builder's own search.
 An SRAM clock pin hung on a leaf net loaded a ``BUFx6f`` that already drove
 about 25 registers with 25 fF and a long wire. The window macro 1 was clocked
 at 355.8 ps against 218 to 238 ps for the registers, and the worst setup
-path started at the input FIFO's read clock::
-
-  355.8 network latency u_search.u_window.g_macro[1].u_sram.u_macro/clk
-  ... from u_input_fifo.u_storage.u_macro/rclk to u_input_fifo.read_ahead[5]$_DFFE_PP_/D, with slack -29.647
+path started at the input FIFO's read clock (log lines in ``tools/log_excerpts.rst``, run ``lane-cts-1``).
 
 Each SRAM clock pin now gets its own buffer on the net that feeds that leaf
 buffer. A ``BUFx4f`` still left the FIFO's clock 56 ps after its capture

@@ -15,7 +15,7 @@ lane-grt-3      -20.4    -229.2    7.8       0          ``BUFx12f`` at SRAM cloc
 =============== ======== ========= ========= ========== ==========================================
 
 The overflow of the first two runs was on single gcell edges over the
-adjusted capacity, with free tracks left (``GRT-9010``), at the crowded
+adjusted capacity, with free tracks left (the router's count of edges over the reserve), at the crowded
 corner by the vector macros and at the north pins. An adjustment of 0.15
 cleared it. The router writes its congestion report only when overflow is
 left, so the stage counts the overflow from the router's final table and
@@ -24,9 +24,7 @@ first attempt on an overflow that was no longer there.
 
 The worst paths at ``lane-grt-3`` are logic, not wire. The horizontal
 filter's phase step (``u_regs.h_step`` to ``u_rebuild.u_hfilter.chroma_step``)
-is a 26-bit ripple of ``FAx1`` cells, all SLVT already::
-
-  u_regs.h_step[0] ... FAx1 ... MAJx2 ... OR4x1 ... chroma_step[25]/D   -20.4
+is a 26-bit ripple of ``FAx1`` cells, all SLVT already (log lines in ``tools/log_excerpts.rst``, run ``lane-grt-3``).
 
 The other failing ends are spread over ``u_memctl.read_length``, the
 horizontal filter's dot product and ``u_writer.accumulator``. The tree

@@ -2,10 +2,7 @@ Lane detailed routing: pin access and stacked macros
 ====================================================
 
 Run ``lane-route-2`` started from a new synthesis of changed RTL. The router
-stopped before its first pass::
-
-  [ERROR DRT-0073] No access point for u_input_fifo.u_storage.u_macro/rdata_out[0]
-  (fakeregfile_64x64). 1442 pins have none (fakeram7_128x64/addr_in[0] FN: 4, ...
+stopped before its first pass (log lines in ``tools/log_excerpts.rst``, run ``lane-route-2``).
 
 Every SRAM pin lacked an access point. The floorplan placed the macros with
 ``place_macro -exact`` at sums of macro heights, which left their M4 pins
@@ -15,11 +12,7 @@ router found access to every pin. The floorplans of both levels now let
 macros snap.
 
 Run ``lane-route-3`` routed with six markers left, all M4 spacing between a
-window macro's lowest pin and the macro abutted below it::
-
-  violation type: Metal Spacing
-    srcs: net:_025461_ inst:u_search.u_window.g_macro\[2\].u_sram.u_macro
-    bbox = (17.7760, 184.7040) - (17.8000, 184.7520) on Layer M4
+window macro's lowest pin and the macro abutted below it (log lines in ``tools/log_excerpts.rst``, run ``lane-route-2``).
 
 The window columns now have 0.48 um between stacked macros, which moves the
 line-history row down by 1.44 um.

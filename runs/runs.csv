@@ -15,7 +15,7 @@ lane-cts-1,ids_lane,clock tree,-29.6,-1706.5,8.0,not run,not run,24183,"SRAM clo
 lane-grt-1,ids_lane,global route,-28.0,-805.4,7.5,2,not run,24305,"adjustment 0.25; overflow on one gcell edge over the adjusted capacity; see lane-grt-3.rst"
 lane-grt-2,ids_lane,global route,-30.5,-835.1,9.4,1,not run,24226,"vin tree, SRAM clock buffers BUFx4f, vin delay, adjustment 0.20"
 lane-grt-3,ids_lane,global route,-20.4,-229.2,7.8,0,not run,24294,"SRAM clock buffers BUFx12f, 30 ps of skew on purpose, adjustment 0.15"
-lane-route-1,ids_lane,detailed route,,,,0,not run,,"stopped at filler placement: no LVT fillers given (DPL-0050)"
+lane-route-1,ids_lane,detailed route,,,,0,not run,,"stopped at filler placement: no LVT fillers given to the filler step"
 lane-route-2,ids_lane,detailed route,,,,0,not run,,"new RTL from synthesis; 1442 SRAM pins without access point, macros placed off the track grid; see lane-route-3.rst"
 lane-route-3,ids_lane,detailed route,,,,0,6,24242,"6 spacing markers where stacked window macros abut; slack read without parasitics; see lane-route-3.rst"
 lane-route-4,ids_lane,detailed route,-42.1,-1385.2,8.8,0,0,24305,"routed; clock check in shift: scan_clk insertion 323.9 ps and skew 108.4 ps at SS, shift hold -60.8 ps; see lane-route-5.rst"

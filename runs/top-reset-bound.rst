@@ -17,12 +17,12 @@ clk_core period (673.4 ps), the specification's limit for asynchronous
 inputs. The bound stays; the pin moved to the middle of the south edge,
 between lanes 3 and 4, so the farthest lane pin is about 600 um away.
 
-========== ========== ========== ==========
-Run        WNS (ps)   TNS (ps)   Hold (ps)
-========== ========== ========== ==========
-top-place-1 -74.7     -82.8      -6.4
-top-place-2 23.0      0.0        -6.4
-========== ========== ========== ==========
+=========== ========== ========== ==========
+Run         WNS (ps)   TNS (ps)   Hold (ps)
+=========== ========== ========== ==========
+top-place-1 -74.7      -82.8      -6.4
+top-place-2 23.0       0.0        -6.4
+=========== ========== ========== ==========
 
 Both runs time the lanes as abstracts without a Liberty view, so paths into
 and out of the lanes are not timed at the top yet. Hold is read with ideal

@@ -8,13 +8,10 @@ lanes' north edges, where each lane's 580 strip-facing pins come up. M6
 without a reserve left 68, and the hold repair that followed, which puts
 its buffers beside the lane pins, raised it to 351 edges over the reserve.
 With 5% held back the full route had 11 and the stage ended with 104 edges
-over the reserve, every one with free tracks (``GRT-9010``). The stage now
+over the reserve, every one with free tracks (the router's count of edges over the reserve). The stage now
 counts such edges apart from overflow, and went on to detailed routing.
 
-Run ``top-route-1`` routed for four rounds and stopped with 7,000 markers::
-
-  Violations left: 1740 Lef58EolKeepOut on M4, 859 Lef58SpacingEndOfLine on M4, 814 Short on M4,
-  581 Corner Spacing on M4, 490 Lef58EolKeepOut on M2, 378 Cut Spacing on V3, 372 Short on M6, ...
+Run ``top-route-1`` routed for four rounds and stopped with 7,000 markers (log lines in ``tools/log_excerpts.rst``, run ``top-route-1``).
 
 Counted by place, 5,200 lay between y = 240 and 260 um, over every lane's
 pin span, and 750 around the twelve buffer macros at the north edge. The
@@ -32,10 +29,7 @@ Run ``top-route-2`` (with new top RTL from synthesis, and the scan_clk
 inputs of the clk_fab and pclk muxes moved ahead of the strip's delay
 cells, see ``top-cts-3.rst``) met hold in both modes from the clock tree on
 and left no overflow at global route (10 gcell edges into the reserve), but
-detailed routing still stopped with 8,381 markers after five rounds::
-
-  Violations left: 2171 Lef58EolKeepOut on M4, 982 Short on M4, 805 Metal Spacing on M4,
-  744 Lef58SpacingEndOfLine on M4, 710 Corner Spacing on M4, 580 Lef58EolKeepOut on M2, ...
+detailed routing still stopped with 8,381 markers after five rounds (log lines in ``tools/log_excerpts.rst``, run ``top-route-2``).
 
 The band of cells did not move them: of the markers in the router's last
 report, 8,633 lie between y = 241 and 260 um, just above the band, and
