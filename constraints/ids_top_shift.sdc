@@ -12,6 +12,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # scan flops shift and clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
+# the lanes' vin muxes select the test clock, so the video clocks are held low in this mode
+set_case_analysis 0 [get_ports vin*_clk]
 
 # variation
 set_timing_derate -early 0.95

@@ -34,3 +34,5 @@ lane-route-6,ids_lane,detailed route,16.9,0.0,8.2,0,0,24575,"RTL with the filter
 lane-route-7,ids_lane,detailed route,2.3,0.0,5.4,0,0,24726,"newer RTL again, one make call; setup and hold met in both modes, clock budgets met; views and GDS from this run; see lane-route-7.rst"
 top-route-3,ids_top,detailed route,-92.7,-6830.7,6.0,0,12060,301472,"scan pins under the lanes, lane views of lane-route-7; slack and hold at global route; lane registers at 646.9 ps mean; hold buffers 9.8% of cell area; see top-route-1.rst"
 top-place-3,ids_top,placement,40.8,0.0,-6.6,not run,not run,299632,"each lane's scan pins under the lane, func scan outputs off timing, lane views of lane-route-7; 24945 cells; see top-place-3.rst"
+lane-signoff-1,ids_lane,sign-off timing,6.4,0.0,6.4,0,0,,"signoff --only timing checks on lane-route-7: slack, clocks, sdc, constrained, exceptions, corners pass; electrical fails on 27 scan_en pins at 0.377 ns against 0.32"
+lane-route-8,ids_lane,detailed route,14.9,0.0,6.9,0,0,24616,"scan pins on the lane's south edge (DR-26); routed, views and GDS written; extracted slack from the stage's own session"

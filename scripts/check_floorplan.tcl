@@ -238,8 +238,11 @@ if {$level eq "lane"} {
   check_pins vin_clk south
   check_pins clk_core south
   check_pins rst_vin_n south
-  foreach pattern {mreq_* mret_* mwr_* mdone_valid mflush csr_* scan_in* scan_out*} {
+  foreach pattern {mreq_* mret_* mwr_* mdone_valid mflush csr_*} {
     check_pins $pattern north
+  }
+  foreach pattern {scan_in* scan_out*} {
+    check_pins $pattern south
   }
   check_keepout 1.0
   set layer_files {flow/lane/place.tcl flow/lane/global_route.tcl flow/lane/detail_route.tcl}

@@ -83,22 +83,28 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/lane/pdn.tcl
 
-# pins: video, clocks and resets south, strip-facing and scan ports north
+# pins: video, clocks, resets and scan chains south, strip-facing ports north; the chains face
+# the top's scan pins under the lane, since in func their paths keep one clk_core period
 set south_pins {}
 foreach pattern {vin_data* rst_vin_n rst_core_n} {
     foreach port [get_ports $pattern] { lappend south_pins [get_full_name $port] }
 }
+set scan_pins {}
+foreach pattern {scan_in* scan_out* scan_mode scan_en} {
+    foreach port [get_ports $pattern] { lappend scan_pins [get_full_name $port] }
+}
 set north_pins {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {[regexp {^(mreq_|mret_|mwr_|mdone_|mflush|csr_|scan_)} $name]} { lappend north_pins $name }
+    if {[regexp {^(mreq_|mret_|mwr_|mdone_|mflush|csr_)} $name]} { lappend north_pins $name }
 }
 foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {[regexp {^(mreq_|mret_|mwr_|mdone_|mflush|csr_|scan_)} $name]} { lappend north_pins $name }
+    if {[regexp {^(mreq_|mret_|mwr_|mdone_|mflush|csr_)} $name]} { lappend north_pins $name }
 }
 set_io_pin_constraint -pin_names $south_pins -region bottom:[join $video_pin_span -]
 set_io_pin_constraint -pin_names $north_pins -region top:[join $north_pin_span -]
+set_io_pin_constraint -pin_names $scan_pins -region bottom:[join $scan_pin_span -]
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pin -pin_name vin_clk -layer M5 -location [list [lindex $video_pin_span 1] 0] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5

@@ -14,6 +14,7 @@ set vector_gap 3.0
 # pins
 set north_pin_span {20.0 138.0}
 set video_pin_span {40.0 68.0}
+set scan_pin_span {90.0 150.0}
 
 # power grid
 set strap_pitch 5.4
