@@ -66,9 +66,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# with scan_en held at 0 a scan output only repeats the last register of its chain, which no
-# functional path outside the die captures; shift mode times these outputs against scan_clk
-set_false_path -to [get_ports {scan_out[*]}]
+# scan outputs likewise, now that each lane's chains end by the pins under it
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets: asserted asynchronously and released through the reset synchronizers of each level,
 # so only a bound on the recovery path is kept
