@@ -292,5 +292,6 @@ Design changes
        east.
      - The floorplan check (pins of chains 0 to 63 under their lane) and
        the placed top's timing.
-     - Written; the floorplan check fails on the earlier placement as it
-       should. The placed figures wait for the next top run.
+     - Run: the floorplan check passes on top-place-4 and failed on the
+       earlier placement as it should; the lane's chains now also end at
+       its south edge (lane-route-8), and the top places at +43.3 ps.
