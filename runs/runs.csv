@@ -37,3 +37,5 @@ top-place-3,ids_top,placement,40.8,0.0,-6.6,not run,not run,299632,"each lane's 
 lane-signoff-1,ids_lane,sign-off timing,6.4,0.0,6.4,0,0,,"signoff --only timing checks on lane-route-7: slack, clocks, sdc, constrained, exceptions, corners pass; electrical fails on 27 scan_en pins at 0.377 ns against 0.32"
 lane-route-8,ids_lane,detailed route,14.9,0.0,6.9,0,0,24616,"scan pins on the lane's south edge (DR-26); routed, views and GDS written; extracted slack from the stage's own session"
 top-place-4,ids_top,placement,43.3,0.0,-6.7,not run,not run,299608,"lane views of lane-route-8 (scan pins on the lane's south edge), func scan outputs bounded again; floorplan check passes at 62.3%"
+lane-early-2,ids_lane,early sign-off,,,,not run,not run,,"on the placement of lane-route-8: SIGNOFF PARTIAL; lock, placement, exceptions, constrained, sdc pass"
+top-early-3,ids_top,early sign-off,,,,not run,not run,,"on top-place-4 with the lane's views: SIGNOFF PARTIAL; lock, placement, exceptions, constrained, sdc pass"
