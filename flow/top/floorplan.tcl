@@ -49,8 +49,11 @@ set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
 set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 set row_width [expr {[llength $buffers] * ($buffer_width + $buffer_gap) - $buffer_gap}]
 set x [expr {($die_width - $row_width) / 2}]
+# Each buffer's west edge stands half an M5 pitch off the M5 tracks. With a track over its
+# pin column, the router reached all 212 pins from that one track and left hundreds of markers.
 foreach name $buffers {
-    place_macro -macro_name $name -location [list $x [expr {$core_top - $buffer_height}]] -orientation R0
+    set edge [expr {floor($x / $m5_pitch) * $m5_pitch + $m5_pitch / 2}]
+    place_macro -macro_name $name -location [list $edge [expr {$core_top - $buffer_height}]] -orientation R0
     set x [expr {$x + $buffer_width + $buffer_gap}]
 }
 

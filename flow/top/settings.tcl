@@ -7,6 +7,8 @@ set lane_channel 8.0
 set macro_halo 2.0
 # the buffers' pins all face west, into the gap beside the next buffer
 set buffer_gap 12.0
+# M5 tracks start at 0.012 um
+set m5_pitch 0.048
 
 # pins
 set axi_pin_span 300.0
@@ -14,6 +16,9 @@ set east_pin_span {20.0 240.0}
 
 # power grid
 set strap_pitch 10.8
+set m5_strap_offset 7.4
+set m6_strap_pitch 21.6
+set m6_strap_offset 6.0
 set mesh_pitch 21.6
 
 # placement
