@@ -60,7 +60,9 @@ read_rtl {*}$options {*}$env(SYNTH_SOURCES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# inner stages that guide the equivalence check; they leave the netlist as it is
+file delete -force $out/stages
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
