@@ -1,13 +1,6 @@
 # floorplan and scan targets of a placed level: CHECK_LEVEL (lane or top), CHECK_DEF, CHECK_LEFS
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout $::env(CHECK_LEFS) $::env(CHECK_DEF)
 
 set level $::env(CHECK_LEVEL)
 set block [ord::get_db_block]

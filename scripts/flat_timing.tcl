@@ -1,20 +1,69 @@
-# flat timing of the die across the lane boundary, one corner and mode a session:
-# FLAT_CORNER (SS, TT or FF), FLAT_MODE (func or shift), FLAT_LANE_NETLIST, FLAT_TOP_NETLIST,
-# FLAT_LANE_SPEF and FLAT_TOP_SPEF (empty before routing), FLAT_REPORT
 set platform $::env(PLATFORM_DIR)
-set corner $::env(FLAT_CORNER)
-set mode $::env(FLAT_MODE)
-set report $::env(FLAT_REPORT)
 
-# libraries of the corner; the macros have a typical view only
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {RVT LVT SLVT} {
-    foreach file [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      if {![string match "*250407*" $file]} {
-        read_liberty $file
-      }
-    }
+# Before the top has an extraction its nets get the parasitics that the router's global routes
+# give, in a session of their own; the database is the flow's, so this runs where the flow does.
+if {[info exists ::env(FLAT_ESTIMATE_DB)]} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2?????.lib*] {
+    read_liberty $file
   }
+  foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(FLAT_ESTIMATE_DB)
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing -spef_file $::env(FLAT_TOP_SPEF)
+  exit 0
+}
+
+set corner [string toupper $::env(FLAT_CORNER)]
+set mode $::env(FLAT_MODE)
+set out [open $::env(FLAT_REPORT) w]
+set failures 0
+
+proc say {text} {
+  global out
+  puts $text
+  puts $out $text
+}
+
+proc verdict {passed text} {
+  global failures
+  if {!$passed} {
+    incr failures
+  }
+  say "FLAT [expr {$passed ? "PASS" : "FAIL"}] $text"
+}
+
+proc stop {text} {
+  global out
+  say "FLAT FAIL $text"
+  close $out
+  exit 1
+}
+
+foreach name {FLAT_LANE_NETLIST FLAT_TOP_NETLIST FLAT_LANE_SPEF FLAT_TOP_SPEF} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "$name is not a readable file"
+  }
+}
+say "corner $corner, mode $mode"
+say "lane: $::env(FLAT_LANE_NETLIST), $::env(FLAT_LANE_SPEF)"
+say "top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
+
+# Cells of the corner, in the releases that the flow reads; the macros have a typical view only,
+# which the SDC derates.
+set libraries {}
+foreach file [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_2?????.lib*] {
+  if {![string match "*250407*" $file]} {
+    lappend libraries $file
+  }
+}
+if {[llength $libraries] != 15} {
+  stop "[llength $libraries] cell libraries for $corner, expected 15"
+}
+foreach file $libraries {
+  read_liberty $file
 }
 foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
@@ -23,115 +72,208 @@ foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64 f
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ids_top
+set lanes [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == ids_lane"] {get_full_name $cell}]]
+if {[llength $lanes] != 8} {
+  stop "[llength $lanes] lane instances, expected 8"
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/ids_top_${mode}.sdc
 set_propagated_clock [all_clocks]
 
+# The lane's own crossings between its video clock and clk_core stand in the lane's SDC, which
+# the top does not read; flat, each lane's pair of clocks gets the same bound.
+if {$mode eq "func"} {
+  set core_period [get_property [get_clocks clk_core] period]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks vin$lane] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks vin$lane] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks vin$lane]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks vin$lane]
+  }
+}
+
 # parasitics: each lane copy from the lane's extraction, then the top's own nets
-set lanes [lsort [get_cells -hierarchical -filter "ref_name == ids_lane"]]
-if {[llength $lanes] != 8} {
-  puts "FLAT FAIL [llength $lanes] lane instances"
-  exit 1
-}
-if {$::env(FLAT_LANE_SPEF) ne ""} {
-  foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
-  }
-  read_spef $::env(FLAT_TOP_SPEF)
-}
-
-set_cmd_units -time ps
-set out [open $report w]
-puts $out "corner $corner, mode $mode"
-
-# worst setup and hold over the die
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts $out [format "setup worst slack %.1f ps" [expr {$setup * 1e12}]]
-puts $out [format "hold worst slack %.1f ps" [expr {$hold * 1e12}]]
-with_output_to_variable paths { report_checks -path_delay min -group_path_count 5 -format end }
-puts $out $paths
-with_output_to_variable paths { report_checks -path_delay max -group_path_count 5 -format end }
-puts $out $paths
-
-# clock arrival, port to register, at every register of a clock
-proc late_arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  if {![regexp {\(clock [^)]*\)\s+r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    if {![regexp {r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      return {}
-    }
-  }
-  return $late
-}
-
-set clock [expr {$mode eq "func" ? "clk_core" : "scan_clk"}]
-set groups [dict create top {}]
 foreach lane $lanes {
-  dict set groups [get_full_name $lane] {}
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
-set unread 0
-foreach pin [all_registers -clock $clock -clock_pins] {
-  if {[string match "fake*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+read_spef $::env(FLAT_TOP_SPEF)
+
+# Drivers without parasitics are left only where their net has no load: outputs that nothing
+# reads and inputs that nothing uses. Any other would be timed without its wire.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $out $annotation
+set unannotated 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set arrival [late_arrival $pin]
-  if {$arrival eq {}} {
-    incr unread
+  incr unannotated
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $object] || ![llength $net]} {
+    lappend loaded $name
     continue
   }
-  set name [get_full_name $pin]
-  set group top
-  foreach lane $lanes {
-    if {[string first "[get_full_name $lane]/" $name] == 0} {
-      set group [get_full_name $lane]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {$pin ne $object && [get_property $pin direction] eq "input"} {
+      lappend loaded $name
       break
     }
   }
-  dict lappend groups $group $arrival
+}
+say "drivers without parasitics: $unannotated, of them with a load: [llength $loaded]"
+if {[llength $loaded]} {
+  verdict 0 "parasitics missing on [llength $loaded] loaded nets, first [lindex $loaded 0]"
 }
 
-set failures 0
-if {$unread > 0} {
-  puts $out "FLAT FAIL $unread register clock pins without a readable arrival"
-  incr failures
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+with_output_to_variable paths {
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -digits 1
+  report_checks -path_delay min -digits 1
 }
-set all {}
-foreach group [dict keys $groups] {
-  set values [dict get $groups $group]
-  if {![llength $values]} {
-    puts $out "FLAT FAIL no $clock register in $group"
-    incr failures
-    continue
+puts $out $paths
+verdict [expr {$setup >= 0}] [format "setup worst slack %.1f ps, limit 0" $setup]
+verdict [expr {$hold >= 0}] [format "hold worst slack %.1f ps, limit 0" $hold]
+
+# The top's port delays count from the mean clock arrival at the registers, which flat takes
+# over the lanes' registers too, so the paths between registers are also reported apart.
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+foreach {delay kind} {max setup min hold} {
+  with_output_to_variable text { report_checks -path_delay $delay -from $launch -to $capture -format end -digits 1 }
+  set slacks [lmap {match slack verdict} [regexp -all -inline {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $text] {set slack}]
+  if {[llength $slacks]} {
+    say [format "%s worst slack between registers %.1f ps" $kind [tcl::mathfunc::min {*}$slacks]]
+  } else {
+    say "no $kind path between registers found"
   }
+}
+
+# The late arrival of a clock's rising edge at every register it reaches and the other clocks
+# do not, grouped by lane and top; SRAM clock pins and clock gates are left out, as in the
+# lane's own clock check.
+proc arrivals {clock pins {others {}}} {
+  global lanes
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set groups [dict create]
+  set unread 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set at [string first $head $text]
+    set elsewhere 0
+    foreach other $others {
+      if {[string first "($other " $text] >= 0} {
+        set elsewhere 1
+      }
+    }
+    if {$at < 0 || $elsewhere} {
+      incr unread
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match "fake*" $master] || [string match "ICG*" $master]} {
+      continue
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      stop "unreadable arrival of $clock at [get_full_name $pin]"
+    }
+    set name [get_full_name $pin]
+    set group top
+    foreach lane $lanes {
+      if {[string first "$lane/" $name] == 0} {
+        set group $lane
+        break
+      }
+    }
+    dict lappend groups $group $late
+  }
+  return [list $groups $unread]
+}
+
+proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
+  return [list $low $high [expr {$high - $low}]]
+}
+
+# In shift the test clock reaches every register. The clk_core tree's registers are those that
+# a clock defined on the clk_core mux's output reaches and clocks defined on the clk_fab and pclk
+# muxes' outputs do not; the first clock's arrivals count from the scan_clk port. Slack is read
+# before these clocks are defined.
+set label [expr {$mode eq "func" ? "clk_core" : "scan_clk"}]
+set others {}
+if {$mode eq "func"} {
+  set clock clk_core
+} else {
+  foreach {name mux} {core_tree u_core_clock_mux fab_tree u_fab_clock_mux apb_tree u_apb_clock_mux} {
+    set output [get_pins -quiet $mux.u_mux/Y]
+    if {[llength $output] != 1} {
+      stop "no clock mux output $mux.u_mux/Y"
+    }
+    create_generated_clock -name $name -source [get_ports scan_clk] -divide_by 1 -combinational $output
+  }
+  set_propagated_clock [get_clocks {core_tree fab_tree apb_tree}]
+  set clock core_tree
+  set others {fab_tree apb_tree}
+}
+set core_pins [all_registers -clock $clock -edge_triggered -clock_pins]
+lassign [arrivals $clock $core_pins $others] groups unread
+say "registers of the clk_core tree: [llength $core_pins] found, [expr {[llength $core_pins] - $unread}] reached in this mode"
+
+set lane_skew 0.0
+set lane_worst ""
+set all {}
+foreach group [concat $lanes top] {
+  if {![dict exists $groups $group]} {
+    stop "no register of the clk_core tree in $group"
+  }
+  set values [dict get $groups $group]
+  lassign [spread $values] low high skew
   lappend all {*}$values
-  puts $out [format "%s %s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $clock $group \
-    [llength $values] $low $high [expr {$high - $low}]]
-  if {$group ne "top" && $high - $low > 60.0} {
-    puts $out "FLAT FAIL skew in $group over 60 ps"
-    incr failures
+  say [format "%s %s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $label $group [llength $values] $low $high $skew]
+  if {$group ne "top" && $skew > $lane_skew} {
+    set lane_skew $skew
+    set lane_worst $group
   }
 }
-set low [tcl::mathfunc::min {*}$all]
-set high [tcl::mathfunc::max {*}$all]
-puts $out [format "%s block: insertion at most %.1f ps, skew %.1f ps" $clock $high [expr {$high - $low}]]
+lassign [spread $all] low high block_skew
+say [format "%s over the block: insertion %.1f to %.1f ps, skew %.1f ps" $label $low $high $block_skew]
 
-# the specification's limits: 650 ps of insertion, 120 ps of skew over the block
-if {$high > 650.0} {
-  puts $out "FLAT FAIL insertion over 650 ps"
-  incr failures
+# The insertion limits are those of the functional clocks from their ports; in shift the test
+# clock enters on the east edge and crosses the die to the clk_core mux first, so its figure
+# is printed without a limit.
+if {$mode eq "func"} {
+  verdict [expr {$high <= 650.0}] [format "clk_core insertion %.1f ps, limit 650 ps" $high]
+  set video_high 0.0
+  set video_worst ""
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lassign [arrivals vin$lane [all_registers -clock vin$lane -edge_triggered -clock_pins]] video video_unread
+    set values [concat {*}[dict values $video]]
+    if {![llength $values]} {
+      stop "vin$lane reaches no register"
+    }
+    lassign [spread $values] vlow vhigh vskew
+    say [format "vin%d: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $lane [llength $values] $vlow $vhigh $vskew]
+    if {$vhigh > $video_high} {
+      set video_high $vhigh
+      set video_worst vin$lane
+    }
+  }
+  verdict [expr {$video_high <= 380.0}] [format "vin insertion %.1f ps (%s), limit 380 ps" $video_high $video_worst]
+} else {
+  say [format "scan_clk insertion from its port %.1f ps, no limit in shift" $high]
 }
-if {$high - $low > 120.0} {
-  puts $out "FLAT FAIL skew over the block over 120 ps"
-  incr failures
-}
-if {$setup < 0 || $hold < 0} {
-  puts $out "FLAT FAIL negative slack"
-  incr failures
-}
-puts $out [expr {$failures ? "FLAT FAIL $failures" : "FLAT PASS"}]
+verdict [expr {$lane_skew <= 60.0}] [format "clk_core skew in a lane %.1f ps (%s), limit 60 ps" $lane_skew $lane_worst]
+verdict [expr {$block_skew <= 120.0}] [format "clk_core skew over the block %.1f ps, limit 120 ps" $block_skew]
+
 close $out
 exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,250 @@
+Measurement
+===========
+
+Sign-off times each level on its own, with the lanes as Liberty views at the
+top, and does not judge several targets of the specification. Three scripts
+of the project measure these on the routed levels, and the floorplan check
+of the placement runs again on the routed DEFs. Each script prints one
+``PASS`` or ``FAIL`` line for every limit it judges and ends with a non-zero
+exit code on any miss. A file that is missing or unreadable, an empty count
+or an arrival that cannot be parsed is a failure too, never a pass.
+
+================================ ======================== ===========================================
+Target (specification)           Limit                    Script
+================================ ======================== ===========================================
+Setup and hold, flat             0 ps at SS, TT, FF,      ``scripts/flat_timing.tcl``
+                                 func and shift
+clk_core insertion, port to      650 ps                   ``scripts/flat_timing.tcl``
+register
+vin insertion, port to register  380 ps                   ``scripts/flat_timing.tcl``
+clk_core skew                    60 ps in a lane, 120 ps  ``scripts/flat_timing.tcl``
+                                 over the block
+Hold buffers                     under 7% of the level's  ``scripts/hold_buffers.tcl``
+                                 standard-cell area
+SLVT cells                       at most 28% of the       ``scripts/cell_mix.tcl``
+                                 level's cells
+Utilization                      lane 64%, top 62%        ``scripts/check_floorplan.tcl``
+Channels between lanes           at most 10 um            ``scripts/check_floorplan.tcl``
+================================ ======================== ===========================================
+
+The targets are in ``tests/measure.mk``:
+
+======================== ==================================================================
+Target                   Runs
+======================== ==================================================================
+``measure-lane``         hold buffers, cell mix and floorplan check on the lane's routed DEF
+``measure-top``          the same on the top's DEF
+``measure-flat``         flat timing, six sessions (SS, TT, FF in func and shift), four at
+                         a time
+``measure-selftest``     every script on its bad inputs
+======================== ==================================================================
+
+Reports are written under ``build/measure/`` (``ids_lane/``, ``ids_top/``,
+``flat/`` and ``selftest/``). The targets read the flow's files where they
+lie and rebuild no stage, so the levels must be routed first, and no stage
+of the same level should be running meanwhile. The top is measured on its
+detailed route once that stage has written its SPEF, and on its global route
+before.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the top's netlist and the lane's netlist, links
+``ids_top`` with its eight lanes, reads the top's SDC of the mode and then
+the lane's SPEF once for each copy (``read_spef -path``) and the top's own
+SPEF. One session takes one corner, because several corners in one session
+mix their clock latencies. The macros have a typical view only, which the
+SDC derates by 10%. The sessions run in the layout tool (``PNR_TOOL``),
+which takes OpenROAD's commands. Each took 2 to 4.5 minutes and up to 5 GB
+on one thread in the runs below, and ``measure-flat`` runs four at a time
+(``MEASURE_FLAT_JOBS``). The flat design was not timed in OpenROAD's own
+timer.
+
+Before the top has an extraction, its nets get the parasitics that its
+global routes give (``ids_top.global_route_estimate.spef``, written from
+the flow's ``global_route.odb`` by the same script). Figures on that
+estimate are marked as such below.
+
+The top's SDC does not hold the lane's own crossings between ``vin`` and
+``clk_core``, which the top times only through the lane's view. In func the
+script adds the lane's bound for each lane's pair of clocks: a maximum delay
+of one clk_core period without clock latency, and no hold check.
+
+A driver without parasitics is allowed only where its net has no load (an
+output that nothing reads, an unused input). Any other fails the session.
+
+Insertion is the latest late arrival of the rising edge at a register's
+clock pin, from the clock's port, with the derates. Skew is the spread of
+those late arrivals at one corner, within each lane and over the lanes and
+the top's registers together. SRAM clock pins and clock gates are left out,
+as in the lane's own clock check (``make clocks-lane``). In shift the test
+clock reaches every register. The registers of the clk_core tree are found
+by clocks defined for the moment on the outputs of the clk_core, clk_fab and
+pclk muxes: those that the first reaches and the others do not. The
+insertion limits are those of the functional clocks from their ports, so in
+shift the test clock's insertion, which includes its way from the east edge
+to the clk_core mux, is printed without a limit.
+
+The top's port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``). Flat, that mean takes in the lanes' registers, while
+the top's own sign-off takes only its own. A port path can therefore pass
+at the top and fail flat, or the reverse. The report gives the worst slack
+between registers apart from the limit line, which covers every path.
+
+Hold buffers by cause
+---------------------
+
+The flow's hold repair names every cell it adds ``hold`` and a number.
+Setup repair (``rebuffer``), port and slew buffers and the clock tree use
+other names, so ``hold_buffers.tcl`` finds the hold buffers in the routed
+DEF by name. A level with none fails, since that more likely means that the
+names have changed.
+
+Buffers that drive one another form a chain. The script follows each chain
+back to its driver and forward to its loads, looking through other buffers
+and inverters, and classes the chain by the pins at its ends, first match
+first:
+
+#. SRAM pins: a pin of an SRAM macro.
+#. Lane boundary: in the lane, one of its ports; at the top, a pin of an
+   ``ids_lane`` instance.
+#. Scan crossings: a scan flop's SI or a lockup latch's D, that is a shift
+   path between scan flops.
+#. Other: the rest, such as functional paths between registers and
+   synchronizer inputs that are timed in shift. At the top, the buffers at
+   its own ports are counted apart within this class.
+
+A chain that ends on a logic gate is counted as other. The area of the hold
+buffers is given against the level's standard-cell area, which leaves out
+fill, taps and decaps, as the floorplan check does, and at the top leaves
+out the lanes. ``hold_buffers.rpt.chains`` lists every chain with its class
+and its ends.
+
+Threshold-voltage mix
+---------------------
+
+``cell_mix.tcl`` counts the standard cells of a level by the flavour in
+their names (``_R``, ``_L``, ``_SL``). Fill, taps and decaps are left out of
+the share and counted apart: they carry no logic, and the filler placement
+takes a flavour from the cells around each gap, so that counting them would
+dilute the share by half at the lane. The lanes are left out at the top. A
+cell of no known flavour fails the check.
+
+Utilization and channels
+------------------------
+
+The floorplan check of the placement (``scripts/check_floorplan.tcl``) is
+run unchanged on the routed DEF. Its utilization counts cells and macros
+over the core, with the lanes at the top by their footprints, and passes
+from 2 points under the target to 6 over, since repair adds cells after
+the floorplan. It also measures the channels between the lanes at the top.
+
+Self-test
+---------
+
+``measure-selftest`` runs each script on bad inputs, and passes only when
+the script fails on each with the line that names the miss.
+
+========================= ============================================== =========================================
+Case                      Bad input                                      Expected line
+========================= ============================================== =========================================
+``hold``                  ``tests/measure/hold_on_lane_pin.def``: two    ``HOLD FAIL hold buffers 2 cells``, with
+                          hold buffers between a lane input and its      both on the lane boundary
+                          register in a lane of five cells
+``hold-empty``            ``tests/measure/empty.def``: no cell           ``HOLD FAIL no standard cell``
+``mix``                   ``tests/measure/slvt_cells.def``: two SLVT     ``MIX FAIL SLVT 2 of 4 cells``
+                          cells of four, beside fill and a tap that
+                          would bring the share under 28% if counted
+``mix-empty``             ``tests/measure/empty.def``                    ``MIX FAIL no standard cell``
+``flat-lanes``            the top's netlist without lane 7               ``FLAT FAIL 7 lane instances``
+``flat-parasitics``       the lane's SPEF with every capacitance four    ``FLAT FAIL clk_core skew over the
+                          times its value, SS, func                      block``
+========================= ============================================== =========================================
+
+The two flat cases are made from the flow's files by
+``tests/measure/bad_inputs.py``.
+
+Results
+-------
+
+The figures below come from ``make measure-lane measure-top measure-flat``
+on the routed lane of run ``lane-route-8`` and on the top's clock tree and
+global route that followed run ``top-place-4`` with that lane's views. The
+top's detailed route had no extraction then, so every flat figure rests on
+the top's global-route estimate and is an estimate. The SRAM macros have a
+typical view only.
+
+============================ ================ ================ =========== ========
+Figure                       ids_lane         ids_top          Limit       Verdict
+============================ ================ ================ =========== ========
+Hold buffers, area share     0.87% (1,966     9.09% (7,556     under 7%    top FAIL
+                             cells)           cells)
+SLVT cells                   15.20%           25.04%           28%         PASS
+Utilization                  69.2%            62.6%            64%, 62%    PASS [1]_
+Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
+============================ ================ ================ =========== ========
+
+.. [1] The floorplan check passes from 2 points under the target to 6
+   over. The routed lane stands 5.2 points over its 64%.
+
+Hold buffers by cause, in cells and in percent of the level's standard-cell
+area (18,192 um2 in the lane, 7,145 um2 at the top):
+
+================ ================ ================
+Cause            ids_lane         ids_top
+================ ================ ================
+SRAM pins        182, 0.08%       688, 0.75%
+Lane boundary    784, 0.38%       1,945, 2.58%
+Scan crossings   940, 0.39%       376, 0.43%
+Other            60, 0.03%        4,565, 5.32%
+================ ================ ================
+
+At the top, 2,533 of the other buffers sit at the top's own ports, most of
+them on the AXI write data, read data and addresses. The lane's boundary buffers
+are mostly on ``mret_data``, up to six a bit.
+
+Flat timing, in ps (insertion and skew of clk_core, and of the test clock
+over the clk_core tree in shift):
+
+====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
+Mode   Corner Setup   Hold   Lane registers Top registers  Skew,   Skew,  vin     Insertion
+                                                           lane    block  insert. limit
+====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
+func   SS     4.0     14.3   704.3 to 726.2 748.6 to 795.5 18.4    91.2   275.5   FAIL 795.5
+func   TT     132.0   9.0    549.1 to 569.6 574.7 to 614.8 17.1    65.6   196.1   PASS 614.8
+func   FF     187.9   6.3    467.1 to 488.0 480.5 to 518.5 17.6    51.4   152.0   PASS 518.5
+shift  SS     209.3   -93.4  1180.8 to      1225.0 to      21.1    91.2   ~       ~
+                             1205.3         1271.9
+shift  TT     325.0   -63.6  934.7 to 958.7 963.8 to       20.8    69.2   ~       ~
+                                            1003.9
+shift  FF     389.1   -53.4  793.6 to 831.4 823.9 to 861.8 34.5    68.2   ~       ~
+====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
+
+Setup and hold are met in func at every corner. clk_core reaches the
+registers at up to 795.5 ps at SS against 650 ps, and the top's strip
+registers are clocked 22 to 69 ps after the latest lane register. Skew is met at every
+corner and in both modes.
+
+Hold in shift fails at every corner on one kind of path: from the top's
+``scan_in`` ports into the first scan flop of the lanes' chains (such as
+the input FIFO's read-pointer synchronizer and the formatter's first
+stage). These inputs have a minimum delay of 0 from the mean arrival of
+``scan_clk``, which flat is taken over every register. At SS the reference
+arrival is 1,049 ps (early), and the lanes' first flops are clocked at
+1,204 ps (late). Between registers, hold in shift is met by 11.9 ps (SS), 9.0 ps (TT)
+and 6.3 ps (FF).
+
+Each session found 848 drivers without parasitics, all on nets without a
+load.
+
+The self-test passed every case. The flat-parasitics case failed on the
+skew over the block with 196.9 ps, where the real extraction gives 91.2 ps.
+
+Not measured
+------------
+
+- The top's routed timing. The top's detailed route had no extraction, so
+  the flat figures use the global-route estimate for the top's nets.
+- The insertion limits in shift, for the reason given under flat timing.
+- Slack of a port path with the top's own reference register. Sign-off of
+  the top times those with the lane's views.
