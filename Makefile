@@ -27,6 +27,7 @@ FLOW_COMMON = flow/common.tcl flow/scan_swap.tcl
 
 .PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         cts-lane global-route-lane route-lane views-lane gds-lane clocks-lane cts-top global-route-top route-top \
+        handoff handoff-lane handoff-top signoff \
         pictures early-lane early-top function-lane function-top lane top ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -109,14 +110,14 @@ $(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_
 	@cat $(LANE_DIR)/detail_route.summary.rpt
 
 $(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/abstract,flow/lane/abstract.tcl,placement) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/abstract,flow/abstract.tcl,placement) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 # timing views of the routed lane, one corner a session
 CORNERS = ss tt ff
 LANE_VIEWS = $(CORNERS:%=$(LANE_DIR)/ids_lane_%.lib)
 
-$(LANE_DIR)/ids_lane_%.lib: $(LANE_DIR)/detail_route.odb flow/lane/views.tcl
-	@echo "layout: $@"; VIEW_CORNER=$* $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/view_$*,flow/lane/views.tcl,) > /dev/null || { tail -5 $(LANE_DIR)/view_$*.log; exit 1; }
+$(LANE_DIR)/ids_lane_%.lib: $(LANE_DIR)/detail_route.odb flow/views.tcl
+	@echo "layout: $@"; VIEW_CORNER=$* $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/view_$*,flow/views.tcl,) > /dev/null || { tail -5 $(LANE_DIR)/view_$*.log; exit 1; }
 
 # GDS: the routed DEF with the cells' layouts; the SRAM macros have none and stay as outlines
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -181,6 +182,38 @@ $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.stamp $(TOP_DIR)/global_rou
 	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/detail_route.summary.rpt
 
+# the top's abstract, views and GDS, for its integrators; the lanes' layouts are merged in
+TOP_VIEWS = $(CORNERS:%=$(TOP_DIR)/ids_top_%.lib)
+
+$(TOP_DIR)/ids_top.lef: $(TOP_DIR)/detail_route.odb flow/abstract.tcl
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/abstract,flow/abstract.tcl,placement) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP_DIR)/ids_top_%.lib: $(TOP_DIR)/detail_route.odb flow/views.tcl
+	@echo "layout: $@"; VIEW_CORNER=$* $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/view_$*,flow/views.tcl,) > /dev/null || { tail -5 $(TOP_DIR)/view_$*.log; exit 1; }
+
+$(TOP_DIR)/ids_top.gds: $(TOP_DIR)/detail_route.odb $(LANE_DIR)/ids_lane.gds flow/stream.py
+	@echo "stream: $@"; PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(CELL_LEFS) $(TOP_LEFS)" GDS_FILES="$(CELL_GDS) $(LANE_DIR)/ids_lane.gds" GDS_ALLOW_EMPTY='fake.*' \
+	    klayout -zz -r flow/stream.py -rd def_file=$(TOP_DIR)/detail_route.def -rd top=ids_top -rd out_file=$@ > $(TOP_DIR)/stream.log 2>&1 || { tail -5 $(TOP_DIR)/stream.log; exit 1; }
+
+# hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+define handoff
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/$(1).gds $(2)/$(1).lef $(CORNERS:%=$(2)/$(1)_%.lib) $(HANDOFF)/$(1)/
+	cp $(2)/detail_route.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/detail_route.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+
+handoff-lane: $(LANE_DIR)/ids_lane.gds $(LANE_DIR)/ids_lane.lef $(LANE_VIEWS)
+	$(call handoff,ids_lane,$(LANE_DIR))
+
+handoff-top: $(TOP_DIR)/ids_top.gds $(TOP_DIR)/ids_top.lef $(TOP_VIEWS)
+	$(call handoff,ids_top,$(TOP_DIR))
+
+handoff: handoff-lane handoff-top
+
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-lane: $(LANE_DIR)/place.odb
@@ -194,7 +227,7 @@ cts-top: $(TOP_DIR)/cts.odb
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/detail_route.odb
 lane: route-lane views-lane gds-lane
-top: route-top
+top: route-top $(TOP_DIR)/ids_top.gds
 
 # early sign-off: constraints and taps on the placed DEF
 early-lane: $(LANE_DIR)/place.odb
@@ -203,9 +236,23 @@ early-lane: $(LANE_DIR)/place.odb
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/ids_top.toml -D build=$(BUILD) --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
 
+# Every level from its sources, sign-off of the lane and then of the top (whose levels check
+# reads the lane's run), and the project's own measurements. Each part runs and reports; the
+# target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane top handoff || status=1; \
+	signoff run signoff/ids_lane.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/ids_top.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+OWN_CHECKS = check-floorplan-lane check-floorplan-top xcheck scan measure-lane measure-top measure-flat \
+    equiv-lane equiv-top
+
 # continuous integration: run with make -k, so that every part reports
 ci: model-test function-lane function-top mutants-lane mutants-top xcheck early-lane early-top \
-    check-floorplan-lane check-floorplan-top scan lane route-top-listed
+    check-floorplan-lane check-floorplan-top scan lane route-top-listed equiv-lane equiv-top equiv-selftest
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function
@@ -222,7 +269,9 @@ model:
 endif
 
 include tests/tests.mk
+include tests/measure.mk
 include tests/scan/scan.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)

@@ -45,7 +45,10 @@ set_output_delay {*}$core_outside -min 0 $strip_outputs
 set video_budget [expr {6000.0 + 50.0}]
 set vin_outside [at_mean_arrival vin]
 set_input_delay {*}$vin_outside -max $video_budget [get_ports {vin_data[*]}]
-set_input_delay {*}$vin_outside -min 0 [get_ports {vin_data[*]}]
+# The top passes data and clock straight from its pins, so the hold end counts from the clock at
+# the lane's pin and the lane makes up its own tree's latency. Counted from the mean, that delay
+# was 1,280 hold buffers at the top.
+set_input_delay -clock vin -min 0 [get_ports {vin_data[*]}]
 
 # resets: asserted asynchronously and released through the reset synchronizers, so only a bound
 # on the recovery path is kept

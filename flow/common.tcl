@@ -58,6 +58,28 @@ proc read_constraints {{modes func}} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 }
 
+# Both modes hold scan_en by case analysis, so its slew is never propagated and repair leaves its
+# tree alone; sign-off's slew check does not. The tree is repaired with the port let free, and
+# a fifth of margin for the routed wires (27 pins at 0.377 ns in run lane-signoff-1).
+proc repair_design_and_scan_enable {} {
+    repair_design
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::scan_enable_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# A port whose net meets logic directly, such as a reset port beside its synchronizers, gets a
+# buffer of its own: repair leaves short nets alone, and sign-off wants one at every port.
+proc buffer_port_nets {ports cell} {
+    foreach name $ports {
+        set net [get_nets -of_objects [get_ports $name]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+        insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name ${name}_port -net_name ${name}_port
+    }
+}
+
 proc save_stage {name} {
     write_db $::env(RESULTS_DIR)/$name.odb
     write_def $::env(RESULTS_DIR)/$name.def

@@ -11,4 +11,5 @@ set ::sdc_without_driver 1
 read_constraints
 read_spef $::env(RESULTS_DIR)/detail_route.spef
 
-write_timing_model -library_name ids_lane_$corner $::env(RESULTS_DIR)/ids_lane_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib

@@ -39,3 +39,9 @@ lane-route-8,ids_lane,detailed route,14.9,0.0,6.9,0,0,24616,"scan pins on the la
 top-place-4,ids_top,placement,43.3,0.0,-6.7,not run,not run,299608,"lane views of lane-route-8 (scan pins on the lane's south edge), func scan outputs bounded again; floorplan check passes at 62.3%"
 lane-early-2,ids_lane,early sign-off,,,,not run,not run,,"on the placement of lane-route-8: SIGNOFF PARTIAL; lock, placement, exceptions, constrained, sdc pass"
 top-early-3,ids_top,early sign-off,,,,not run,not run,,"on top-place-4 with the lane's views: SIGNOFF PARTIAL; lock, placement, exceptions, constrained, sdc pass"
+top-route-4,ids_top,detailed route,,,,0,1269,,"narrow M5 and M6 straps reach the M7 straps in the strip; markers left on M4 at four buffers' pin columns; see top-route-4.rst"
+top-route-5,ids_top,detailed route,,,,0,79,,"buffer macros half an M5 pitch off the tracks; markers left between M8 and M9 straps"
+top-route-6,ids_top,detailed route,1.7,0.0,0.4,0,0,301968,"M8 and M9 spacing 1.0 um; first top routed with no markers; flow's extraction"
+lane-route-9,ids_lane,detailed route,17.5,0.0,6.7,0,0,24663,"scan_en tree repaired with the port let free and 20% slew margin; views and GDS for top-route-7 and -8"
+top-route-7,ids_top,detailed route,,,,0,26,,"views of lane-route-9; markers by the write buffers"
+top-route-8,ids_top,detailed route,1.5,0.0,6.1,0,0,301516,"gap beside each buffer 16 um; routed with no markers, GDS merged; hold buffers 10.46%; see top-route-4.rst"

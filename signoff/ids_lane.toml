@@ -94,3 +94,24 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, one at each change of clock domain in a chain, transparent while the launching clock is low"
+
+# clock-domain crossings (doc/specification.rst, Clocks and resets)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_regs.enable"]
+reason = "the input FIFO's pointers cross between vin and clk_core in Gray code through two-stage synchronizers; the enable bit of the control register reaches the vin domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_vin_n"]
+to = ["u_vin_reset.hold_n", "u_vin_reset.meta_n", "u_vin_reset_core.hold_n", "u_vin_reset_core.meta_n"]
+modes = ["func"]
+reason = "rst_vin_n is asserted asynchronously and released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.hold_n", "u_core_reset.meta_n", "u_core_reset_vin.hold_n", "u_core_reset_vin.meta_n"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released through a two-stage reset synchronizer in each domain"

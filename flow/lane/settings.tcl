@@ -50,3 +50,8 @@ set clock_budgets {
     func {clk_core {280 60} vin {380 none}}
     shift {scan_clk {280 60}}
 }
+
+# repairs
+set scan_enable_slew_margin 20
+set reset_ports {rst_core_n rst_vin_n}
+set port_buffer_cell BUFx4f_ASAP7_75t_R

@@ -18,7 +18,7 @@ global_route_counted -congestion_report_file $::env(REPORTS_DIR)/global_route.co
 # repair on the global routes, which are updated where cells change
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_and_scan_enable
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

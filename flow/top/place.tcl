@@ -26,7 +26,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
-repair_design
+repair_design_and_scan_enable
+buffer_port_nets $reset_ports $port_buffer_cell
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@ set south_margin 8.0
 set lane_channel 8.0
 set macro_halo 2.0
 # the buffers' pins all face west, into the gap beside the next buffer
-set buffer_gap 12.0
+set buffer_gap 16.0
 # M5 tracks start at 0.012 um
 set m5_pitch 0.048
 
@@ -47,6 +47,9 @@ set strip_delay_limit 16
 set hold_margin 6
 
 # repairs
+set scan_enable_slew_margin 20
+set reset_ports {rst_core_n rst_fab_n rst_apb_n}
+set port_buffer_cell BUFx4f_ASAP7_75t_R
 set area_per_period 20
 
 # routing
