@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=smooth",
-      "+test=case +case=extreme",
+      "+test=case +case=extreme +read_latency=100",
       "+test=case +case=threshold +seed=4",
       "+test=case +case=filter +seed=5",
       "+test=case +case=texture +seed=2 +slow_memory",

@@ -3,6 +3,8 @@ module ids_lane_tb;
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] STATUS = 8'h01;
   localparam logic [7:0] SEARCH_MAX = 8'h02;
+  localparam logic [7:0] IN_WIDTH = 8'h03;
+  localparam logic [7:0] IN_LINES = 8'h04;
   localparam logic [7:0] RING_BASE = 8'h09;
   localparam logic [7:0] TILE_BASE0 = 8'h0A;
   localparam logic [7:0] TILE_BASE1 = 8'h0B;
@@ -21,10 +23,16 @@ module ids_lane_tb;
     forever #(core_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // vin_hold stops vin_clk at its next high phase
+  bit vin_hold = 0;
+
   initial begin
     void'($value$plusargs("vin_ns=%f", vin_ns));
     #(0.31);
-    forever #(vin_ns / 2.0) vin_clk = ~vin_clk;
+    forever begin
+      #(vin_ns / 2.0);
+      if (!(vin_hold && vin_clk)) vin_clk = ~vin_clk;
+    end
   end
 
   // dut
@@ -52,7 +60,16 @@ module ids_lane_tb;
   logic [31:0]  csr_wdata = '0;
   logic         csr_rvalid;
   logic [31:0]  csr_rdata;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
   logic [7:0]   scan_out;
+
+  // in capture mode the bench drives video words on clk_core instead of the source
+  logic [19:0]  source_data;
+  logic [19:0]  capture_data = 20'h10200;
+  bit           capture_drive = 0;
+
+  assign vin_data = capture_drive ? capture_data : source_data;
 
   ids_lane dut (
     .clk_core    (clk_core),
@@ -81,8 +98,8 @@ module ids_lane_tb;
     .csr_wdata   (csr_wdata),
     .csr_rvalid  (csr_rvalid),
     .csr_rdata   (csr_rdata),
-    .scan_mode   (1'b0),
-    .scan_en     (1'b0),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
@@ -109,7 +126,7 @@ module ids_lane_tb;
 
   ids_tb_sdi_source source (
     .clk  (vin_clk),
-    .data (vin_data)
+    .data (source_data)
   );
 
   ids_tb_case case_data ();
@@ -127,8 +144,12 @@ module ids_lane_tb;
   bit poll_enable = 0;
   int tiles_checked;
   int full_fifo_points = 2;
+  int short_lines = 0;
+  real run_vin_ns;
 
-  // working set of the case, as the lane should hold it
+  // working set of the case, as the lane should hold it; a stored size of 0 is the case's own
+  int stored_width = 0;
+  int stored_lines = 0;
   logic [15:0] ring_base;
   logic [27:0] tile_base [2];
   int tile_stride;
@@ -263,8 +284,8 @@ module ids_lane_tb;
     longint search_beats;
     longint tile_beats;
     logic [35:0] base;
-    width = case_data.value(case_data.INFO_IN_WIDTH);
-    lines = case_data.value(case_data.INFO_IN_LINES);
+    width = stored_width > 0 ? stored_width : case_data.value(case_data.INFO_IN_WIDTH);
+    lines = stored_lines > 0 ? stored_lines : case_data.value(case_data.INFO_IN_LINES);
     yc_beats = 320 * (lines - 1) + (width + 5) / 6;
     search_beats = 240 * ((lines + 1) / 2 - 1) + width / 8;
     tile_beats = tile_stride * (case_data.value(case_data.INFO_OUT_LINES) - 1) +
@@ -295,6 +316,8 @@ module ids_lane_tb;
         TILE_BASE0: value = 32'(tile_base[0]);
         TILE_BASE1: value = 32'(tile_base[1]);
         TILE_STRIDE: value = 32'(tile_stride);
+        IN_WIDTH: value = stored_width > 0 ? 32'(stored_width) : value;
+        IN_LINES: value = stored_lines > 0 ? 32'(stored_lines) : value;
         CTRL: value = commit ? value : (value & ~32'h2);
         default: ;
       endcase
@@ -554,6 +577,46 @@ module ids_lane_tb;
     wait_vin_release();
     run_case(0, 0, restart_word, 1);
     report_search();
+
+    run_vin_ns = vin_ns;
+    vin_ns = 4.0 * core_ns;
+    reset_vin_stalled();
+    vin_ns = run_vin_ns;
+  endtask
+
+  // rst_vin_n in field 1 while the writer is held in a burst by stalled writes, and the stream
+  // goes on. The rest of the cut field must stay out of the input FIFO: the FIFO is then empty
+  // when field 2 starts, and the start of field 2 is kept although its later lines overflow.
+  task automatic reset_vin_stalled();
+    int line_total;
+    int vblank;
+    logic [31:0] info;
+    start_case(case_name);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    fork
+      source.play(0, case_data.field_word(2) + (vblank + 5) * line_total);
+    join_none
+    wait_word(case_data.field_word(1) + (vblank + 2) * line_total);
+    memory.write_ready_pct = 0;
+    wait_word(case_data.field_word(1) + (vblank + 4) * line_total);
+    @(posedge vin_clk);
+    #(vin_ns / 4.0);
+    rst_vin_n = 0;
+    #(8.0 * vin_ns);
+    @(negedge vin_clk);
+    rst_vin_n = 1;
+
+    // writes stay stalled until field 2 has sent three lines
+    wait_word(case_data.field_word(2) + (vblank + 3) * line_total);
+    memory.write_ready_pct = 60;
+    repeat (600) @(posedge clk_core);
+    csr_read_reg(FIELD_INFO, info);
+    checks++;
+    if (info[8:0] != {case_data.info[case_data.INFO_FIRST_PARITY][0], 8'd3})
+      fail($sformatf("FIELD_INFO 0x%03h after rst_vin_n with stalled writes, expected sequence 3 of parity %0d",
+                     info[8:0], case_data.info[case_data.INFO_FIRST_PARITY][0]));
+    source.stop();
   endtask
 
   // resets clk_core while a rebuild reads and the writer has beats queued
@@ -689,7 +752,8 @@ module ids_lane_tb;
     new_ring_base = ring_base + 16'h0011;
     new_tile_base[0] = tile_base[1] + 28'h00123;
     new_tile_base[1] = tile_base[0] + 28'h00456;
-    new_stride = tile_stride + 3;
+    // a stride of 4093 beats carries out of the low 12 bits of the line address on every line
+    new_stride = 4093;
     note_start(1);
     stream_done = 0;
     poll_enable = 1;
@@ -730,6 +794,139 @@ module ids_lane_tb;
     run_case(0, 0);
     expect_reg(STATUS, 32'h1, 32'h0, "COMMIT_PENDING after the field start");
     report_search();
+  endtask
+
+  // beats of pixels and lines that the stream did not carry must read 0 in ring buffer number buffer
+  function automatic void check_missing(input int buffer, input int width, input int lines, input int stream_width,
+                                        input int stream_lines);
+    logic [35:0] base;
+    int shown;
+    int bad;
+    int total;
+    int first;
+    base = {ring_base, 20'h0} + 36'(buffer) * 36'h40000;
+    shown = 0;
+    bad = 0;
+    total = 0;
+    for (int y = 0; y < lines; y++) begin
+      first = y < stream_lines ? (stream_width + 5) / 6 : 0;
+      for (int beat = first; beat < (width + 5) / 6; beat++) begin
+        total++;
+        if (!compare_beat(base + 36'(320 * y + beat), 16'hFFFF, '0, "missing YC pixels", shown)) bad++;
+      end
+      first = y < stream_lines ? stream_width / 8 : 0;
+      for (int beat = first; beat < width / 8; beat++) begin
+        total++;
+        if (!compare_beat(base + 36'h30000 + 36'(240 * (y / 2) + beat), y % 2 == 0 ? 16'h00FF : 16'hFF00, '0,
+                          "missing search pixels", shown)) bad++;
+      end
+    end
+    checks++;
+    if (bad > 0) begin
+      errors++;
+      $display("BENCH FAIL %0d of %0d beats of missing pixels in buffer %0d are not 0", bad, total, buffer);
+    end else begin
+      $display("missing pixels of buffer %0d read 0 (%0d beats)", buffer, total);
+    end
+  endfunction
+
+  // a capture-mode phase cuts field 0 after its third active line: vin_clk stops high, and one
+  // blanking line of field 0 is driven on clk_core with scan_mode set and scan_en low. Its TRS
+  // words must reach the video domain through the clock mux, so that the first active line of
+  // field 0, played again once vin_clk runs, opens a new field of the same parity.
+  task automatic capture_phase();
+    int line_total;
+    int vblank;
+    int first_active;
+    logic [31:0] info;
+    start_case(case_name);
+    memory.clear_memory();
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+
+    // up to the EAV that ends the third active line, then blanking until the line end is written
+    source.play(0, case_data.field_word(0) + (vblank + 3) * line_total + 4);
+    repeat (12) @(posedge vin_clk);
+
+    // vin_clk stops high, so the clock mux alone decides whether the video domain sees clk_core
+    vin_hold = 1;
+    if (!vin_clk) @(posedge vin_clk);
+    #(vin_ns);
+    @(posedge clk_core);
+    #(core_ns / 4.0);
+    capture_drive = 1;
+    scan_mode = 1;
+    for (int index = 0; index < line_total; index++) begin
+      @(negedge clk_core);
+      capture_data = source.words[case_data.field_word(0) + index];
+    end
+    repeat (8) begin
+      @(negedge clk_core);
+      capture_data = 20'h10200;
+    end
+    // both clocks are high at each switch, so the mux makes no edge
+    @(posedge clk_core);
+    #(core_ns / 4.0);
+    scan_mode = 0;
+    capture_drive = 0;
+    vin_hold = 0;
+    checks++;
+    if (!vin_clk) fail("vin_clk not held high during the capture phase");
+
+    // field 0 again from the SAV of its first active line, up to the EAV after its last
+    first_active = case_data.field_word(0) + (vblank + 1) * line_total - 4 -
+                   case_data.value(case_data.INFO_STREAM_WIDTH);
+    source.play(first_active, case_data.field_word(1) + 4 - first_active);
+    repeat (1000) @(posedge clk_core);
+    csr_read_reg(FIELD_INFO, info);
+    checks++;
+    if (info[8:0] != {case_data.info[case_data.INFO_FIRST_PARITY][0], 8'd1})
+      fail($sformatf("FIELD_INFO 0x%03h after the capture phase, expected sequence 1 of parity %0d", info[8:0],
+                     case_data.info[case_data.INFO_FIRST_PARITY][0]));
+    check_ring(0, 1);
+  endtask
+
+  // a stream narrower and shorter than the stored field: the missing pixels and lines are
+  // written as 0, and no field set of such fields is rebuilt. A stream of 3k + 2 words a line
+  // ends its last packed word with two pixels, where a formatter that took the EAV as a pixel
+  // would fill the third slot.
+  task automatic short_input_phase(input string name, input int extra_pixels, input int extra_lines);
+    int line_total;
+    int vblank;
+    int width;
+    int lines;
+    string run_case_name;
+    logic [31:0] status;
+    run_case_name = case_name;
+    load_case(name);
+    width = case_data.value(case_data.INFO_IN_WIDTH) + extra_pixels;
+    lines = case_data.value(case_data.INFO_IN_LINES) + extra_lines;
+    stored_width = width;
+    stored_lines = lines;
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+
+    // fields 0 to 2, then the first active line of field 3, whose start counts field 1. The
+    // writer waits for the words of a whole stored line, so the last line of field 2 is only
+    // written once field 3 sends words.
+    source.play(0, case_data.field_word(3) + (vblank + 1) * line_total + 4);
+    repeat (400) @(posedge clk_core);
+    for (int f = 0; f < 3; f++) begin
+      check_ring(f, f);
+      check_missing(f, width, lines, case_data.value(case_data.INFO_STREAM_WIDTH),
+                    case_data.value(case_data.INFO_STREAM_LINES));
+    end
+    read_status(status);
+    checks++;
+    if (status[23:0] != 24'h020002)
+      fail($sformatf("STATUS 0x%08h after three short fields, expected two failed and none completed", status));
+    stored_width = 0;
+    stored_lines = 0;
+    load_case(run_case_name);
   endtask
 
   // register block: reset values, read back, undefined addresses, reset during a read
@@ -834,12 +1031,100 @@ module ids_lane_tb;
     expect_reg(TILE_STRIDE, 32'hFFF, 160, "TILE_STRIDE after rst_core_n");
     expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_core_n");
 
+    // capture mode and short fields, with vin_clk at four clk_core cycles to keep them short
+    run_vin_ns = vin_ns;
+    vin_ns = 4.0 * core_ns;
+    void'($value$plusargs("short_lines=%d", short_lines));
+    capture_phase();
+    short_input_phase("smooth", 8, short_lines);
+    vin_ns = run_vin_ns;
+
     // SEARCH_MAX: a rebuild sets it and any write clears it
     start_case(case_name);
     run_case(1, 1);
     report_search();
     csr_write_reg(SEARCH_MAX, 32'h0000_0ABC);
     expect_reg(SEARCH_MAX, 32'hFFF, 32'h0, "SEARCH_MAX after a write");
+  endtask
+
+  // no read data reaches the rebuild of field 1 until field 4 starts and overwrites field 0. That
+  // rebuild fails as an overrun, the rebuild of field 2 is refused because a rebuild was running
+  // at its field start, and the rebuild of field 3 runs to its end.
+  task automatic overrun_phase();
+    int line_total;
+    int vblank;
+    int words;
+    int waited;
+    logic [31:0] status;
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    words = case_data.value(case_data.INFO_WORDS);
+    fork
+      source.play(0, words);
+    join_none
+    wait_word(case_data.field_word(3) + (vblank - 1) * line_total);
+    memory.return_pct = 0;
+    wait_word(case_data.field_word(4) + (vblank + 1) * line_total);
+    repeat (200) @(posedge clk_core);
+    read_status(status);
+    checks++;
+    if (status[23:0] != 24'h030002)
+      fail($sformatf("STATUS 0x%08h after the overrun, expected fields 0, 1 and 2 failed and no rebuild running",
+                     status));
+    memory.return_pct = 80;
+
+    wait_word(words - 1);
+    waited = 0;
+    do begin
+      repeat (1000) @(posedge clk_core);
+      waited += 1000;
+      read_status(status);
+    end while (status[15:8] == 0 && waited < 60000);
+    check_tile(2, 1);
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0003_0104, "STATUS after the rebuild of field 3");
+  endtask
+
+  // rst_vin_n while the first tile burst of the rebuild of field 1 waits for write ready: the
+  // rebuild fails, and the burst whose beat was already offered is completed with no strobe, so
+  // that the top's write region empties
+  task automatic tile_abort_phase();
+    int line_total;
+    int vblank;
+    logic [31:0] status;
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+
+    // fields 0 to 2 and the first active line of field 3, whose start launches the rebuild
+    source.play(0, case_data.field_word(3) + (vblank + 1) * line_total + 4);
+    repeat (1000) @(posedge clk_core);
+
+    // only the tile writer writes from here on
+    while (mwr_valid !== 1'b1) @(posedge clk_core);
+    memory.write_ready_pct = 0;
+    memory.zero_strobe_allowed = 1;
+    repeat (20) @(posedge clk_core);
+    #(core_ns / 4.0);
+    rst_vin_n = 0;
+    #(8.0 * vin_ns);
+    @(negedge vin_clk);
+    rst_vin_n = 1;
+    memory.write_ready_pct = 60;
+    repeat (400) @(posedge clk_core);
+    memory.zero_strobe_allowed = 0;
+    checks++;
+    if (memory.zero_strobe_bursts == 0) fail("no tile burst was completed with a zero strobe after the abort");
+    read_status(status);
+    checks++;
+    if (status[23:0] != 24'h020002)
+      fail($sformatf("STATUS 0x%08h after rst_vin_n during tile writes, expected fields 0 and 1 failed", status));
   endtask
 
   // resets at their minimum length, alone and together, swept over FIFO transfers
@@ -991,6 +1276,9 @@ module ids_lane_tb;
                kind == 0 ? "rst_vin_n in a line" : kind == 1 ? "rst_core_n" : kind == 2 ? "both resets" :
                kind == 3 ? "rst_vin_n at a field start" : "rst_vin_n in blanking", offsets[point]);
     end
+
+    overrun_phase();
+    tile_abort_phase();
 
     // the whole case at the nominal vin period after both resets at the minimum length
     nominal_vin_ns = 13.468;

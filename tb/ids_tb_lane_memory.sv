@@ -85,6 +85,10 @@ module ids_tb_lane_memory (
   longint read_beats;
   longint write_beats;
 
+  // a burst cut off by an abort is completed with no strobe, which a test allows while it aborts
+  bit zero_strobe_allowed = 0;
+  int zero_strobe_bursts = 0;
+
   initial begin
     if ($test$plusargs("slow_memory")) begin
       request_ready_pct = 30;
@@ -240,7 +244,7 @@ module ids_tb_lane_memory (
           if (reserved + int'(mreq_beats) + 1 > RETURN_REGION)
             fail($sformatf("read of %0d beats presented with %0d beats reserved", mreq_beats + 1, reserved));
         end else begin
-          if (mreq_strb == 0) fail("write request with no strobe");
+          if (mreq_strb == 0 && !zero_strobe_allowed) fail("write request with no strobe");
           if (!collect_last || collect.size() != int'(mreq_beats) + 1)
             fail($sformatf("write request of %0d beats presented after %0d beats%s", mreq_beats + 1,
                            collect.size(), collect_last ? "" : " without the last"));
@@ -275,6 +279,7 @@ module ids_tb_lane_memory (
         collect.delete();
         collect_last = 0;
         write_beats += burst.beats;
+        if (mreq_strb == 0) zero_strobe_bursts++;
       end
 
       // write beats, held from the first cycle shown to the ready pulse
