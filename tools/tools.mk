@@ -4,7 +4,7 @@ PNR_TOOL     ?= laypnr
 SIM_TOOL     ?= poppy
 EQUIV_TOOL   ?= eqcheck
 
-THREADS      ?= 4
+THREADS      ?= 8
 SYNTH_EFFORT ?= medium
 
 # synthesis: tools/synth.tcl reads its settings from the environment
