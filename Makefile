@@ -251,8 +251,9 @@ OWN_CHECKS = check-floorplan-lane check-floorplan-top xcheck scan measure-lane m
     equiv-lane equiv-top
 
 # continuous integration: run with make -k, so that every part reports
-ci: model-test function-lane function-top mutants-lane mutants-top xcheck early-lane early-top \
-    check-floorplan-lane check-floorplan-top scan lane route-top-listed equiv-lane equiv-top equiv-selftest
+ci: model-test function-lane function-top coverage-lane coverage-top mutants-lane mutants-top xcheck early-lane early-top \
+    check-floorplan-lane check-floorplan-top scan lane route-top-listed equiv-lane equiv-top equiv-selftest \
+    measure-selftest
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function

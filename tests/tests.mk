@@ -25,8 +25,8 @@ check-floorplan-lane: $(LANE_DIR)/place.odb
 check-floorplan-top: $(TOP_DIR)/place.odb
 	@$(call CHECK_FLOORPLAN,top,$(TOP_DIR)/place.def,$(TOP_LEFS))
 
-# the reference model's own tests, and the mutant checks of both benches
-.PHONY: model-test mutants-lane mutants-top
+# the reference model's own tests, and the mutant and coverage checks of both benches
+.PHONY: model-test mutants-lane mutants-top coverage-lane coverage-top
 model-test:
 	python3 model/test_model.py
 
@@ -35,6 +35,12 @@ mutants-lane:
 
 mutants-top:
 	signoff run signoff/ids_top.toml --only mutants --out $(BUILD)/signoff/ids_top.mutants
+
+coverage-lane:
+	signoff run signoff/ids_lane.toml --only coverage --out $(BUILD)/signoff/ids_lane.coverage
+
+coverage-top:
+	signoff run signoff/ids_top.toml --only coverage --out $(BUILD)/signoff/ids_top.coverage
 
 # the top's routing: a failed stage passes only with its misses listed in signoff/pending
 .PHONY: route-top-listed
