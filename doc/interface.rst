@@ -81,7 +81,7 @@ axi_arready    in    1
 axi_rid        in    3
 axi_rdata      in    128
 axi_rresp      in    2        Error responses are treated as for axi_bresp.
-axi_rlast      in    1
+axi_rlast      in    1        Not read. Each lane's read counts its own beats.
 axi_rvalid     in    1
 axi_rready     out   1
 ============== ===== ======== ===============================================

@@ -114,3 +114,15 @@ from = ["scan_in"]
 to = ["g_lane[*].u_lane.scan_in"]
 modes = ["func"]
 reason = "scan inputs are held in functional mode and pass straight to the lanes' chains"
+
+# fixed AXI attributes and port bits that the protocol lets the master ignore
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst"]
+reason = "every burst is INCR of full 128-bit beats (doc/interface.rst, AXI master)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
+reason = "registers are word-aligned; bit 1 of a response tells an error from a completion, which is all the master needs; each read counts its own beats (doc/interface.rst, AXI master)"
