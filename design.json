@@ -106,7 +106,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -181,10 +181,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=top +traffic=ff +fields=5 +w_ready_pct=30 +axi_write_latency=400 +error_lane=3 +read_error_lane=6",
-      "+test=reset_core +case=top +traffic=ff +fields=4 +vin_ns=2.6936 +seed=11",
+      "+test=workload +case=top +traffic=ff +fields=5 +w_ready_pct=30 +axi_write_latency=400 +error_lane=3 +read_error_lane=6 +exokay_lane=1",
+      "+test=reset_core +case=top_edge +traffic=ff +fields=4 +vin_ns=2.6936 +vin_common +pclk_ns=2.5 +seed=11",
       "+test=reset_fab +case=top_wide +traffic=ff +fields=4 +vin_ns=3.3672 +seed=12",
-      "+test=registers +case=top +traffic=ff +fields=4 +vin_ns=2.6936 +seed=14 +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=registers +case=top_poor +traffic=ff +fields=4 +vin_ns=2.6936 +vin_common +pclk_ns=2.5 +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=poll +case=top_poor +traffic=ff +fields=5 +vin_ns=2.6936 +vin_common +pclk_ns=2.5 +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -242,11 +242,13 @@ fallen. The bridge waits for ``csr_rvalid`` with no time-out and relies on
 the lane answering within 4 cycles.
 
 The lanes have no port that reports a finished or failed field. Between
-bridge accesses clk_core therefore reads each lane's STATUS, one lane every
-256 cycles, and raises the lane's bit N in IRQ_STATUS when the fields
+bridge accesses clk_core therefore reads the lanes' STATUS in turn, lane 0
+to lane 7, and raises the lane's bit N in IRQ_STATUS when the fields
 completed or fields failed count (STATUS bits 23:8) has changed since the
-last read. A bit is thus set at most about 2,100 clk_core cycles after the
-lane's count moves. A bridge access waits at most for one poll in flight.
+last read. The poll timer restarts when a poll is answered, which puts
+polls 264 clk_core cycles apart when no bridge access intervenes. A bit is thus set
+at most about 2,100 clk_core cycles after the lane's count moves. A bridge
+access waits at most for one poll in flight.
 
 LANE_ENABLE and AXI_ATTR reach clk_core as held values with a toggle that
 moves on each write and once after ``rst_apb_n``. clk_core takes the values

@@ -448,6 +448,85 @@ def top_wide_case():
     return case
 
 
+def top_poor_case():
+    case = Case("top_poor", 64, 8)
+    case.vblank = 2
+    case.changed_only = True
+    case.config.ring_base = 0x0400
+    case.config.tile_base = [0x4000000, 0x4000800]
+    case.config.tile_stride = 12
+    case.config.poor_sad = 1000
+    case.config.hcoef[0] = [2, -3, 7, 44, 10, 2, -1, 3]
+    case.config.vcoef[0] = [-2, 41, 29, -4]
+    motion = (1, 0)
+
+    # random texture moving one pixel a field, kept clear of search values 127 and 128
+    def luma(s, x, y):
+        value = noise_luma(151, x - s * motion[0], y - s * motion[1])
+        return value + 16 if 500 <= value < 524 else value
+
+    case.scene_fields(luma, lambda s, x, y: noise_chroma(151, x - s * motion[0], y - s * motion[1]))
+
+    # line 1 of every block of field n + 1 differs by exactly 128 along the motion, so the
+    # least SAD is 1,024, one step over POOR_SAD, and every block is poor. A SAD unit that
+    # lost bit 7 of one difference would score it 896.
+    dx, dy = motion
+    width, lines = case.config.in_width, case.config.in_lines
+    for current in range(1, FIELDS - 1):
+        before = case.fields[current - 1][1]
+        after = case.fields[current + 1][1]
+        for r in range(lines // 4):
+            for c in range(width // 8):
+                if not model.is_valid(dx, dy, width, lines, r, c, 64):
+                    continue
+                for u in range(8):
+                    value = search_value(before[4 * r + 1 - dy], 8 * c + u - dx)
+                    value = value - 128 if value > 128 else value + 128
+                    set_search_value(after[4 * r + 1 + dy], 8 * c + u + dx, value)
+    case.expected_vector = motion
+    return case
+
+
+def top_edge_case():
+    case = Case("top_edge", 64, 8)
+    case.vblank = 2
+    case.changed_only = True
+    case.config.ring_base = 0x0480
+    case.config.tile_base = [0x4800000, 0x4800800]
+    case.config.tile_stride = 12
+    case.config.poor_sad = 700
+    case.config.hcoef[0] = [-1, 2, 8, 41, 12, 4, -3, 1]
+    case.config.vcoef[0] = [-3, 43, 28, -4]
+    motion = (2, 0)
+
+    # block row 0 is flat white (search value 254) and block row 1 a texture moving two
+    # pixels a field. Window words below the field are never written, so a candidate
+    # that read them at dy = -4 or 4 in row 1 would score 32 against memory that starts
+    # at all ones, under the least valid SAD of 150 set below, and the median would follow.
+    def luma(s, x, y):
+        if y < 8:
+            return 0x3F9
+        return noise_luma(161, x - s * motion[0], y - s * motion[1])
+
+    case.scene_fields(luma, lambda s, x, y: noise_chroma(161, x - s * motion[0], y - s * motion[1]))
+    dx, dy = motion
+    width, lines = case.config.in_width, case.config.in_lines
+    for current in range(1, FIELDS - 1):
+        before = case.fields[current - 1][1]
+        after = case.fields[current + 1][1]
+        rng = Random(160 + current)
+        for c in range(width // 8):
+            if not model.is_valid(dx, dy, width, lines, 1, c, 64):
+                continue
+            for index, step in enumerate(spread(150, 32, rng)):
+                k, u = divmod(index, 8)
+                value = search_value(before[4 + k - dy], 8 * c + u - dx)
+                value = value - step if value > 127 else value + step
+                set_search_value(after[4 + k + dy], 8 * c + u + dx, value)
+    case.expected_vector = motion
+    return case
+
+
 CASES = {
     "smooth": smooth_case,
     "texture": texture_case,
@@ -460,6 +539,8 @@ CASES = {
     "lanes": lane_cases,
     "top": top_case,
     "top_wide": top_wide_case,
+    "top_poor": top_poor_case,
+    "top_edge": top_edge_case,
 }
 
 

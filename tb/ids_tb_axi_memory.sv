@@ -66,6 +66,8 @@ module ids_tb_axi_memory (
   int write_latency = 40;
   int error_lane = -1;
   int read_error_lane = -1;
+  int exokay_lane = -1;
+  bit read_stalled = 0;
   logic [3:0] expect_cache = 4'h3;
   logic [2:0] expect_prot = 3'h0;
 
@@ -79,6 +81,7 @@ module ids_tb_axi_memory (
   longint write_beats;
 
   read_burst_t reads [8][$];
+  int read_owed [8];
   write_burst_t writes [$];
   logic [144:0] w_queue [$];
   int w_count;
@@ -89,6 +92,9 @@ module ids_tb_axi_memory (
   logic [54:0] ar_payload;
   bit aw_held;
   logic [54:0] aw_payload;
+  bit w_held;
+  logic [144:0] w_payload;
+  int w_epoch;
   bit r_held;
   bit b_held;
 
@@ -100,6 +106,7 @@ module ids_tb_axi_memory (
     void'($value$plusargs("axi_write_latency=%d", write_latency));
     void'($value$plusargs("error_lane=%d", error_lane));
     void'($value$plusargs("read_error_lane=%d", read_error_lane));
+    void'($value$plusargs("exokay_lane=%d", exokay_lane));
     awready = 0;
     wready = 0;
     arready = 0;
@@ -146,12 +153,14 @@ module ids_tb_axi_memory (
 
   function automatic void clear_traffic();
     foreach (reads[id]) reads[id].delete();
+    foreach (read_owed[id]) read_owed[id] = 0;
     writes.delete();
     w_queue.delete();
     responses.delete();
     w_count = 0;
     ar_held = 0;
     aw_held = 0;
+    w_held = 0;
     r_held = 0;
     b_held = 0;
   endfunction
@@ -199,6 +208,17 @@ module ids_tb_axi_memory (
       aw_held = awvalid && !awready;
       aw_payload = {awid, awaddr, awlen, awcache};
 
+      // a held beat keeps its payload, except that its strobe drops to zero once rst_core_n
+      // has cut the burst's data, as the interface reference asks of every beat sent after it
+      if (w_held && (!wvalid || {wlast, wdata} != {w_payload[144], w_payload[127:0]} ||
+                     (wstrb != w_payload[143:128] && (wstrb != 16'h0 || epoch == w_epoch))))
+        fail($sformatf("W dropped or changed before wready: valid %0d, last %0d from %0d, strobe %04h from %04h, %s",
+                       wvalid, wlast, w_payload[144], wstrb, w_payload[143:128],
+                       wdata == w_payload[127:0] ? "data held" : "data changed"));
+      if (!w_held) w_epoch = epoch;
+      w_held = wvalid && !wready;
+      w_payload = {wlast, wstrb, wdata};
+
       if (arvalid && arready) begin
         read_burst_t burst;
         check_address("AR", araddr, arlen, arsize, arburst, arcache, arprot);
@@ -208,6 +228,10 @@ module ids_tb_axi_memory (
         burst.epoch = epoch;
         burst.ready_at = cycle + longint'($urandom_range(read_latency));
         reads[arid].push_back(burst);
+
+        // a lane reserves its 64-beat return region before it reads
+        read_owed[arid] += burst.beats;
+        if (read_owed[arid] > 64) fail($sformatf("%0d read beats owed to ID %0d", read_owed[arid], arid));
       end
 
       if (awvalid && awready) begin
@@ -257,7 +281,7 @@ module ids_tb_axi_memory (
         response = responses.pop_front();
         bvalid <= 1;
         bid <= response.id;
-        bresp <= int'(response.id) == error_lane ? 2'b10 : 2'b00;
+        bresp <= int'(response.id) == error_lane ? 2'b10 : int'(response.id) == exokay_lane ? 2'b01 : 2'b00;
       end
 
       // read data, beats of different IDs interleaved at random
@@ -267,11 +291,11 @@ module ids_tb_axi_memory (
       if (!rvalid || rready) begin
         candidates.delete();
         foreach (reads[id]) if (reads[id].size() > 0 && reads[id][0].ready_at <= cycle) candidates.push_back(id);
-        if (candidates.size() > 0 && $urandom_range(99) < 85) begin
+        if (candidates.size() > 0 && !read_stalled && $urandom_range(99) < 85) begin
           chosen = candidates[$urandom_range(candidates.size() - 1)];
           rvalid <= 1;
           rid <= 3'(chosen);
-          rresp <= chosen == read_error_lane ? 2'b11 : 2'b00;
+          rresp <= chosen == read_error_lane ? 2'b11 : chosen == exokay_lane ? 2'b01 : 2'b00;
           if (reads[chosen][0].epoch != epoch) begin
             rdata <= STALE;
             stale_read_beats++;
@@ -279,6 +303,7 @@ module ids_tb_axi_memory (
             rdata <= read_beat(reads[chosen][0].addr + 36'(reads[chosen][0].sent));
           end
           read_beats++;
+          read_owed[chosen]--;
           reads[chosen][0].sent++;
           rlast <= reads[chosen][0].sent == reads[chosen][0].beats;
           if (reads[chosen][0].sent == reads[chosen][0].beats) void'(reads[chosen].pop_front());

@@ -14,41 +14,69 @@ module ids_top_tb;
   localparam logic [15:0] IRQ_STATUS = 16'h000C;
   localparam logic [15:0] IRQ_ENABLE = 16'h0010;
   localparam int SEARCH_LIMIT = 560;
+  localparam int POLL_CYCLES = 264;
 
   // clocks
   real core_ns = 0.6734;
   real fab_ns = 1.0;
   real pclk_ns = 10.0;
   real vin_ns = 13.468;
+  real scan_ns = 10.0;
   logic clk_core = 0;
   logic clk_fab = 0;
   logic pclk = 0;
+  logic scan_clk = 0;
   logic [7:0] vin_clk = '0;
+
+  // the functional clocks stop low while clocks_held is set, for the scan capture
+  bit clocks_held = 0;
+  bit scan_clock_on = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_ns));
-    forever #(core_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_ns / 2.0);
+      if (!clocks_held || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
     void'($value$plusargs("fab_ns=%f", fab_ns));
     #(0.13);
-    forever #(fab_ns / 2.0) clk_fab = ~clk_fab;
+    forever begin
+      #(fab_ns / 2.0);
+      if (!clocks_held || clk_fab) clk_fab = ~clk_fab;
+    end
   end
 
   initial begin
     void'($value$plusargs("pclk_ns=%f", pclk_ns));
     #(1.7);
-    forever #(pclk_ns / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_ns / 2.0);
+      if (!clocks_held || pclk) pclk = ~pclk;
+    end
   end
 
-  // odd lanes run at 74.176 MHz, even lanes at 74.25 MHz
+  initial begin
+    void'($value$plusargs("scan_ns=%f", scan_ns));
+    forever begin
+      while (!scan_clock_on) @(posedge scan_clock_on);
+      #(scan_ns / 2.0) scan_clk = 1;
+      #(scan_ns / 2.0) scan_clk = 0;
+    end
+  end
+
+  // odd lanes run at 74.176 MHz, even lanes at 74.25 MHz. With +vin_common every lane
+  // takes one clock, which shares its edges and so shortens the fast runs.
   for (genvar n = 0; n < 8; n++) begin : gen_clock
     initial begin
       real period;
+      bit common;
       void'($value$plusargs("vin_ns=%f", vin_ns));
-      period = n % 2 == 1 ? vin_ns * 1.001 : vin_ns;
-      #(0.29 + 0.83 * n);
+      common = $test$plusargs("vin_common");
+      period = n % 2 == 1 && !common ? vin_ns * 1.001 : vin_ns;
+      #(common ? 0.29 : 0.29 + 0.83 * n);
       forever #(period / 2.0) vin_clk[n] = ~vin_clk[n];
     end
   end
@@ -101,13 +129,15 @@ module ids_top_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_irq;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
   logic [71:0]  scan_out;
 
   ids_top dut (
     .clk_core    (clk_core),
     .clk_fab     (clk_fab),
     .pclk        (pclk),
-    .scan_clk    (1'b0),
+    .scan_clk    (scan_clk),
     .vin0_clk    (vin_clk[0]),
     .vin1_clk    (vin_clk[1]),
     .vin2_clk    (vin_clk[2]),
@@ -177,8 +207,8 @@ module ids_top_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .apb_irq     (apb_irq),
-    .scan_mode   (1'b0),
-    .scan_en     (1'b0),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (72'h0),
     .scan_out    (scan_out)
   );
@@ -310,8 +340,12 @@ module ids_top_tb;
   bit apb_done = 0;
   logic [31:0] apb_answer;
   bit apb_error;
+  logic apb_clock;
 
-  always @(posedge pclk) begin
+  // scan_clk stands in for pclk during the scan capture
+  assign apb_clock = scan_mode ? scan_clk : pclk;
+
+  always @(posedge apb_clock) begin
     if (apb_psel && apb_penable && apb_pready && !apb_done) begin
       apb_done = 1;
       apb_answer = apb_prdata;
@@ -322,23 +356,24 @@ module ids_top_tb;
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr);
     int waited;
-    while (apb_busy) @(negedge pclk);
+    while (apb_busy) @(negedge apb_clock);
     apb_busy = 1;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
     apb_done = 0;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_penable = 1;
     waited = 0;
-    while (!apb_done && waited < 200 && rst_apb_n) begin
-      @(negedge pclk);
+    while (!apb_done && waited < 200 && (rst_apb_n || scan_mode)) begin
+      @(negedge apb_clock);
       waited++;
     end
-    if (!apb_done && rst_apb_n) fail($sformatf("APB access to 0x%04h not completed in 200 pclk cycles", addr));
+    if (!apb_done && (rst_apb_n || scan_mode))
+      fail($sformatf("APB access to 0x%04h not completed in 200 pclk cycles", addr));
     rdata = apb_answer;
     slverr = apb_error;
     apb_psel = 0;
@@ -564,10 +599,10 @@ module ids_top_tb;
     done = 0;
     grace = 0;
     while (done < rebuilds) begin
-      repeat (300) @(posedge pclk);
+      repeat (2000) @(posedge clk_core);
       if (stream_done[lane]) grace++;
-      if (grace > 5) begin
-        fail($sformatf("lane %0d: %0d of %0d rebuilds complete 15 us after the stream, STATUS 0x%08h", lane, done,
+      if (grace > 12) begin
+        fail($sformatf("lane %0d: %0d of %0d rebuilds complete 16 us after the stream, STATUS 0x%08h", lane, done,
                        rebuilds, status));
         break;
       end
@@ -763,13 +798,20 @@ module ids_top_tb;
       expect_apb(lane_addr(lane, FIELD_INFO), 32'h1FF, expected_info, $sformatf("lane %0d final FIELD_INFO", lane));
     end
     // write responses of error_lane are SLVERR and read responses of read_error_lane
-    // DECERR, which still complete the bursts
+    // DECERR, which still complete the bursts. Both responses of exokay_lane are EXOKAY,
+    // which is no error.
     expected_irq = 32'(traffic);
     if (memory.error_lane >= 0) expected_irq |= 32'h100 << memory.error_lane;
     if (memory.read_error_lane >= 0) expected_irq |= 32'h100 << memory.read_error_lane;
     expect_apb(IRQ_STATUS, 32'hFFFF, expected_irq, "IRQ_STATUS after the fields");
     checks++;
     if (!apb_irq) fail("apb_irq low with enabled IRQ_STATUS bits set");
+
+    // the field bits are the only enabled ones, so clearing them must drop apb_irq
+    apb_write(IRQ_STATUS, 32'(traffic));
+    expect_apb(IRQ_STATUS, 32'hFFFF, expected_irq & ~32'(traffic), "IRQ_STATUS after clearing the field bits");
+    checks++;
+    if (apb_irq) fail("apb_irq high with only disabled IRQ_STATUS bits set");
     apb_write(IRQ_STATUS, expected_irq);
     apb_read(IRQ_STATUS, value);
     checks++;
@@ -777,29 +819,54 @@ module ids_top_tb;
     checks++;
     if (apb_irq) fail("apb_irq high after IRQ_STATUS was cleared");
     report_search();
+
+    // any write clears SEARCH_MAX
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      apb_write(lane_addr(lane, SEARCH_MAX), 32'h0000_0FFF);
+      expect_apb(lane_addr(lane, SEARCH_MAX), 32'hFFF, 32'h0, $sformatf("lane %0d SEARCH_MAX after a write", lane));
+    end
   endtask
 
   // rst_core_n while reads wait in a slow memory and W beats are held back
   task automatic test_reset_core();
-    int stop_word;
+    int line_total;
+    int vblank;
     logic [31:0] value;
     bit slverr;
     load_case(case_name);
     reset_all(8.0 * slowest_ns());
     wait_lanes_ready();
     start_traffic();
-    stop_word = case_data.field_word(3) +
-                (case_data.value(case_data.INFO_VBLANK) + 4) * case_data.value(case_data.INFO_LINE_TOTAL);
-    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, words);
 
-    // reads of the rebuild wait up to 2 us, so their data returns after the reset
+    // reads of the rebuild of field 1 wait up to 2 us, so the start of field 4 overruns it
+    // and refuses field 2, and the start of field 5 launches the rebuild of field 3
     wait_word(0, case_data.field_word(3));
     memory.read_latency = 2000;
-    wait_word(0, stop_word);
+    for (int f = 4; f < 6; f++) begin
+      wait_word(0, case_data.field_word(f) + (vblank + 1) * line_total);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!traffic[lane]) continue;
+        expect_apb(lane_addr(lane, STATUS), 32'h00FF_FF0F, f == 4 ? 32'h0003_0002 : 32'h0003_000A,
+                   $sformatf("lane %0d STATUS in field %0d", lane, f));
+        expect_apb(lane_addr(lane, FIELD_INFO), 32'h1FF,
+                   32'(f) | (32'(case_data.value(case_data.INFO_FIRST_PARITY) ^ (f & 1)) << 8),
+                   $sformatf("lane %0d FIELD_INFO in field %0d", lane, f));
+      end
+    end
+
+    // that rebuild reads, and every AXI channel but B is held when rst_core_n asserts
+    memory.read_stalled = 1;
+    memory.ar_ready_pct = 0;
+    memory.aw_ready_pct = 0;
     memory.w_ready_pct = 0;
     repeat (300) @(posedge clk_fab);
     rst_core_n = 0;
     memory.new_epoch();
+    $display("rst_core_n asserted in field 5 with AR, AW, W and R held (at %0t)", $time);
 
     // a lane access while clk_core is in reset completes with PSLVERR and no data
     apb_access(0, lane_addr(0, 8'h03), '0, value, slverr);
@@ -807,8 +874,11 @@ module ids_top_tb;
     if (!slverr || value != 0) fail($sformatf("lane access in rst_core_n: PSLVERR %0d data 0x%08h", slverr, value));
     #(8.0 * slowest_ns());
     for (int lane = 0; lane < 8; lane++) stop(lane);
+    memory.ar_ready_pct = 80;
+    memory.aw_ready_pct = 80;
     memory.w_ready_pct = 80;
     rst_core_n = 1;
+    memory.read_stalled = 0;
     repeat (600) @(posedge clk_fab);
     memory.read_latency = 40;
     wait_lanes_ready();
@@ -1048,6 +1118,44 @@ module ids_top_tb;
     expect_apb(LANE_ENABLE, 32'hFF, 32'hA5, "LANE_ENABLE kept over rst_core_n");
   endtask
 
+  // scan capture: scan_mode with scan_en low, the functional clocks stopped low and
+  // scan_clk standing in for clk_core, clk_fab and pclk. Every reset port is asserted
+  // during it and must have no effect until scan_mode falls.
+  task automatic scan_capture();
+    clocks_held = 1;
+    #(pclk_ns);
+    scan_mode = 1;
+    scan_clock_on = 1;
+    expect_apb(VERSION, 32'hFFFF_FFFF, 32'h1D50_0100, "VERSION in scan capture");
+    apb_write(IRQ_ENABLE, 32'h0000_5AA5);
+    apb_write(lane_addr(5, 8'h0D), 32'h0000_0123);
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    rst_apb_n = 0;
+    rst_vin_n = '0;
+    repeat (8) @(posedge scan_clk);
+    expect_apb(IRQ_ENABLE, 32'hFFFF, 32'h5AA5, "IRQ_ENABLE with every reset asserted in scan capture");
+    expect_apb(lane_addr(5, 8'h0D), 32'h1FFF, 32'h123, "lane 5 POOR_SAD with every reset asserted in scan capture");
+    apb_write(lane_addr(2, 8'h0D), 32'h0000_0456);
+    expect_apb(lane_addr(2, 8'h0D), 32'h1FFF, 32'h456, "lane 2 POOR_SAD written in scan capture");
+    $display("scan capture: %0d scan_clk cycles with every reset asserted", 8);
+
+    // the resets act once scan_mode falls, with the clocks running again
+    scan_clock_on = 0;
+    #(scan_ns);
+    scan_mode = 0;
+    clocks_held = 0;
+    #(8.0 * slowest_ns());
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    rst_apb_n = 1;
+    rst_vin_n = '1;
+    wait_lanes_ready();
+    expect_apb(IRQ_ENABLE, 32'hFFFF, 32'h0, "IRQ_ENABLE after scan capture");
+    expect_apb(lane_addr(5, 8'h0D), 32'h1FFF, 32'd1024, "lane 5 POOR_SAD after scan capture");
+    expect_apb(lane_addr(2, 8'h0D), 32'h1FFF, 32'd1024, "lane 2 POOR_SAD after scan capture");
+  endtask
+
   // registers, then resets at their minimum length, swept over csr crossings, then the case
   task automatic test_registers();
     logic [31:0] rdata;
@@ -1088,8 +1196,103 @@ module ids_top_tb;
     wait_lanes_ready();
     expect_apb(VERSION, 32'hFFFF_FFFF, 32'h1D50_0100, "VERSION after rst_apb_n");
 
+    scan_capture();
+
     // then all resets together at minimum length, and the case with rst_vin0_n in mid-field
     test_reset_vin();
+  endtask
+
+  // rises of apb_irq in clk_core cycles from the release of rst_core_n
+  longint core_cycle = 0;
+  bit rise_watch = 0;
+  longint rise_cycle [$];
+
+  always @(posedge clk_core) core_cycle = rst_core_n ? core_cycle + 1 : 0;
+
+  always @(posedge apb_irq) if (rise_watch) rise_cycle.push_back(core_cycle);
+
+  // the STATUS poll seen at apb_irq, with no bridge access after the configuration.
+  // Every field bit must rise a whole number of poll slots after the first rise, and
+  // the slot count gives the lane. The tolerance covers the pclk sampling of the
+  // event crossing and of apb_irq.
+  task automatic test_poll();
+    logic [31:0] value;
+    logic [7:0] rise_bits [$];
+    int raised [8];
+    int first_lane;
+    longint first_slots;
+    real tolerance;
+    bit streaming;
+
+    load_case(case_name);
+    reset_all(8.0 * slowest_ns());
+    wait_lanes_ready();
+    start_traffic();
+    apb_write(IRQ_ENABLE, 32'(traffic));
+    rise_watch = 1;
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, played_words);
+
+    // each rise is read and cleared within about 40 clk_core cycles, well before the
+    // next poll answers, so a read that shows two bits means a rise was lost
+    streaming = 1;
+    fork
+      begin
+        for (int lane = 0; lane < 8; lane++) while (play_busy[lane]) @(negedge vin_clk[lane]);
+        repeat (8 * POLL_CYCLES) @(posedge clk_core);
+        rise_watch = 0;
+        streaming = 0;
+      end
+      while (streaming || rise_bits.size() < rise_cycle.size()) begin
+        @(posedge pclk);
+        if (rise_bits.size() >= rise_cycle.size()) continue;
+        apb_read(IRQ_STATUS, value);
+        rise_bits.push_back(value[7:0]);
+        apb_write(IRQ_STATUS, 32'(value[7:0]));
+      end
+    join
+
+    // slot and lane of every rise against the first
+    tolerance = 2.0 * pclk_ns / core_ns;
+    first_lane = -1;
+    first_slots = 0;
+    for (int index = 0; index < rise_cycle.size(); index++) begin
+      longint offset;
+      longint slots;
+      longint error;
+      int lane;
+      int expected;
+      offset = rise_cycle[index] - rise_cycle[0];
+      slots = (offset + POLL_CYCLES / 2) / POLL_CYCLES;
+      error = offset - slots * POLL_CYCLES;
+      lane = -1;
+      for (int bit_index = 0; bit_index < 8; bit_index++) if (rise_bits[index][bit_index]) lane = bit_index;
+      $display("apb_irq rise %0d at clk_core cycle %0d, IRQ_STATUS field bits 0x%02h, slot %0d, %0d cycles off",
+               index, rise_cycle[index], rise_bits[index], slots, error);
+      checks++;
+      if ($countones(rise_bits[index]) != 1 || (rise_bits[index] & ~traffic) != 0) begin
+        fail($sformatf("apb_irq rise %0d shows IRQ_STATUS field bits 0x%02h, not one traffic lane", index,
+                       rise_bits[index]));
+        continue;
+      end
+      if (first_lane < 0) begin
+        first_lane = lane;
+        first_slots = slots;
+      end
+      raised[lane]++;
+      expected = (first_lane + int'((slots - first_slots) % 8)) % 8;
+      if (real'(error) > tolerance || real'(error) < -tolerance)
+        fail($sformatf(
+          "apb_irq rose %0d clk_core cycles after the first rise, %0d off a multiple of %0d (tolerance %.1f)",
+          offset, error, POLL_CYCLES, tolerance));
+      else if (lane != expected)
+        fail($sformatf("apb_irq rose for lane %0d %0d poll slots after lane %0d, expected lane %0d", lane,
+                       slots - first_slots, first_lane, expected));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!traffic[lane]) continue;
+      checks++;
+      if (raised[lane] == 0) fail($sformatf("lane %0d never raised its IRQ_STATUS bit", lane));
+    end
   endtask
 
   initial begin
@@ -1106,6 +1309,7 @@ module ids_top_tb;
       "reset_fab": test_reset_fab();
       "reset_vin": test_reset_vin();
       "registers": test_registers();
+      "poll": test_poll();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
