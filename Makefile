@@ -253,7 +253,7 @@ OWN_CHECKS = check-floorplan-lane check-floorplan-top xcheck scan measure-lane m
 # continuous integration: run with make -k, so that every part reports
 ci: model-test function-lane function-top coverage-lane coverage-top mutants-lane mutants-top xcheck early-lane early-top \
     check-floorplan-lane check-floorplan-top scan lane route-top-listed equiv-lane equiv-top equiv-selftest \
-    measure-selftest
+    measure-selftest bench-misses
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function
@@ -270,6 +270,7 @@ model:
 endif
 
 include tests/tests.mk
+include tests/misses.mk
 include tests/measure.mk
 include tests/scan/scan.mk
 include tools/equiv.mk

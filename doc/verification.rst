@@ -522,8 +522,14 @@ its lost-word flag through the reset (STATUS 0x00020002 where BUSY and one
 failed field are expected), and passes since the flag is cleared with the
 FIFO.
 
-Two lane misses are kept out of the run list, because a failing run stops
-the mutant check from drawing:
+Two lane runs fail and are kept out of the sign-off's run list, because a
+failing run stops the mutant check from drawing. They run in CI instead, as
+listed misses of ``make bench-misses`` (``tests/misses.mk``, logs in
+``build/misses``). The target passes only while each run ends in ``BENCH
+FAIL`` and has its row in ``signoff/pending`` (``lane_short_field`` and
+``lane_read_latency``). It fails when a run passes, since its row must then
+go, and when a run crashes, times out, hits the watchdog or prints no
+verdict. The two runs fail as follows:
 
 - With ``+short_lines=4`` the ``csr`` run's short-field phase sets IN_LINES
   to 20 for the 16 lines of the smooth stream. Lines 16 to 19 of each field
@@ -535,8 +541,10 @@ the mutant check from drawing:
   complete although all 72 beats of its tile differ from the case, and the
   other two fail (STATUS 0x00030104 where 0x00010304 is expected). A probe
   of a scratch build showed the 24 search vectors of that rebuild unchanged,
-  so the fault lies after the search. At ``+read_latency=1300`` the run
-  passes.
+  so the fault lies after the search. The latency of each read is drawn
+  at random up to the plusarg's value, so the boundary follows the
+  simulator: the run passes up to 1,356 cycles in Verilator and 1,272 in the
+  simulator of ``make bench-misses``, and fails from 1,357 and 1,273.
 
 The writer waits for the words of a whole stored line before it writes the
 line, so with a stream narrower than IN_WIDTH the last line of a field is
