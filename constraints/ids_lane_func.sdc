@@ -42,12 +42,14 @@ set_output_delay {*}$core_outside -max $strip_budget $strip_outputs
 set_output_delay {*}$core_outside -min 0 $strip_outputs
 
 # video port: the top's 6.0 ns plus its port buffer and wire to the lane pin
+# The top passes data and clock straight from its pins, so both ends count from the clock at the
+# lane's pin and the lane makes up its own tree's latency. The budget's end therefore stands the
+# tree's latency later, bounded here by 0.3 ns (vin insertion is 0.25 ns at SS). Counted from the
+# mean arrival, the hold end was 1,280 hold buffers at the top. A delay with no reference pin
+# beside one with a reference takes the reference away from both.
 set video_budget [expr {6000.0 + 50.0}]
-set vin_outside [at_mean_arrival vin]
-set_input_delay {*}$vin_outside -max $video_budget [get_ports {vin_data[*]}]
-# The top passes data and clock straight from its pins, so the hold end counts from the clock at
-# the lane's pin and the lane makes up its own tree's latency. Counted from the mean, that delay
-# was 1,280 hold buffers at the top.
+set vin_latency_bound 300.0
+set_input_delay -clock vin -max [expr {$video_budget + $vin_latency_bound}] [get_ports {vin_data[*]}]
 set_input_delay -clock vin -min 0 [get_ports {vin_data[*]}]
 
 # resets: asserted asynchronously and released through the reset synchronizers, so only a bound

@@ -121,17 +121,36 @@ Power grid
 Level        Layer  Shape                     Connection
 ============ ====== ========================= ===============================
 lane         M1, M2 rails, 0.018 um           every row
-lane         M5     straps 0.12 um, 5.4 um    rails, and the SRAMs' M4 bars
-lane         M6     straps 0.288 um, 5.4 um   M5; these are the supply pins
+lane         M5     straps 0.12 um, 1.35 um   rails, and the SRAMs' M4 bars
+lane         M5     straps 0.408 um, 1.35 um, M4 bars of the vector SRAMs and
+                    a pair over the centre    the input FIFO's register file
+lane         M6     straps 0.288 um, 2.7 um   M5; these are the supply pins
 top          M1, M2 rails, 0.018 um           every row
-top          M7     straps 0.544 um, 10.8 um  rails, lane M6 pins, SRAM M4 bars
+top          M5     straps 0.12 um, 10.8 um   rails in the strip, buffer
+                                              macros' M4 bars
+top          M6     straps 0.288 um, 21.6 um  M5 in the strip
+top          M7     straps 0.544 um, 10.8 um  M6, lane M6 pins
 top          M8     mesh 1.6 um, 21.6 um      M7
 top          M9     mesh 1.6 um, 21.6 um      M8, bumps
 ============ ====== ========================= ===============================
 
+The lane holds 0.5% of static drop. The drop analysis feeds each SRAM at its
+centre, and an SRAM's M4 supply bar of 0.096 um has about 5 ohm per um, so
+the 2 mW of a small SRAM with few bars dropped most of its voltage along the
+bar to the nearest strap. The vector SRAMs and the FIFO's register file
+therefore get wide M5 straps with a VDD and VSS pair over their centre. The
+cells' current runs along the M2 rails (about 46 ohm per um) to the nearest
+via stack, which stands under an M5 strap, so the M5 straps stand every
+1.35 um. The grid's steps and their drops are in ``runs/lane-ir-1.rst``.
+
+The top's mesh is fed at bumps: a 16 um pad of each rail every 43.2 um
+along every other M9 strap, VDD and VSS staggered, about 40 um apart over
+the lane row as the plan sets. ``scripts/bump_map.py`` writes them from the
+routed top's DEF into ``signoff/ids_top.bumps.toml``, which the sign-off
+configuration includes.
+
 The V6 cuts between lane pins and M7 use a pitch of 0.078 um and the V8 cuts
 a pitch of 0.114 um, because the default arrays break the cut spacing rules.
-The static drop has not been computed yet.
 
 Routing layers are M2 to M6 in the lane and M2 to M7 at the top. The lane's
 abstract blocks M1 to M6 over the whole lane, so the top crosses lanes on M7

@@ -69,15 +69,31 @@ proc repair_design_and_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# A port whose net meets logic directly, such as a reset port beside its synchronizers, gets a
-# buffer of its own: repair leaves short nets alone, and sign-off wants one at every port.
+# Every listed port gets a buffer at its pin, registered ones too: sign-off wants one between
+# each port and logic (a reset synchronizer counts as logic), and the top's registers drive
+# outputs from far inside the die. Timing repair removes buffers that it finds on a path, so
+# these are kept from it.
 proc buffer_port_nets {ports cell} {
-    foreach name $ports {
-        set net [get_nets -of_objects [get_ports $name]]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
-        insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name ${name}_port -net_name ${name}_port
+    foreach port [get_ports $ports] {
+        set name [get_full_name $port]
+        set net [get_nets -of_objects $port]
+        if {![llength [get_pins -quiet -of_objects $net]]} continue
+        set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+        set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name ${safe}_port \
+            -net_name ${safe}_port -location [port_location $name]]
+        set_dont_touch $buffer
     }
+}
+
+# a point just inside the core from a port's pin
+proc port_location {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 proc save_stage {name} {
@@ -179,5 +195,11 @@ proc read_shift_constraints {} {
     }
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
+    # Sign-off takes each corner's own mean-arrival register as the ports' reference, and the flow
+    # one register for all corners; on the scan inputs into the lanes that differed by 40 ps of
+    # hold at FF, so the flow repairs those inputs with the margin given.
+    foreach {ports margin} $::shift_input_hold_margin {
+        set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$margin}] [get_ports $ports]
+    }
     set_mode func
 }

@@ -45,3 +45,17 @@ top-route-6,ids_top,detailed route,1.7,0.0,0.4,0,0,301968,"M8 and M9 spacing 1.0
 lane-route-9,ids_lane,detailed route,17.5,0.0,6.7,0,0,24663,"scan_en tree repaired with the port let free and 20% slew margin; views and GDS for top-route-7 and -8"
 top-route-7,ids_top,detailed route,,,,0,26,,"views of lane-route-9; markers by the write buffers"
 top-route-8,ids_top,detailed route,1.5,0.0,6.1,0,0,301516,"gap beside each buffer 16 um; routed with no markers, GDS merged; hold buffers 10.46%; see top-route-4.rst"
+lane-route-10,ids_lane,detailed route,13.9,0.0,5.8,0,0,24825,"M5 straps every 2.7 um, M6 straps 0.576 um wide; a buffer on each reset port; eight threads; views and GDS for top-route-9"
+top-route-9,ids_top,detailed route,12.2,0.0,1.6,0,0,301713,"views of lane-route-10; a buffer on each reset, video, AXI, APB and scan port; routed with no markers, GDS merged; eight threads"
+top-route-10,ids_top,detailed route,0.7,0.0,1.4,0,0,301840,"on a lane with the 0.12 um centre straps of lane_ir3 (lane-ir-1.rst); the pclk mux placed at its port and the scan inputs left unbuffered; see top-ports-1.rst"
+lane-route-11,ids_lane,detailed route,14.7,0.0,6.9,0,0,24730,"M6 straps every 2.7 um and a 0.408 um VDD and VSS pair over the centre of each small SRAM (see lane-ir-1.rst); reset buffers at the pins; the lane of lane-signoff-3"
+top-route-11,ids_top,detailed route,8.1,0.0,5.3,0,0,301826,"views of lane-route-11; port buffers at the pins but registered ports left unbuffered, so repair buffers drive apb_prdata from 330 um inside (slew 0.36 ns); shift hold margin of 50 ps on scan_in"
+top-route-12,ids_top,detailed route,0.6,0.0,5.3,0,0,301795,"buffers at the pins of every listed port; on lane-route-11's views (build/top3); sign-off's electrical passes, setup -9.3 ps at SS on 4 lane-to-arbiter paths"
+top-route-13,ids_top,detailed route,1.2,0.0,0.1,0,0,301818,"the same on lane-route-12 with a setup margin of 10 ps in every repair: sign-off setup -6.6 ps, shift hold -11.4 ps at FF, slew 0.326 ns on 16 lane csr_rdata pins, SLVT 31.70% of cells against 28%; margin dropped"
+lane-route-12,ids_lane,detailed route,7.1,0.0,5.9,0,0,24624,"M5 straps every 1.35 um; the lane of lane-signoff-4 and top-route-13, -14"
+top-route-14,ids_top,detailed route,0.6,0.0,4.6,0,0,301465,"top-route-12's flow on lane-route-12's views; the top of top-whole-1"
+lane-signoff-3,ids_lane,sign-off,15.7,,6.7,,0,18306,"whole run on lane-route-11: 25 pass; ir 0.600% at a clock buffer, sdc (video budget's reference), electrical (a stale pending row); see lane-signoff-3.rst"
+lane-signoff-4,ids_lane,sign-off,13.7,,6.3,,0,18199,"whole run on lane-route-12: 26 pass, ir 0.478%; electrical (rst_vin_n unbuffered) and sdc fail; see lane-signoff-4.rst"
+lane-route-13,ids_lane,detailed route,20.5,0.0,6.2,0,0,24819,"a buffer at the pin of each reset and csr_rdata port, kept from repair; video budget counted from the clock at the pin; the lane of lane-signoff-5 and top-route-15"
+lane-signoff-5,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-13 (build/f): SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW; runs/signoff.csv recorded"
+top-route-15,ids_top,detailed route,1.8,0.0,5.8,0,0,301393,"lane-route-13's views; routed repair with 5 ps setup and hold margins; sign-off's electrical passes, setup +1.6 ps, shift hold at FF -6.5 ps on 15 APB and AXI inputs; the top of top-signoff-1"

@@ -1,4 +1,4 @@
-include = "signoff/ids_top.limits.toml"
+include = ["signoff/ids_top.limits.toml", "signoff/ids_top.bumps.toml"]
 design = "design.json"
 
 [vars]

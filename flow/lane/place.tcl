@@ -28,7 +28,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design_and_scan_enable
-buffer_port_nets $reset_ports $port_buffer_cell
+buffer_port_nets $buffered_ports $port_buffer_cell
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,13 @@ set video_pin_span {40.0 68.0}
 set scan_pin_span {90.0 150.0}
 
 # power grid
-set strap_pitch 5.4
+set m5_strap_pitch 1.35
+set m5_strap_width 0.12
+set m6_strap_pitch 2.7
+set m6_strap_width 0.288
+set centred_sram_straps {fakeram7_64x28 7.315 fakeregfile_64x64 4.18}
+set centred_strap_pitch 1.35
+set centred_strap_width 0.408
 
 # placement; the video registers stay under this height, with margin to the 30 um limit
 set place_density 0.70
@@ -53,5 +59,7 @@ set clock_budgets {
 
 # repairs
 set scan_enable_slew_margin 20
-set reset_ports {rst_core_n rst_vin_n}
+# the read data of the csr bus meets a long wire at the top (0.325 ns of slew at SS, top-whole-1)
+set buffered_ports {rst_core_n rst_vin_n csr_rdata*}
+set shift_input_hold_margin {}
 set port_buffer_cell BUFx4f_ASAP7_75t_R

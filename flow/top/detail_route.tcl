@@ -17,9 +17,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/detail_route.drc.rpt {*}$route_op
 check_wiring
 save_stage detail_route
 
-# repair on extracted wires; the timer sees an extraction only once it is read back
+# repair on extracted wires; the timer sees an extraction only once it is read back. Sign-off
+# read a few ends up to 4 ps worse than this extraction (top-whole-1), hence the margins.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin 0 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -hold_margin $routed_hold_margin -repair_args [list -skip_pin_swap -setup_margin $routed_setup_margin] \
+    -extract_args [list -ext_model_file $rules] \
     -route_args $route_options
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/detail_route.spef

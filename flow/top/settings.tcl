@@ -45,10 +45,15 @@ set strip_delay_cell BUFx2_ASAP7_75t_R
 set strip_delay_step 20.0
 set strip_delay_limit 16
 set hold_margin 6
+set routed_hold_margin 5
+set routed_setup_margin 5
 
 # repairs
 set scan_enable_slew_margin 20
-set reset_ports {rst_core_n rst_fab_n rst_apb_n}
+# every port but the scan controls and the clocks, which have trees of their own; pclk meets
+# its mux far from the east edge
+set buffered_ports {pclk rst_* vin*_data* axi_* apb_* scan_in* scan_out*}
+set shift_input_hold_margin {scan_in* 50}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set area_per_period 20
 
