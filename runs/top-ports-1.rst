@@ -46,4 +46,4 @@ share to 31.7%, so it was dropped. ``top-route-15`` keeps margins of 5 ps
 for setup and hold only in the repair on extracted wires, and its lane
 buffers ``csr_rdata`` at the pins, whose slew at the top was 0.325 ns: its
 electrical check passes, setup +1.6 ps, and hold in shift mode at FF misses
-by up to 6.5 ps on 15 APB and AXI inputs and one crossing.
+by up to 6.5 ps at 15 ends, on APB and AXI inputs and one crossing.
