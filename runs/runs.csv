@@ -59,3 +59,4 @@ lane-signoff-4,ids_lane,sign-off,13.7,,6.3,,0,18199,"whole run on lane-route-12:
 lane-route-13,ids_lane,detailed route,20.5,0.0,6.2,0,0,24819,"a buffer at the pin of each reset and csr_rdata port, kept from repair; video budget counted from the clock at the pin; the lane of lane-signoff-5 and top-route-15"
 lane-signoff-5,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-13 (build/f): SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW; runs/signoff.csv recorded"
 top-route-15,ids_top,detailed route,1.8,0.0,5.8,0,0,301393,"lane-route-13's views; routed repair with 5 ps setup and hold margins; sign-off's electrical passes, setup +1.6 ps, shift hold at FF -6.5 ps on 15 APB and AXI inputs; the top of top-signoff-1"
+top-signoff-1,ids_top,sign-off,1.6,,-6.5,,not run,7153,"on top-route-15 (build/g): a whole run stopped by the memory limit after corners, then the other groups by --only; all pass but ir (10.6%) and shift hold at FF; drc and lvs not finished"
