@@ -80,10 +80,10 @@ Serious findings
      - A lockup latch at every change of domain in a chain.
      - Shift-mode hold at SS, TT and FF in the sign-off run of both levels,
        and the scan shift simulation (first full pass).
-     - Written: scan stitching with a lockup latch at each change of
-       domain and the shift simulation (make scan), which flushes all 72
-       chains of the placed levels. Shift-mode hold waits for the routed
-       levels.
+     - Run: lane-signoff-5 passes hold in shift at SS, TT and FF
+       (+6.2 ps worst over all modes); top-signoff-1 misses shift hold at
+       FF by 6.5 ps at 15 ends, on APB and AXI inputs and one crossing, none
+       in a chain's lockup (listed). make scan flushes all 72 chains.
    * - DR-7
      - A field start between writes of tile width and stride writes lines
        past the tile buffer.
@@ -106,8 +106,9 @@ Serious findings
      - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6.
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - Written: scripts/flat_timing.tcl measures insertion and skew flat
-       across the levels; waits for the routed top.
+     - Run: measure-flat on top-route-15 and lane-route-13, SS func:
+       clk_core insertion 691.9 ps against 650 (listed), skew 23.0 ps in a
+       lane and 55.8 ps over the block.
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -115,8 +116,10 @@ Serious findings
        the lane has no test clock port.
      - Flat shift-mode hold across the lane boundary at FF and the
        hold-buffer report by cause (first full pass).
-     - Written: scripts/flat_timing.tcl (shift mode, FF); waits for the
-       routed top.
+     - Run: measure-top on top-route-15, hold buffers 7.72% (lane
+       boundary 1.37%, scan crossings 0.24%; listed). The flat shift
+       sessions on these layouts were stopped by the memory limit and
+       are not yet rerun.
 
 Minor findings
 --------------

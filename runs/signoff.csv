@@ -15,3 +15,9 @@ ids_lane,setup_slack_ns,0.020478
 ids_lane,synth_cells,101681
 ids_lane,timed_endpoints,103404
 ids_lane,wire_length_um,787823
+ids_top,excepted_endpoints,1230
+ids_top,exceptions,25
+ids_top,max_delays_ns,0.6734
+ids_top,power_mw,1424.23
+ids_top,timed_endpoints,39257
+ids_top,wire_length_um,1.00004e+06
