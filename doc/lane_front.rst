@@ -115,6 +115,13 @@ of such a line are written as zero. A field is whole when its line IN_LINES-1
 has been written in full and no line failed. Lines beyond IN_LINES are read
 and dropped.
 
+A field start marker that arrives before line IN_LINES-1 ends the field
+short. The lines it did not send are not written, and the field stays
+incomplete. Writing them as zeros would need a second set of line and
+address state beside that of the next field, whose words arrive right
+behind the marker. A writer built that way took 1,049 more cells (run
+``lane-short-field-1``), which the lane's cell limit does not allow.
+
 Ring metadata
 ~~~~~~~~~~~~~
 

@@ -127,9 +127,7 @@ The model takes these decisions where the specification leaves a choice.
 - Slots after the last pixel of a YC-plane line are written as 0, as in the
   tile.
 - A line shorter than IN_WIDTH is written as whole beats, with 0 in the
-  slots it lacks, although the specification asks that missing pixels keep
-  old data; the YC plane has no strobe finer than 8 bytes. No case contains
-  such a line.
+  slots it lacks. No case contains such a line.
 - The fields completed and failed counters of STATUS count rebuilds, not
   captured fields.
 - The SAD of the vector used by the interpolator is that of the same

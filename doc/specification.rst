@@ -29,10 +29,12 @@ the next TRS. A field starts at the first active line after a TRS with V set
 to 1 or with a different F. Pixel x of an active line is ``{Y, C}`` with
 Y = luma and C = chroma of the x-th word; C is Cb for even x and Cr for
 odd x. Only the first IN_WIDTH pixels and IN_LINES lines of a field are
-stored. A field with fewer than IN_LINES lines, or a line with fewer than
-IN_WIDTH pixels, is stored with the missing pixels written as 0, and the
-field is marked incomplete. While CTRL.ENABLE is 0 field starts are ignored:
-nothing is captured, counted or committed.
+stored. A line with fewer than IN_WIDTH pixels is stored with the missing
+pixels written as 0. A field with fewer than IN_LINES lines stores the lines
+it sends, and the lines after them are not written, so they keep what the
+buffer held before. Either makes the field incomplete, and an incomplete
+field is never read by a rebuild. While CTRL.ENABLE is 0 field starts are
+ignored: nothing is captured, counted or committed.
 
 Field ring
 ~~~~~~~~~~

@@ -68,7 +68,7 @@ Plusarg                          Meaning
                                  under Results).
 ``+short_lines=N``               Lane ``csr`` only: the short-field phase sets
                                  IN_LINES N lines above the stream's (default
-                                 0; 4 adds the check described under Results).
+                                 4, so that whole lines are missing).
 ``+slow_memory``                 Lane only: 30% request ready, 25% write ready,
                                  40% return rate, return beats 6 cycles after
                                  their pull and up to 60 cycles of read
@@ -94,6 +94,16 @@ lane domains are reset, every record of ``regs.hex`` is written, and
 - each rebuild's tile against ``pP/tile.hex`` as soon as STATUS counts the
   rebuild complete, before the next rebuild but one can overwrite it;
 - STATUS and FIELD_INFO at the end against ``info.hex``.
+
+The case's results assume that every rebuild ends before the next field
+start. Where a run makes one last longer, the specification decides the
+outcome instead ("Rebuild schedule"). A rebuild still running at a field
+start is aborted as an overrun, because that field overwrites the buffer of
+its field n - 1, and the field n of that start is refused because a rebuild
+was running. The lane front end reference ("Control") gives the same rule
+and counts both as failed. The next rebuild then writes the tile buffer that
+the aborted one would have written, since STATUS.TILE did not flip. The
+``latency`` run below expects exactly this.
 
 Beats are compared under their byte strobes. Where a test moves the field
 ring or the tiles (every lane of the top bench has its own bases, and the
@@ -122,9 +132,13 @@ Lane memory ports               ``mreq`` is held unchanged, and
                                 when the 64-beat return region covers it, and
                                 has no strobe. A write is presented only after
                                 all its beats and its ``mwr_last``, with a
-                                strobe (except the burst that ``reset_min``
-                                cuts off with an abort), and no beat of a later
-                                burst comes before it is accepted. Bursts have 1
+                                strobe, and no beat of a later burst comes
+                                before it is accepted. A tile burst whose beats
+                                had started when ``job_abort`` cut it may carry
+                                strobe 00 (lane front end reference, "Abort and
+                                flush"). STATUS is read as soon as such a burst
+                                is accepted and must show LAST_FAILED set and
+                                BUSY clear. Bursts have 1
                                 to 16 beats. No read overlaps a write that has not
                                 had its ``mdone_valid``. Writes stay inside the
                                 YC and search planes of the ring and the two
@@ -244,10 +258,15 @@ Run                         What it checks, and the finding or case it covers
                             buffer 1. The new field starts only if the video domain
                             took the blanking TRS words on clk_core through its
                             clock mux. Then a short-field phase: the smooth case's
-                            stream of 128 words a line with IN_WIDTH at 136. Pixels
-                            128 to 135 of every line of fields 0 to 2 must read 0,
-                            the stored pixels must match the case, and the two
-                            field sets counted must fail (STATUS 0x00020002). A line
+                            stream of 128 words and 16 lines a field with IN_WIDTH
+                            at 136 and IN_LINES at 20 (``+short_lines``). In fields
+                            0 to 2, pixels 128 to 135 of every line must read 0,
+                            lines 16 to 19 must stay unwritten, and the stored
+                            pixels must match the case. Field f is checked as soon
+                            as FIELD_INFO reads f + 1, as explained below, and the
+                            lines not sent once more at the end of the phase. The
+                            two field sets counted must fail (STATUS 0x00020002).
+                            A line
                             of 3k + 2 words ends in a packed word of two pixels,
                             where a formatter that took the EAV's first word as a
                             pixel would fill the third slot. Last, SEARCH_MAX set by
@@ -281,6 +300,53 @@ Run                         What it checks, and the finding or case it covers
 
 The minimum length of ``rst_core_n`` at the lane is taken as 8 cycles of the
 slower of clk_core and vin_clk, since the lane has no pclk or clk_fab.
+
+The specification ("Input raster") has the missing pixels of a short line
+written as 0, and the lines that a short field does not send left
+unwritten, so that they keep what the buffer held. It does not say when the
+zeros are written. The writer takes the start of field f + 1 only once every
+write burst of field f has completed (lane front end reference, "Ring
+metadata"), and FIELD_INFO shows that start. The short-field phase therefore
+checks field f when FIELD_INFO reads f + 1 and needs no bound on the time the
+writes take. The poll gives up after three field times and fails. Memory is
+cleared before the phase, so a line not sent must read as unwritten
+(0xDEAD). No later field of the phase takes these buffers, and the lines not
+sent are checked again at its end.
+
+The lane bench also has a run that stands outside the sign-off's run list,
+which is full at twelve. ``make bench-misses`` (``tests/misses.mk``, logs in
+``build/misses``) runs it in the simulator and expects ``BENCH PASS``. A run
+with a row of its own name in ``signoff/pending`` is a listed miss and must
+end in ``BENCH FAIL`` instead, and the target fails when such a run passes.
+It also fails when a run crashes, times out after 40 s, hits the watchdog or
+prints no verdict.
+
+=========================== ===========================================================
+Run                         What it checks
+=========================== ===========================================================
+``latency``, tie            Reads are answered up to 1,500 clk_core cycles after
+                            they are accepted (``+read_latency=1500``). The rebuild
+                            of field 1 then lasts longer than a field (below), so
+                            the start of field 4 must abort it as an overrun and
+                            refuse field 2. After that start STATUS must read
+                            0x00030002 with FIELD_INFO sequence 4. The rebuild of
+                            field 3, launched at the start of field 5, must
+                            complete into tile buffer 1 and match the case, and the
+                            run ends with STATUS 0x00030104 and the case's
+                            FIELD_INFO. If the rebuild of field 1 completes before
+                            field 4 starts, the run fails, because it then no
+                            longer reaches the overrun it is meant to check.
+=========================== ===========================================================
+
+The tie case's fields are 1,408 vin_clk cycles apart, 18,963 ns or about
+28,160 clk_core cycles. In scratch builds that printed the rebuild's start,
+abort and end, a rebuild of the tie case took about 10,210 ns with no read
+latency, 16,100 ns at up to 1,000 cycles, 18,100 to 18,900 ns at 1,300 and
+19,200 to 20,300 ns at 1,500 (seeds 1 to 6 and no seed, in Verilator). At
+1,500 the rebuild of field 1 was aborted in every one of these runs. The
+rebuild of field 3, which runs to its end, took 270 to 1,380 ns more than a
+field, so the margin of the run's premise is small. A lane that reads faster
+fails the run's first STATUS check with a message that says so.
 
 The ``reset_min`` sweep expects the sequence numbers of the specification
 ("Field ring"). A field cut in its third active line has long had its start
@@ -497,12 +563,17 @@ Not observed
 Results
 -------
 
-The lane's results are those of the bench check ``signoff run
-signoff/ids_lane.toml --only lock,design,bench --out build/lanebench/bench``.
-Every run passes, every run that prints it gives ``FIGURE search_cycles
-556``, and the twelve runs took 32.3 s of simulation together (the
-check's ``rtl_simulation_s``), at a load of about 24 on 15 processors. An
-earlier pass of the same check, at a load of about 8, took 28.9 s.
+The lane's results are those of the bench check of the whole sign-off run
+``lane-signoff-6``. Every run passes, and every run that prints it gives
+``FIGURE search_cycles 556``. The twelve runs took 46 s of simulation
+together, over the 40 s that ``design.json`` gives, and the check notes it.
+Earlier passes of the same list before the short-field and zero-strobe
+changes took 28.9 s at a load of about 8 on 15 processors and 41.5 to
+42.6 s at loads of 17 to 24, with single runs varying by up to 30% from one
+pass to the next. The present bench adds polls and a second look at three
+buffers to the ``csr`` run and a STATUS read after each tile burst with
+strobe 00, and ``lane-signoff-6`` ran beside a layout run of the top, so
+whether the list stays within 40 s needs a pass on a quieter machine.
 
 The top's results are those of the bench check ``signoff run
 signoff/ids_top.toml --only lock,design,bench --out
@@ -522,43 +593,101 @@ its lost-word flag through the reset (STATUS 0x00020002 where BUSY and one
 failed field are expected), and passes since the flag is cleared with the
 FIFO.
 
-Two lane runs fail and are kept out of the sign-off's run list, because a
-failing run stops the mutant check from drawing. They run in CI instead, as
-listed misses of ``make bench-misses`` (``tests/misses.mk``, logs in
-``build/misses``). The target passes only while each run ends in ``BENCH
-FAIL`` and has its row in ``signoff/pending`` (``lane_short_field`` and
-``lane_read_latency``). It fails when a run passes, since its row must then
-go, and when a run crashes, times out, hits the watchdog or prints no
-verdict. The two runs fail as follows:
+Two lane runs used to fail and stood outside the run list as listed misses
+of ``make bench-misses``. Neither fails now.
 
-- With ``+short_lines=4`` the ``csr`` run's short-field phase sets IN_LINES
-  to 20 for the 16 lines of the smooth stream. Lines 16 to 19 of each field
-  are never written, so 160 of the 192 beats of missing pixels in each of
-  ring buffers 0 to 2 still read 0xDEAD. The specification ("Input raster")
-  has the missing pixels written as 0.
-- ``+test=case +case=tie +read_latency=1500`` (reads answered up to 1,500
-  clk_core cycles after acceptance) fails: the first rebuild is counted
-  complete although all 72 beats of its tile differ from the case, and the
-  other two fail (STATUS 0x00030104 where 0x00010304 is expected). A probe
-  of a scratch build showed the 24 search vectors of that rebuild unchanged,
-  so the fault lies after the search. The latency of each read is drawn
-  at random up to the plusarg's value, so the boundary follows the
-  simulator: the run passes up to 1,356 cycles in Verilator and 1,272 in the
-  simulator of ``make bench-misses``, and fails from 1,357 and 1,273.
+- Short field. The run expected the lines that a short field leaves out to
+  read 0, and 160 of the 192 beats of missing pixels in each of ring buffers
+  0 to 2 read 0xDEAD. The specification ("Input raster") now has those lines
+  left unwritten, and the lane front end reference ("Writer") gives the
+  reason: a writer that wrote them as zero segments took 1,049 more cells
+  (run ``lane-short-field-1``). The short-field phase now expects the lines
+  not sent to stay unwritten and the missing pixels of each sent line to
+  read 0, and it waits for FIELD_INFO as explained under "Lane runs".
+  ``+short_lines=4`` is the default, so the ``csr`` run of the run list
+  checks the lines not sent. The zero-segment writer of
+  ``lane-short-field-1`` fails it.
+- Read latency. ``+test=case +case=tie +read_latency=1500`` expected the
+  case's own results (STATUS 0x00010304) and compared the first rebuild to
+  complete with the tile of field 1. At that latency the rebuild of field 1
+  still runs when field 4 starts, so the specification ("Rebuild schedule")
+  makes it fail as an overrun and refuses field 2, and the only rebuild to
+  complete is that of field 3, into tile buffer 1, with STATUS 0x00030104.
+  The lane did exactly that, so the bench's expectation was at fault, not the
+  lane. The ``latency`` test now expects this outcome and checks it after the
+  start of field 4 and at the end. The run stays outside the run list, in
+  ``make bench-misses``, which now expects it to pass.
 
-The writer waits for the words of a whole stored line before it writes the
-line, so with a stream narrower than IN_WIDTH the last line of a field is
-written only when the next field sends words. The specification does not
-say when missing pixels are written, and the short-field phase checks that
-line after the first line of the next field.
+A third fault lay in the bench alone. The memory model refused every write
+request with strobe 00 except in the tile-abort phase of ``reset_min``. In
+the simulator of ``make bench-misses``, the ``reset_core`` run (seed 7, three
+full-FIFO points) failed with ``write request with no strobe`` at cycle
+394,362, with the zero-segment writer and with that of the last commit. There, the replay
+of field 0 after the first full-FIFO point takes the buffer of field 0 while
+the rebuild of field 1 still writes its tile, so ``job_abort`` cuts a tile
+burst in mid-flight (tile beat 0x0700100A4, five cycles after the abort), and
+the memory client completes it with strobe 00 as the lane front end reference
+requires ("Abort and flush"). Verilator draws other random numbers and met no
+such burst. The model now accepts strobe 00 only inside the two tile buffers,
+and the bench then reads STATUS, which must show LAST_FAILED set and BUSY
+clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Run
+     - RTL
+     - Result
+   * - ``csr``, seed 10 (``+short_lines=4``)
+     - last commit
+     - passes
+   * - ``csr``, seed 10
+     - zero-segment writer of ``lane-short-field-1``
+     - fails: 160 of 160 beats of lines not sent were written in each of
+       ring buffers 0 to 2
+   * - ``csr``, seeds 1 to 10, ``+short_lines`` 0 to 8, with and without
+       ``+slow_memory``
+     - last commit
+     - all 19 pass
+   * - ``latency``, tie
+     - last commit
+     - passes, in Verilator and in the simulator of ``make bench-misses``
+   * - ``latency``, tie
+     - control whose ``running_at_start`` never sets
+     - fails: STATUS 0x0002000A after the start of field 4, since field 2
+       is launched
+   * - ``latency``, tie, ``+read_latency=1000``
+     - last commit
+     - fails: STATUS 0x0001010C, the rebuild of field 1 ended before
+       field 4 started
+   * - ``reset_core``, seed 7, three full-FIFO points
+     - last commit
+     - passes in the simulator of ``make bench-misses``, where it failed
+       before
+   * - ``case``, tie
+     - memory client that sends strobe 00 on tile bursts whose beat
+       address has bit 5 set
+     - fails: tile bursts with strobe 00 while STATUS reads 0x0001000A,
+       0x0001010C and 0x00010208, and the three tiles
+   * - ``case``, tie
+     - memory client that sends strobe 00 on every burst at a beat
+       address of 0x10 modulo 64
+     - fails: strobe 00 outside the tile buffers
+
+The runs in this table come from scratch builds of the present bench outside
+the repository, with Verilator unless the table names the other simulator.
+The scratch copies of the control and the memory client were built with the
+zero-segment writer, which takes no part in those checks. The scratch copies
+of the RTL are not part of the design.
 
 The checks added for the lane's mutants were each seen to fail on a bad
 input: the capture-mode, short-field, stalled-writer, overrun and read
 latency checks on mutants 28, 94, 92, 104 and 108 of
 ``build/lanebench/mut4`` (each in that check and in a scratch copy of the
 RTL), the zero-strobe check on a scratch copy of the memory client whose
-tile bursts are never cut off, and the check of missing lines with
-``+short_lines=4`` above.
+tile bursts are never cut off, and the checks of missing lines, of the
+overrun in the ``latency`` run and of strobe 00 as the table above shows.
 
 Mutants
 ~~~~~~~
@@ -799,7 +928,8 @@ Coverage
 ``signoff run signoff/ids_lane.toml --only coverage --out
 build/lanebench/cov`` reaches 98.4% of the lane's lines (2,148 of 2,183) and
 97.1% of its branches (1,020 of 1,050), against bars of 90%, with no
-exclusion configured. Before the capture-mode, short-field, stalled-writer,
+exclusion configured. The present bench gives the same figures and the same
+30 branches missed (run ``lane-signoff-6``). Before the capture-mode, short-field, stalled-writer,
 overrun and tile-abort phases the same check gave 97.8% and 96.2%
 (``build/lanebench/cov0``). The tile-abort phase and the stride of 4093 in
 ``commit`` reach the memory client's cut-off burst and the tile writer's

@@ -144,7 +144,7 @@ module ids_lane_tb;
   bit poll_enable = 0;
   int tiles_checked;
   int full_fifo_points = 2;
-  int short_lines = 0;
+  int short_lines = 4;
   real run_vin_ns;
 
   // working set of the case, as the lane should hold it; a stored size of 0 is the case's own
@@ -231,6 +231,25 @@ module ids_lane_tb;
                      what, addr, value, expected, mask));
   endtask
 
+  // a tile burst may be completed with no strobe only when job_abort cut it, so the rebuild must
+  // already count as failed with none running; STATUS is read as soon as the memory takes it
+  int zero_strobe_seen = 0;
+
+  initial forever begin
+    int bursts;
+    logic [31:0] status;
+    bit answered;
+    wait (memory.zero_strobe_bursts != zero_strobe_seen);
+    bursts = memory.zero_strobe_bursts;
+    csr_access(0, STATUS, '0, status, answered);
+    checks++;
+    if (!answered)
+      fail("STATUS not read after a tile burst with no strobe");
+    else if (!status[1] || status[3])
+      fail($sformatf("tile burst with no strobe while STATUS reads 0x%08h, with no aborted rebuild", status));
+    zero_strobe_seen = bursts;
+  end
+
   // resets, asserted between edges and released at a falling clk_core edge
 
   task automatic reset_both(input real length_ns);
@@ -300,7 +319,7 @@ module ids_lane_tb;
     end
     for (int buffer = 0; buffer < 2; buffer++) begin
       base = {tile_base[buffer], 8'h0};
-      memory.add_window(base, base + 36'(tile_beats) - 1, 0);
+      memory.add_window(base, base + 36'(tile_beats) - 1, 0, 1);
     end
   endtask
 
@@ -539,6 +558,68 @@ module ids_lane_tb;
   task automatic test_case();
     start_case(case_name);
     run_case(1, 1);
+    report_search();
+  endtask
+
+  // reads answered up to +read_latency cycles late. At 1,500 the rebuild of field 1 still runs
+  // when field 4 starts and overwrites field 0, so it fails as an overrun and field 2 is refused
+  // because a rebuild was running at its field start. The rebuild of field 3 is then the only
+  // one to complete, into tile buffer 1.
+  task automatic test_latency();
+    int line_total;
+    int vblank;
+    int words;
+    int first_rebuilt;
+    int waited;
+    logic [31:0] status;
+    logic [31:0] info;
+    start_case(case_name);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    words = case_data.value(case_data.INFO_WORDS);
+    first_rebuilt = case_data.value(case_data.INFO_FIRST_REBUILT);
+    checks++;
+    if (case_data.value(case_data.INFO_FIELDS) != 6 || first_rebuilt != 1 ||
+        case_data.info[case_data.INFO_STATUS] != 32'h0001_0304)
+      fail($sformatf("case %s is not one of six fields whose rebuilds of fields 1 to 3 complete", case_name));
+    note_start(1);
+    stream_done = 0;
+    fork
+      begin
+        source.play(0, words);
+        stream_done = 1;
+      end
+      ring_watch(0);
+      begin
+        // after the start of field 4: field 0 failed for want of field -1, then the overrun and
+        // the refusal
+        wait_word(case_data.field_word(4) + (vblank + 1) * line_total);
+        repeat (200) @(posedge clk_core);
+        csr_read_reg(FIELD_INFO, info);
+        read_status(status);
+        checks++;
+        if (info[7:0] != 4)
+          fail($sformatf("FIELD_INFO 0x%03h after the first line of field 4, expected sequence 4", info[8:0]));
+        else if (status[15:8] != 0)
+          fail($sformatf("STATUS 0x%08h: the rebuild of field 1 ended before field 4 started, so no overrun is reached",
+                         status));
+        else if (status[23:0] != 24'h030002)
+          fail($sformatf("STATUS 0x%08h after the overrun at the start of field 4, expected fields 0, 1 and 2 failed",
+                         status));
+
+        // the rebuild of field 3, launched at the start of field 5, completes and flips TILE
+        wait (stream_done);
+        waited = 0;
+        do begin
+          repeat (1000) @(posedge clk_core);
+          waited += 1000;
+          read_status(status);
+        end while (status[15:8] == 0 && waited < 60000);
+        check_tile(3 - first_rebuilt, 1);
+      end
+    join
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0003_0104, "STATUS after the rebuild of field 3");
+    expect_reg(FIELD_INFO, 32'h1FF, case_data.info[case_data.INFO_FIELD_INFO], "final FIELD_INFO");
     report_search();
   endtask
 
@@ -796,37 +877,59 @@ module ids_lane_tb;
     report_search();
   endtask
 
-  // beats of pixels and lines that the stream did not carry must read 0 in ring buffer number buffer
+  // in ring buffer number buffer, the pixels that a sent line lacks must read 0, and the lines
+  // that the field did not send must keep what the buffer held, which is unwritten memory here
   function automatic void check_missing(input int buffer, input int width, input int lines, input int stream_width,
                                         input int stream_lines);
     logic [35:0] base;
+    logic [127:0] expected;
     int shown;
-    int bad;
-    int total;
-    int first;
+    int bad_pixels;
+    int bad_lines;
+    int pixel_beats;
+    int line_beats;
     base = {ring_base, 20'h0} + 36'(buffer) * 36'h40000;
     shown = 0;
-    bad = 0;
-    total = 0;
+    bad_pixels = 0;
+    bad_lines = 0;
+    pixel_beats = 0;
+    line_beats = 0;
     for (int y = 0; y < lines; y++) begin
-      first = y < stream_lines ? (stream_width + 5) / 6 : 0;
-      for (int beat = first; beat < (width + 5) / 6; beat++) begin
-        total++;
-        if (!compare_beat(base + 36'(320 * y + beat), 16'hFFFF, '0, "missing YC pixels", shown)) bad++;
+      expected = y < stream_lines ? '0 : memory.POISON;
+      for (int beat = y < stream_lines ? (stream_width + 5) / 6 : 0; beat < (width + 5) / 6; beat++) begin
+        if (y < stream_lines) pixel_beats++;
+        else line_beats++;
+        if (!compare_beat(base + 36'(320 * y + beat), 16'hFFFF, expected,
+                          y < stream_lines ? "missing YC pixels" : "YC line not sent", shown)) begin
+          if (y < stream_lines) bad_pixels++;
+          else bad_lines++;
+        end
       end
-      first = y < stream_lines ? stream_width / 8 : 0;
-      for (int beat = first; beat < width / 8; beat++) begin
-        total++;
-        if (!compare_beat(base + 36'h30000 + 36'(240 * (y / 2) + beat), y % 2 == 0 ? 16'h00FF : 16'hFF00, '0,
-                          "missing search pixels", shown)) bad++;
+      for (int beat = y < stream_lines ? stream_width / 8 : 0; beat < width / 8; beat++) begin
+        if (y < stream_lines) pixel_beats++;
+        else line_beats++;
+        if (!compare_beat(base + 36'h30000 + 36'(240 * (y / 2) + beat), y % 2 == 0 ? 16'h00FF : 16'hFF00, expected,
+                          y < stream_lines ? "missing search pixels" : "search line not sent", shown)) begin
+          if (y < stream_lines) bad_pixels++;
+          else bad_lines++;
+        end
       end
     end
     checks++;
-    if (bad > 0) begin
+    if (bad_pixels > 0) begin
       errors++;
-      $display("BENCH FAIL %0d of %0d beats of missing pixels in buffer %0d are not 0", bad, total, buffer);
+      $display("BENCH FAIL %0d of %0d beats of missing pixels in buffer %0d are not 0", bad_pixels, pixel_beats,
+               buffer);
     end else begin
-      $display("missing pixels of buffer %0d read 0 (%0d beats)", buffer, total);
+      $display("missing pixels of buffer %0d read 0 (%0d beats)", buffer, pixel_beats);
+    end
+    checks++;
+    if (bad_lines > 0) begin
+      errors++;
+      $display("BENCH FAIL %0d of %0d beats of lines not sent in buffer %0d were written", bad_lines, line_beats,
+               buffer);
+    end else begin
+      $display("lines not sent in buffer %0d are not written (%0d beats)", buffer, line_beats);
     end
   endfunction
 
@@ -895,6 +998,7 @@ module ids_lane_tb;
     int vblank;
     int width;
     int lines;
+    int field_cycles;
     string run_case_name;
     logic [31:0] status;
     run_case_name = case_name;
@@ -909,24 +1013,49 @@ module ids_lane_tb;
     configure(1);
     line_total = case_data.value(case_data.INFO_LINE_TOTAL);
     vblank = case_data.value(case_data.INFO_VBLANK);
+    field_cycles = int'(real'(case_data.field_word(1)) * vin_ns / core_ns);
 
-    // fields 0 to 2, then the first active line of field 3, whose start counts field 1. The
-    // writer waits for the words of a whole stored line, so the last line of field 2 is only
-    // written once field 3 sends words.
-    source.play(0, case_data.field_word(3) + (vblank + 1) * line_total + 4);
+    // fields 0 to 2 and the first active line of field 3. The writer takes the start of field
+    // f + 1 only once every burst of field f is done, so field f is checked as soon as FIELD_INFO
+    // reads f + 1, long before field f + 4 reuses its buffer.
+    fork
+      source.play(0, case_data.field_word(3) + (vblank + 1) * line_total + 4);
+      for (int f = 0; f < 3; f++) begin
+        wait_field(f + 1, 3 * field_cycles);
+        check_ring(f, f);
+        check_missing(f, width, lines, case_data.value(case_data.INFO_STREAM_WIDTH),
+                      case_data.value(case_data.INFO_STREAM_LINES));
+      end
+    join
+
+    // the lines not sent must still be unwritten at the end, since no later field of the phase
+    // takes these buffers
     repeat (400) @(posedge clk_core);
-    for (int f = 0; f < 3; f++) begin
-      check_ring(f, f);
+    for (int f = 0; f < 3; f++)
       check_missing(f, width, lines, case_data.value(case_data.INFO_STREAM_WIDTH),
                     case_data.value(case_data.INFO_STREAM_LINES));
-    end
     read_status(status);
     checks++;
     if (status[23:0] != 24'h020002)
-      fail($sformatf("STATUS 0x%08h after three short fields, expected two failed and none completed", status));
+      fail($sformatf("STATUS 0x%08h after the start of field 3, expected two failed and none completed", status));
     stored_width = 0;
     stored_lines = 0;
     load_case(run_case_name);
+  endtask
+
+  // polls FIELD_INFO until it shows the given sequence number
+  task automatic wait_field(input int sequence_number, input int limit_cycles);
+    logic [31:0] info;
+    int waited;
+    waited = 0;
+    do begin
+      repeat (50) @(posedge clk_core);
+      waited += 50;
+      csr_read_reg(FIELD_INFO, info);
+    end while (int'(info[7:0]) != sequence_number && waited < limit_cycles);
+    checks++;
+    if (int'(info[7:0]) != sequence_number)
+      fail($sformatf("FIELD_INFO 0x%03h %0d cycles on, expected sequence %0d", info[8:0], waited, sequence_number));
   endtask
 
   // register block: reset values, read back, undefined addresses, reset during a read
@@ -1094,6 +1223,7 @@ module ids_lane_tb;
   task automatic tile_abort_phase();
     int line_total;
     int vblank;
+    int bursts;
     logic [31:0] status;
     reset_both(min_core_reset_ns());
     wait_core_release();
@@ -1109,7 +1239,7 @@ module ids_lane_tb;
     // only the tile writer writes from here on
     while (mwr_valid !== 1'b1) @(posedge clk_core);
     memory.write_ready_pct = 0;
-    memory.zero_strobe_allowed = 1;
+    bursts = memory.zero_strobe_bursts;
     repeat (20) @(posedge clk_core);
     #(core_ns / 4.0);
     rst_vin_n = 0;
@@ -1118,9 +1248,8 @@ module ids_lane_tb;
     rst_vin_n = 1;
     memory.write_ready_pct = 60;
     repeat (400) @(posedge clk_core);
-    memory.zero_strobe_allowed = 0;
     checks++;
-    if (memory.zero_strobe_bursts == 0) fail("no tile burst was completed with a zero strobe after the abort");
+    if (memory.zero_strobe_bursts == bursts) fail("no tile burst was completed with a zero strobe after the abort");
     read_status(status);
     checks++;
     if (status[23:0] != 24'h020002)
@@ -1302,6 +1431,7 @@ module ids_lane_tb;
 
     case (test)
       "workload", "case": test_case();
+      "latency": test_latency();
       "reset_vin": test_reset_vin();
       "reset_core": test_reset_core();
       "flush": test_flush();

@@ -76,17 +76,18 @@ module ids_tb_lane_memory (
   logic [42:0] held_payload;
   bit beat_held;
 
-  // address windows, in beats: a window serves either reads or writes
+  // address windows, in beats: a window serves either reads or writes, and tile windows
+  // take the tile writer's bursts
   logic [35:0] window_first [$];
   logic [35:0] window_last [$];
   bit window_readable [$];
+  bit window_tile [$];
 
   // counts for the traffic figures
   longint read_beats;
   longint write_beats;
 
-  // a burst cut off by an abort is completed with no strobe, which a test allows while it aborts
-  bit zero_strobe_allowed = 0;
+  // tile bursts accepted with no strobe, which the bench holds against STATUS
   int zero_strobe_bursts = 0;
 
   initial begin
@@ -145,16 +146,18 @@ module ids_tb_lane_memory (
   endfunction
 
   function automatic void add_window(input logic [35:0] first, input logic [35:0] last,
-                                     input bit readable);
+                                     input bit readable, input bit tile = 0);
     window_first.push_back(first);
     window_last.push_back(last);
     window_readable.push_back(readable);
+    window_tile.push_back(tile);
   endfunction
 
   function automatic void clear_windows();
     window_first.delete();
     window_last.delete();
     window_readable.delete();
+    window_tile.delete();
   endfunction
 
   function automatic bit inside_window(input logic [35:0] addr, input bit read);
@@ -163,6 +166,13 @@ module ids_tb_lane_memory (
           read == window_readable[index]) return 1;
     end
     return window_first.size() == 0;
+  endfunction
+
+  function automatic bit inside_tile(input logic [35:0] addr);
+    foreach (window_first[index]) begin
+      if (addr >= window_first[index] && addr <= window_last[index] && window_tile[index]) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void clear_traffic();
@@ -244,7 +254,8 @@ module ids_tb_lane_memory (
           if (reserved + int'(mreq_beats) + 1 > RETURN_REGION)
             fail($sformatf("read of %0d beats presented with %0d beats reserved", mreq_beats + 1, reserved));
         end else begin
-          if (mreq_strb == 0 && !zero_strobe_allowed) fail("write request with no strobe");
+          if (mreq_strb == 0 && !inside_tile(mreq_addr))
+            fail($sformatf("write request at beat 0x%0h with no strobe outside the tile buffers", mreq_addr));
           if (!collect_last || collect.size() != int'(mreq_beats) + 1)
             fail($sformatf("write request of %0d beats presented after %0d beats%s", mreq_beats + 1,
                            collect.size(), collect_last ? "" : " without the last"));
@@ -279,7 +290,7 @@ module ids_tb_lane_memory (
         collect.delete();
         collect_last = 0;
         write_beats += burst.beats;
-        if (mreq_strb == 0) zero_strobe_bursts++;
+        if (mreq_strb == 0 && inside_tile(mreq_addr)) zero_strobe_bursts++;
       end
 
       // write beats, held from the first cycle shown to the ready pulse

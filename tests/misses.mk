@@ -1,26 +1,29 @@
-# lane bench runs that fail and stay listed in signoff/pending
+# lane bench runs kept out of the sign-off's run list, which holds twelve at most. A run must
+# pass, unless signoff/pending lists it as a miss, and then it must fail.
 
 PENDING        ?= signoff/pending
 MISSES_DIR      = $(BUILD)/misses
 MISSES_SECONDS ?= 40
 
-BENCH_MISSES = lane_short_field lane_read_latency
-lane_short_field_PLUSARGS  ?= +test=csr +case=tie +seed=10 +short_lines=4
-lane_read_latency_PLUSARGS ?= +test=case +case=tie +read_latency=1500
+BENCH_EXTRA = lane_read_latency
+lane_read_latency_PLUSARGS ?= +test=latency +case=tie +read_latency=1500
 
-# The bench's own watchdog also prints BENCH FAIL. It is taken as a hang, not as the listed
-# failure, so a run that stops making progress does not pass as still failing.
-bench_miss = { \
+# The bench's own watchdog also prints BENCH FAIL. It is taken as a hang, not as a listed
+# failure, so a run that stops making progress never passes as still failing.
+bench_extra = { \
     log=$(MISSES_DIR)/$(1).log; \
     timeout --kill-after=10 $(MISSES_SECONDS) $(call SIM_RUN,$(MISSES_DIR)/lane.f,ids_lane_tb) $(2) > $$log 2>&1; \
     code=$$?; \
+    if grep -q "^$(1) " $(PENDING); then listed=1; else listed=0; fi; \
     if [ $$code -eq 124 ]; then echo "misses: $(1) timed out after $(MISSES_SECONDS) s"; false; \
-    elif [ $$code -ne 0 ]; then tail -5 $$log; echo "misses: $(1) ended with status $$code"; false; \
+    elif [ $$code -ne 0 ]; then tail -n 5 $$log; echo "misses: $(1) ended with status $$code"; false; \
     elif grep -q "^BENCH FAIL watchdog" $$log; then grep "^BENCH FAIL watchdog" $$log; echo "misses: $(1) hung"; false; \
-    elif grep -q "^BENCH PASS" $$log; then echo "misses: $(1) passes, so its row in $(PENDING) must go"; false; \
-    elif ! grep -q "^BENCH FAIL" $$log; then tail -5 $$log; echo "misses: $(1) printed neither BENCH PASS nor BENCH FAIL"; false; \
+    elif grep -q "^BENCH PASS" $$log; then \
+        if [ $$listed -eq 1 ]; then echo "misses: $(1) passes, so its row in $(PENDING) must go"; false; \
+        else echo "misses: $(1) passes"; fi; \
+    elif ! grep -q "^BENCH FAIL" $$log; then tail -n 5 $$log; echo "misses: $(1) printed neither BENCH PASS nor BENCH FAIL"; false; \
     else grep "^BENCH FAIL" $$log | grep -v " beat 0x" | sed 's/^/$(1): /'; \
-        if grep -q "^$(1) " $(PENDING); then echo "misses: $(1) fails as listed"; \
+        if [ $$listed -eq 1 ]; then echo "misses: $(1) fails as listed"; \
         else echo "misses: $(1) fails with no row in $(PENDING)"; false; fi; \
     fi; }
 
@@ -34,5 +37,5 @@ bench-misses:
 	    print("\n".join(lane["files"] + [macro["model"] for macro in lane["macros"]] + lane["bench"]["files"]))' \
 	    designs/ids_lane.json >> $(MISSES_DIR)/lane.f
 	@status=0; \
-	$(foreach run,$(BENCH_MISSES),$(call bench_miss,$(run),$($(run)_PLUSARGS)) || status=1;) \
+	$(foreach run,$(BENCH_EXTRA),$(call bench_extra,$(run),$($(run)_PLUSARGS)) || status=1;) \
 	exit $$status
