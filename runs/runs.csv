@@ -60,3 +60,9 @@ lane-route-13,ids_lane,detailed route,20.5,0.0,6.2,0,0,24819,"a buffer at the pi
 lane-signoff-5,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-13 (build/f): SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW; runs/signoff.csv recorded"
 top-route-15,ids_top,detailed route,1.8,0.0,5.8,0,0,301393,"lane-route-13's views; routed repair with 5 ps setup and hold margins; sign-off's electrical passes, setup +1.6 ps, shift hold at FF -6.5 ps on 15 APB and AXI inputs; the top of top-signoff-1"
 top-signoff-1,ids_top,sign-off,1.6,,-6.5,,not run,7153,"on top-route-15 (build/g): a whole run stopped by the memory limit after corners, then the other groups by --only; all pass but ir (10.6%) and shift hold at FF; drc and lvs not finished"
+lane-route-14,ids_lane,detailed route,24.9,0.0,6.3,0,0,24889,"zero-line writer of runs/lane-short-field-1.patch; sign-off's size check fails at 102,730 cells against 102,000 (build/signoff/lane_layout1); see lane-short-field-1.rst"
+top-route-16,ids_top,detailed route,0.5,0.0,-0.8,0,0,301538,"lane-route-14's views; centre straps over the buffer macros, delay cells let in for hold, shift hold margins of 10 ps on the APB and AXI inputs; hold buffers 4.32%, SLVT 32.40%; drop 6.15% VDD, 5.42% VSS at the strip's centre (top_ir1); see top-route-16.rst"
+top-route-16a,ids_top,detailed route,3.2,0.0,6.0,0,0,301254,"top-route-16 without the buffer macros' straps (build/ids_topA): hold buffers 4.26%, SLVT 27.07%"
+top-route-16b,ids_top,detailed route,2.5,0.0,6.9,0,0,301779,"top-route-16 without the delay cells (build/ids_topB): hold buffers 7.97%, SLVT 29.09%"
+lane-route-15,ids_lane,detailed route,20.5,0.0,6.2,0,0,24819,"writer of commit c07835e again, the figures of lane-route-13; the lane of lane-signoff-6 and top-route-17"
+top-route-17,ids_top,detailed route,-0.1,-0.3,5.3,0,0,301184,"lane-route-15's views; top-route-16's changes and M5 straps every 2.7 um and M6 every 10.8 um; hold buffers 4.42%, SLVT 26.85%, utilization 62.6%; no router markers"

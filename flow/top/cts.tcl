@@ -204,7 +204,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -skip_pin_swap
+# Hold at the video inputs takes each lane's vin insertion, since the top times the lane by its view
+# and its own tree reaches no vin register. The delay cells give twice the delay of a BUFx2 for
+# 1.4 times its area, so they are let in for hold alone.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -21,7 +21,9 @@ global_route -start_incremental
 repair_design_and_scan_enable
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route_counted -end_incremental
 

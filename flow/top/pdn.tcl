@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.0
@@ -28,8 +28,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ids_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# buffer macros: M4 supply bars reached from the M5 straps above
+# Buffer macros: the drop analysis feeds each macro at its centre, and its M4 bars have 5 ohm
+# per um, so with one M5 strap of the strip's 10.8 um pitch beside it the buffers dropped 10.6%
+# (top-signoff-1). As in the lane, VDD and VSS pairs stand over the centre and every 1.35 um.
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+set offset [expr {fmod($buffer_strap_centre - $buffer_strap_width - 0.036, $buffer_strap_pitch)}]
+add_pdn_stripe -grid buffers -layer M5 -width $buffer_strap_width -spacing 0.072 -pitch $buffer_strap_pitch -offset $offset
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen

@@ -16,10 +16,17 @@ set east_pin_span {20.0 240.0}
 
 # power grid
 set strap_pitch 10.8
-set m5_strap_offset 7.4
-set m6_strap_pitch 21.6
+# M5 and M6 straps four and two times as close as the M7 ones: with M5 every 10.8 um the strip's
+# cells dropped 6.2% at its centre (top_ir1), most of it along the 0.018 um rails between stacks
+set m5_strap_pitch 2.7
+set m5_strap_offset 2.0
+set m6_strap_pitch 10.8
 set m6_strap_offset 6.0
 set mesh_pitch 21.6
+# straps over the buffer macros, measured from the macro edge
+set buffer_strap_centre 4.18
+set buffer_strap_pitch 1.35
+set buffer_strap_width 0.408
 
 # placement
 set place_density 0.65
@@ -45,6 +52,7 @@ set strip_delay_cell BUFx2_ASAP7_75t_R
 set strip_delay_step 20.0
 set strip_delay_limit 16
 set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set routed_hold_margin 5
 set routed_setup_margin 5
 
@@ -53,7 +61,12 @@ set scan_enable_slew_margin 20
 # every port but the scan controls and the clocks, which have trees of their own; pclk meets
 # its mux far from the east edge
 set buffered_ports {pclk rst_* vin*_data* axi_* apb_* scan_in* scan_out*}
-set shift_input_hold_margin {scan_in* 50}
+# The APB and AXI inputs missed shift hold at FF by up to 6.5 ps at sign-off (top-signoff-1)
+set shift_input_hold_margin {
+    scan_in* 50
+    {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 10
+    {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid} 10
+}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set area_per_period 20
 
