@@ -106,9 +106,9 @@ Serious findings
      - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6.
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - Run: measure-flat on top-route-15 and lane-route-13, SS func:
-       clk_core insertion 691.9 ps against 650 (listed), skew 23.0 ps in a
-       lane and 55.8 ps over the block.
+     - Run: measure-flat on top-route-17 and lane-route-15, SS func:
+       clk_core insertion 672.1 ps against 650 (listed), skew 23.0 ps in a
+       lane and 43.5 ps over the block; TT and FF pass (542.7 and 477.1 ps).
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -116,10 +116,15 @@ Serious findings
        the lane has no test clock port.
      - Flat shift-mode hold across the lane boundary at FF and the
        hold-buffer report by cause (first full pass).
-     - Run: measure-top on top-route-15, hold buffers 7.72% (lane
-       boundary 1.37%, scan crossings 0.24%; listed). The flat shift
-       sessions on these layouts were stopped by the memory limit and
-       are not yet rerun.
+     - Run: measure-top on top-route-17, hold buffers 4.42% (lane
+       boundary 0.30%, scan crossings 0.48%). measure-flat on top-route-17
+       and lane-route-15: hold between registers passes in every shift
+       session (+15.8 ps at SS), but the top's scan inputs miss hold by up
+       to 125.5 ps at SS, 44.4 at TT and 38.4 at FF into the first flop of
+       lane chains that start in the vin domain, whose shift clock comes
+       through the lane's vin mux about 200 ps after the top's registers
+       (listed). Sign-off of the top times the lane by its functional view
+       and does not see these paths.
 
 Minor findings
 --------------

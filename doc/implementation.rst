@@ -126,9 +126,10 @@ lane         M5     straps 0.408 um, 1.35 um, M4 bars of the vector SRAMs and
                     a pair over the centre    the input FIFO's register file
 lane         M6     straps 0.288 um, 2.7 um   M5; these are the supply pins
 top          M1, M2 rails, 0.018 um           every row
-top          M5     straps 0.12 um, 10.8 um   rails in the strip, buffer
-                                              macros' M4 bars
-top          M6     straps 0.288 um, 21.6 um  M5 in the strip
+top          M5     straps 0.12 um, 2.7 um    rails in the strip
+top          M5     straps 0.408 um, 1.35 um, M4 bars of the buffer macros
+                    a pair over the centre
+top          M6     straps 0.288 um, 10.8 um  M5 in the strip
 top          M7     straps 0.544 um, 10.8 um  M6, lane M6 pins
 top          M8     mesh 1.6 um, 21.6 um      M7
 top          M9     mesh 1.6 um, 21.6 um      M8, bumps
@@ -142,6 +143,13 @@ therefore get wide M5 straps with a VDD and VSS pair over their centre. The
 cells' current runs along the M2 rails (about 46 ohm per um) to the nearest
 via stack, which stands under an M5 strap, so the M5 straps stand every
 1.35 um. The grid's steps and their drops are in ``runs/lane-ir-1.rst``.
+
+The top holds 2.5%. With its M5 straps 10.8 um apart and one of them beside
+each buffer macro, the buffers dropped 10.6% (run ``top-signoff-1``). With
+the lane's pair over each buffer's centre the worst drop moved to the cells
+at the centre of the strip, 6.15% (run ``top-route-16``), most of it again
+along the rails between stacks, so the strip's M5 straps stand every 2.7 um
+and its M6 straps every 10.8 um.
 
 The top's mesh is fed at bumps: a 16 um pad of each rail every 43.2 um
 along every other M9 strap, VDD and VSS staggered, about 40 um apart over
