@@ -192,7 +192,7 @@ $(TOP_DIR)/ids_top_%.lib: $(TOP_DIR)/detail_route.odb flow/views.tcl
 	@echo "layout: $@"; VIEW_CORNER=$* $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/view_$*,flow/views.tcl,) > /dev/null || { tail -5 $(TOP_DIR)/view_$*.log; exit 1; }
 
 $(TOP_DIR)/ids_top.gds: $(TOP_DIR)/detail_route.odb $(LANE_DIR)/ids_lane.gds flow/stream.py
-	@echo "stream: $@"; PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(CELL_LEFS) $(TOP_LEFS)" GDS_FILES="$(CELL_GDS) $(LANE_DIR)/ids_lane.gds" GDS_ALLOW_EMPTY='fake.*' \
+	@echo "stream: $@"; PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(CELL_LEFS) $(TOP_LEFS)" GDS_FILES="$(CELL_GDS)" BLOCK_GDS_FILES="$(LANE_DIR)/ids_lane.gds" GDS_ALLOW_EMPTY='fake.*' \
 	    klayout -zz -r flow/stream.py -rd def_file=$(TOP_DIR)/detail_route.def -rd top=ids_top -rd out_file=$@ > $(TOP_DIR)/stream.log 2>&1 || { tail -5 $(TOP_DIR)/stream.log; exit 1; }
 
 # hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints

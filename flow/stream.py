@@ -29,6 +29,20 @@ for cell in layout.each_cell():
 for name in os.environ["GDS_FILES"].split():
     layout.read(name)
 
+# A hardened block's GDS replaces its cell and the cells of the same name below it. Added to
+# them, as a plain read does, it drew every cell and via of the block twice. The block's vias
+# can share a name with the top's and differ in their enclosures, so the top's own vias are
+# renamed first and keep their shapes.
+block_files = os.environ.get("BLOCK_GDS_FILES", "").split()
+if block_files:
+    for cell in layout.each_cell():
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{top}_{cell.name}"
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for name in block_files:
+    layout.read(name, block_options)
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(design)
