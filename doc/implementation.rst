@@ -370,37 +370,37 @@ Results
 
 Timing is read at the slow corner for setup and at the worst of every
 corner and both modes for hold, with scan flops, clock gates, derates and
-uncertainty. Placement uses ideal clocks; the later stages propagate them.
-The routed lane's figures come from its extracted wires. The top's come
-from its global routes, since the extraction refused its routed layout.
+uncertainty, from the flow's own reports. Placement uses ideal clocks; the
+later stages propagate them, and the routed stage reads the extracted
+wires. The sign-off's figures are in ``runs/runs.csv`` beside these.
 
 =========== ============== ========== ========== ========== ========== ======== ============
 Level       Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router   Run
                                                                        markers
 =========== ============== ========== ========== ========== ========== ======== ============
-ids_lane    placement      -9.0       -9.0       -6.9       ~          ~        lane-route-7
-ids_lane    clock tree     -34.2      -99.2      6.1        ~          ~        lane-route-7
-ids_lane    global route   -8.6       -18.5      6.6        0          ~        lane-route-7
-ids_lane    detailed route 2.3        0.0        5.4        0          0        lane-route-7
-ids_top     placement      -98.2      -1,950.9   -6.6       ~          ~        top-route-3
-ids_top     clock tree     -39.8      -825.6     1.6        ~          ~        top-route-3
-ids_top     global route   -92.7      -6,830.7   6.0        0          ~        top-route-3
-ids_top     detailed route not read   not read   not read   0          12,060   top-route-3
+ids_lane    placement      -22.9      -135.2     -7.3       ~          ~        lane-route-15
+ids_lane    clock tree     2.9        0.0        6.1        ~          ~        lane-route-15
+ids_lane    global route   12.2       0.0        6.1        0          ~        lane-route-15
+ids_lane    detailed route 20.5       0.0        6.2        0          0        lane-route-15
+ids_top     placement      18.5       0.0        18.0       ~          ~        top-route-17
+ids_top     clock tree     1.6        0.0        6.0        ~          ~        top-route-17
+ids_top     global route   6.1        0.0        3.9        0          ~        top-route-17
+ids_top     detailed route -0.1       -0.3       5.3        0          0        top-route-17
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes, and
-its clock budgets. Hold buffers are 0.83% of its standard-cell area and SLVT
-cells 15.4% of its cells. It has 111,991 cells and 24,726 um2 of cells and
-macros, 70% of the core.
+its clock budgets, and signs off (run ``lane-signoff-6``). Hold buffers are
+1.03% of its standard-cell area and SLVT cells 17.18% of its cells
+(``make measure-lane``). It has 111,982 cells, and its cells and macros fill
+69.8% of the core.
 
-The top does not route clean. Its markers lie in the strip just above the
-lanes, where every lane's 580 strip-facing pins turn onto M4 and M2, and
-around the buffer macros (run record ``top-route-1``). Setup misses by 93 ps
-at global route, on the arbiter's slot registers fed from lane requests
-across half the die, the AXI write data and the csr answer. Hold buffers
-take 9.8% of its standard-cell area, against the specification's 7%; SLVT
-cells are 23.4% of its cells. The top used the lane views of run
-``lane-route-7``.
+The top routes with no markers. The sign-off reads setup at SS 20.0 ps short
+at three ends (run ``top-signoff-2``): lane 7's ``mwr_valid``, whose pin
+drives 37.9 fF of wire to a chain of repeaters across the strip to the write
+bus, and two scan inputs, whose bound of one clk_core period in func also
+carries the shift hold margin's buffers. Hold buffers take 4.42% of its
+standard-cell area and SLVT cells 26.85% of its cells (``make
+measure-top``). The top used the lane views of run ``lane-route-15``.
 
 .. image:: top_layout.png
    :width: 100%

@@ -66,3 +66,8 @@ top-route-16a,ids_top,detailed route,3.2,0.0,6.0,0,0,301254,"top-route-16 withou
 top-route-16b,ids_top,detailed route,2.5,0.0,6.9,0,0,301779,"top-route-16 without the delay cells (build/ids_topB): hold buffers 7.97%, SLVT 29.09%"
 lane-route-15,ids_lane,detailed route,20.5,0.0,6.2,0,0,24819,"writer of commit c07835e again, the figures of lane-route-13; the lane of lane-signoff-6 and top-route-17"
 top-route-17,ids_top,detailed route,-0.1,-0.3,5.3,0,0,301184,"lane-route-15's views; top-route-16's changes and M5 straps every 2.7 um and M6 every 10.8 um; hold buffers 4.42%, SLVT 26.85%, utilization 62.6%; no router markers"
+lane-signoff-6,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15: SIGNOFF PASS, 29 checks; drop 0.478%, power 162.0 mW, mutants 26/30 and 19/20, coverage 98.40% and 97.14%; excerpt doc/signoff/ids_lane.txt"
+top-lvs-3,ids_top,sign-off,,,,,,,"signoff run --only lvs on top-route-17's DEF with the GDS of the mended merge (flow/stream.py): lvs passes, 7 of 7; the merge of top-signoff-2 drew the lane's 31.6 million shapes twice (59.0 million), and a first mend (top-lvs-2) lost 1,056 via enclosures on M4 at the buffer macros"
+top-signoff-2,ids_top,sign-off,-20.0,-35.6,1.6,,2372,6943,"whole run on top-route-17: 24 pass; setup at SS -20.0 ps at 3 ends, drop 4.57%, drc 2,372 markers inside the lanes, lvs on the double-drawn lane merge, levels run before lane-signoff-6 ended, record not written; see top-signoff-2.rst"
+top-levels-1,ids_top,sign-off,,,,,,,"signoff run --only levels after lane-signoff-6: passes"
+top-power-2,ids_top,sign-off,,,,,,,"signoff run --only power after lane-signoff-6: 1,424.3 mW with the lanes' own runs"
