@@ -80,10 +80,13 @@ Serious findings
      - A lockup latch at every change of domain in a chain.
      - Shift-mode hold at SS, TT and FF in the sign-off run of both levels,
        and the scan shift simulation (first full pass).
-     - Run: lane-signoff-5 passes hold in shift at SS, TT and FF
-       (+6.2 ps worst over all modes); top-signoff-1 misses shift hold at
-       FF by 6.5 ps at 15 ends, on APB and AXI inputs and one crossing, none
-       in a chain's lockup (listed). make scan flushes all 72 chains.
+     - Run: lane-signoff-6 passes hold in shift at SS, TT and FF
+       (+6.2 ps worst over all modes); top-signoff-2 passes it too (+1.6 ps
+       at FF), where top-signoff-1 missed by 6.5 ps on APB and AXI inputs.
+       make scan flushes all 72 chains on lane-route-15 and top-route-17.
+       Flat shift timing (measure-flat) finds the top's scan inputs short
+       of hold into lane chains that start in the vin domain (listed under
+       DR-10).
    * - DR-7
      - A field start between writes of tile width and stride writes lines
        past the tile buffer.
