@@ -250,8 +250,10 @@ Second review
        while it is high (specification, "Design rules").
      - Sign-off crossings check (the raw reset reaches only synchronizer
        chains) and the reset sweeps of both benches.
-     - Run in part: the reset sweeps of both benches pass. The crossings
-       check of sign-off needs the final netlist.
+     - Run: the reset sweeps of both benches pass, and sign-off's
+       crossings check passes on the final netlists (lane-signoff-6:
+       reset/rst_vin_n and reset/rst_core_n; top-signoff-2: reset/rst_core_n,
+       reset/rst_fab_n and reset/rst_apb_n).
    * - DR-24
      - A field cut by rst_vin_n spoils the three rebuilds it serves, but
        only the field in progress is marked failed.

@@ -566,14 +566,13 @@ Results
 The lane's results are those of the bench check of the whole sign-off run
 ``lane-signoff-6``. Every run passes, and every run that prints it gives
 ``FIGURE search_cycles 556``. The twelve runs took 46 s of simulation
-together, over the 40 s that ``design.json`` gives, and the check notes it.
-Earlier passes of the same list before the short-field and zero-strobe
-changes took 28.9 s at a load of about 8 on 15 processors and 41.5 to
-42.6 s at loads of 17 to 24, with single runs varying by up to 30% from one
-pass to the next. The present bench adds polls and a second look at three
-buffers to the ``csr`` run and a STATUS read after each tile burst with
-strobe 00, and ``lane-signoff-6`` ran beside a layout run of the top, so
-whether the list stays within 40 s needs a pass on a quieter machine.
+together in that run, over the 40 s that ``design.json`` gives, and the check
+noted it; ``lane-signoff-6`` ran beside a layout run of the top. The same
+list run alone by ``signoff run signoff/ids_lane.toml --only bench -j 4``
+(``lane-bench-1``, beside one layout run of the top at eight threads) passed
+every run in 37.6 s of simulation together, the sum of the walltimes that
+the simulator prints, and the check gave no note. Single runs vary by up to
+30% from one pass to the next with the machine's load.
 
 The top's results are those of the bench check ``signoff run
 signoff/ids_top.toml --only lock,design,bench --out

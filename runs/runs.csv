@@ -71,3 +71,4 @@ top-lvs-3,ids_top,sign-off,,,,,,,"signoff run --only lvs on top-route-17's DEF w
 top-signoff-2,ids_top,sign-off,-20.0,-35.6,1.6,,2372,6943,"whole run on top-route-17: 24 pass; setup at SS -20.0 ps at 3 ends, drop 4.57%, drc 2,372 markers inside the lanes, lvs on the double-drawn lane merge, levels run before lane-signoff-6 ended, record not written; see top-signoff-2.rst"
 top-levels-1,ids_top,sign-off,,,,,,,"signoff run --only levels after lane-signoff-6: passes"
 top-power-2,ids_top,sign-off,,,,,,,"signoff run --only power after lane-signoff-6: 1,424.3 mW with the lanes' own runs"
+lane-bench-1,ids_lane,bench,,,,,,,"signoff run --only bench -j 4 (build/signoff/lane_bench_q) on the frozen RTL beside one top layout run: 16 of 16 items pass, the twelve runs took 37.6 s of simulation together (sum of the simulator walltimes), no time note"
