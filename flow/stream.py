@@ -64,5 +64,9 @@ for cell in merged.each_cell():
 
 if errors:
     sys.exit(f"stream: {errors} errors, {out_file} not written")
-merged.write(out_file)
+# No timestamps, so that the same layout always gives the same file: sign-off finds a block's
+# earlier run by its GDS file, which a new date would part from it.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
