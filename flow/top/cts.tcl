@@ -78,6 +78,7 @@ set trunk_count 0
 set trunk_nets {}
 set mux_x [expr {$side_margin / 2}]
 place_inst -name u_core_clock_mux.u_mux -location [list $mux_x $trunk_y] -status PLACED
+replace_cell u_core_clock_mux.u_mux $core_mux_cell
 set centre [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
 # a repeater right at the mux, whose and-or gate is too weak for the first stretch of wire
 set mux_net [trunk_buffer [expr {$mux_x + 1.0}] $trunk_y $core_net]
@@ -136,8 +137,8 @@ set scan_mux_net [trunk_run [list $east_x $scan_trunk_y] [list [expr {$mux_x + 1
 
 [lindex $mux_scan_pins 0] connect $scan_mux_net
 
-# trunk wires on M6 at double width and spacing, the channel branch on M7
-create_ndr -name trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# trunk wires on M6 at a multiple of the width and spacing, the channel branch on M7
+create_ndr -name trunk -width "M6:M7 *$trunk_ndr_width" -spacing "M6:M7 *$trunk_ndr_spacing"
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
     set_net_routing -layers M6-M7 [get_nets [$net getName]]
@@ -174,7 +175,10 @@ set strip_arrival [mean_clock_arrival clk_core ss]
 puts "mean arrival at ss: lane registers [format %.1f $lane_arrival] ps, strip registers [format %.1f $strip_arrival] ps"
 lassign [[$block findInst trunk_$core_trunk_count] getLocation] x y
 set stages 0
-while {$strip_arrival + $strip_delay_step / 2 < $lane_arrival && $stages < $strip_delay_limit} {
+# A buffer goes in only while the strip stays at or below the lanes' mean: routed, the strip
+# came 18 ps later against the lanes than this estimate, and with the strip 10 ps over the mean
+# here its registers set the block's latest clock arrival (700.4 ps at SS, top-route-18).
+while {$strip_arrival + $strip_delay_step <= $lane_arrival && $stages < $strip_delay_limit} {
     set loads [lmap iterm [$strip_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

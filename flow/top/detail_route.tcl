@@ -27,6 +27,77 @@ extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/detail_route.spef
 read_spef $::env(RESULTS_DIR)/detail_route.spef
 
+# Threshold voltage by slack: the routed repair aims at its setup margin and takes SLVT cells
+# freely, which left 29.56% of the top's cells in SLVT (top-route-20) against the limit of 28%.
+# SLVT cells whose every output keeps ample setup slack become LVT, in batches from the most
+# slack down, each batch kept only if the worst setup slack stays above the margin. The flavours
+# share their footprints and pins, so the wires stand as routed.
+proc slvt_share {} {
+    set logic 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        incr logic
+        if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    }
+    return [expr {100.0 * $slvt / $logic}]
+}
+
+# slacks in ps, whichever unit the timer gives
+proc slack_ps {value} {
+    return [expr {abs($value) < 1e-6 ? $value * 1e12 : $value}]
+}
+
+proc recover_slvt {share_goal slack_floor setup_margin batch} {
+    set db [ord::get_db]
+    # a batch may not take the worst setup slack below the margin, or below where it stands
+    set setup_floor [expr {min($setup_margin, [slack_ps [sta::worst_slack_cmd max]]) - 0.5}]
+    set taken_back 0
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(trunk_|clkbuf|clkload|strip_delay|sram_clock|u_.*_clock_mux)} [$inst getName]]} continue
+        set lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+        if {[$db findMaster $lvt] eq "NULL"} continue
+        set worst 1e30
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set worst 1e30; break }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF"} continue
+            set slack [slack_ps $slack]
+            if {$slack < $worst} { set worst $slack }
+        }
+        # cells with no timed output, the clock network's among them, stay as they are
+        if {$worst < 1e29 && $worst >= $slack_floor} { lappend candidates [list $worst [$inst getName] $master $lvt] }
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    puts [format "SLVT share %.2f%%, %d SLVT cells with %.0f ps of setup slack or more" [slvt_share] [llength $candidates] $slack_floor]
+    set swapped 0
+    while {[llength $candidates] && [slvt_share] > $share_goal && $taken_back < 12} {
+        set group [lrange $candidates 0 [expr {$batch - 1}]]
+        set candidates [lrange $candidates $batch end]
+        foreach entry $group { replace_cell [lindex $entry 1] [lindex $entry 3] }
+        set worst [slack_ps [sta::worst_slack_cmd max]]
+        if {$worst < $setup_floor} {
+            foreach entry $group { replace_cell [lindex $entry 1] [lindex $entry 2] }
+            puts [format "batch of %d taken back: worst setup slack %.1f ps" [llength $group] $worst]
+            incr taken_back
+            set batch [expr {max(1, $batch / 4)}]
+            continue
+        }
+        incr swapped [llength $group]
+    }
+    puts [format "SLVT to LVT: %d cells; SLVT share %.2f%%, worst setup slack %.1f ps" $swapped [slvt_share] \
+        [slack_ps [sta::worst_slack_cmd max]]]
+}
+# down to 26.5% of the cells (limit 28%), on cells with 40 ps of setup slack, 400 at a time
+recover_slvt 26.5 40 $routed_setup_margin 400
+
 report_stage detail_route
 report_clocks detail_route
 save_stage detail_route

@@ -13,8 +13,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

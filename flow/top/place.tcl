@@ -22,12 +22,78 @@ foreach inst [$block getInsts] {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Each strip-facing lane output drives one buffer just above the pin band, so that the lane's
+# view is read at a small load. Left to placement, lane 7's mwr_valid pin drove 37.9 fF of wire
+# to its first repeater and missed setup by 20.0 ps at sign-off, where the flow read -0.1 ps
+# (top-signoff-2).
+proc buffer_lane_outputs {pattern cell band} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ids_lane"} continue
+        set lane_top [[$inst getBBox] yMax]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp $pattern $pin]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {double($lane_top) / $dbu + $band + 0.5}]
+            set safe [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_$pin" _]
+            set sta_net [get_nets -of_objects [get_pins "[$inst getName]/$pin"]]
+            insert_buffer -net [get_full_name $sta_net] -buffer_cell $cell -buffer_name ${safe}_out \
+                -net_name ${safe}_out -location [list $x $y]
+            incr count
+        }
+    }
+    puts "lane outputs: $count buffers at the pins"
+}
+
+# Chains 1 to 4 of each lane start at registers of its video domain, which in shift take the
+# test clock through the lane's vin mux. The lane's view is written in func and times those scan
+# inputs against vin_clk, which shift holds low, so neither the flow nor sign-off sees their hold
+# at the top; flat timing across the levels missed it by 125.5 ps (top-route-17) and 53.1 ps
+# (top-route-18) at SS, and by 43.2 ps at FF, with nothing but the port buffer between the pin
+# of the top and that of the lane. A fixed chain of delay cells stands at each such lane pin,
+# and make measure-flat is the check that it suffices.
+proc delay_lane_scan_inputs {chains cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    unset_dont_use $cells
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ids_lane"} continue
+        regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        foreach chain $chains {
+            set pin [get_pins "[$inst getName]/scan_in\[$chain\]"]
+            set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {[$box yMin] / double($dbu) - 1.0}]
+            set stage 0
+            foreach cell $cells {
+                # the tool appends a number to the names given, so the cell is taken as returned
+                set delay [insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name lane${lane}_scan${chain}_delay[incr stage] -net_name lane${lane}_scan${chain}_delay$stage]
+                set_dont_touch $delay
+                incr count
+            }
+        }
+    }
+    set_dont_use $cells
+    puts "lane scan inputs: $count delay cells"
+}
+
 # scan chains by location, before repair buffers the new nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design_and_scan_enable
 buffer_port_nets $buffered_ports $port_buffer_cell
+buffer_lane_outputs $lane_output_pattern $port_buffer_cell $lane_pin_band
+delay_lane_scan_inputs $lane_video_chains $lane_scan_delay_cells
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,13 @@ set m5_strap_pitch 2.7
 set m5_strap_offset 2.0
 set m6_strap_pitch 10.8
 set m6_strap_offset 6.0
-set mesh_pitch 21.6
+# M8 and M9 straps of 2 um, the deck's widest, a VDD and VSS pair every 7.2 um: with pairs of
+# 1.6 um every 21.6 um the drop reached 4.57% (top-signoff-2) in a bowl over the strip's centre,
+# about 30 mV from bumps 43 um apart, most of it spreading along the thin top straps (0.4 ohm a
+# square); these carry 3.75 times as much metal each way
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 7.2
 # straps over the buffer macros, measured from the macro edge
 set buffer_strap_centre 4.18
 set buffer_strap_pitch 1.35
@@ -36,12 +42,19 @@ set lane_pin_band 4.0
 # clock trunk: SLVT repeaters along the south margin, about 140 um apart
 set timing_corners {ss tt ff}
 set trunk_cell BUFx12f_ASAP7_75t_SL
+# the clk_core mux in SLVT: its and-or gate took 48 ps at SS in RVT (top-route-18, flat)
+set core_mux_cell AO22x2_ASAP7_75t_SL
 set trunk_spacing 140.0
 set trunk_y 4.0
 set scan_trunk_y 2.0
 set strip_tap_gap 3.0
 # slew at the lane pins, at which the lane view's clock latency is read
 set trunk_slew 30.0
+# trunk wires four times the minimum width at twice the spacing: at twice the width the lane
+# registers' latest clock came at 672.1 ps at SS (make measure-flat on top-route-17), 1,245 um
+# of trunk from the mux, against 650
+set trunk_ndr_width 4
+set trunk_ndr_spacing 2
 
 # clock trees and hold
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -54,7 +67,8 @@ set strip_delay_limit 16
 set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set routed_hold_margin 5
-set routed_setup_margin 5
+# sign-off read setup 6 ps below the flow's extraction at one end (top-route-18)
+set routed_setup_margin 10
 
 # repairs
 set scan_enable_slew_margin 20
@@ -62,12 +76,25 @@ set scan_enable_slew_margin 20
 # its mux far from the east edge
 set buffered_ports {pclk rst_* vin*_data* axi_* apb_* scan_in* scan_out*}
 # The APB and AXI inputs missed shift hold at FF by up to 6.5 ps at sign-off (top-signoff-1)
-set shift_input_hold_margin {
-    scan_in* 50
-    {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 10
-    {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid} 10
-}
+set lane_scan_inputs {}
+for {set chain 0} {$chain < 64} {incr chain} { lappend lane_scan_inputs "scan_in\[$chain\]" }
+set top_scan_inputs {}
+for {set chain 64} {$chain < 72} {incr chain} { lappend top_scan_inputs "scan_in\[$chain\]" }
+# The top's own chains 64 to 71 keep 20 ps: in func they are bound by one clk_core period from
+# the east pins, which scan_in[67] and scan_in[66] missed by 9.6 and 5.9 ps with 50 ps of hold
+# buffers (top-signoff-2)
+set shift_input_hold_margin [list \
+    $lane_scan_inputs 50 \
+    $top_scan_inputs 20 \
+    {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 10 \
+    {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid} 10 \
+]
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+# delay cells ahead of the lane pins of the chains that start in the lane's video domain
+set lane_video_chains {1 2 3 4}
+set lane_scan_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# lane outputs into the strip, each buffered at its pin
+set lane_output_pattern {^(mreq_|mret_|mwr_|csr_r)}
 set area_per_period 20
 
 # routing
