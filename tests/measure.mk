@@ -96,7 +96,7 @@ define expect_failure
 	fi
 endef
 
-SELFTEST_CASES = hold hold-empty mix mix-empty flat-lanes flat-parasitics
+SELFTEST_CASES = hold hold-empty mix mix-empty flat-lanes flat-parasitics drc-macros
 .PHONY: $(SELFTEST_CASES:%=measure-selftest-%)
 
 measure-selftest: $(SELFTEST_CASES:%=measure-selftest-%)
@@ -133,3 +133,19 @@ measure-selftest-flat-parasitics:
 	python3 tests/measure/bad_inputs.py scale-spef $(LANE_DIR)/$(MEASURE_LANE_STAGE).spef $(SELFTEST_DIR)/heavy_lane.spef --factor 4
 	$(call expect_failure,flat-parasitics,$(FLAT_ENV) FLAT_LANE_SPEF=$(SELFTEST_DIR)/heavy_lane.spef FLAT_CORNER=ss FLAT_MODE=func \
 	    FLAT_REPORT=$(SELFTEST_DIR)/flat-parasitics.rpt $(FLAT_RUN),FLAT FAIL clk_core skew over the block)
+
+# The top's drc markers against the kit's SRAM footprints inside the lanes, the stand-in for
+# ids_top:drc in signoff/pending (see scripts/drc_kit_macros.py). It reads the top's last
+# sign-off run in $(DRC_RUN).
+DRC_RUN ?= $(BUILD)/signoff/ids_top
+DRC_LEFS = $(LANE_LEFS) $(LANE_DIR)/ids_lane.lef
+.PHONY: measure-drc-macros
+measure-drc-macros:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/drc_kit_macros.py $(DRC_RUN)/report.json $(DRC_RUN)/drc/violations.txt $(MEASURE_TOP_DEF) $(MEASURE_LANE_DEF) \
+	    --lef $(DRC_LEFS) --report $(MEASURE_DIR)/drc_macros.rpt
+
+# one marker inside lane 0's input FIFO macro and one in the strip, under a failing rule
+measure-selftest-drc-macros:
+	$(call expect_failure,drc-macros,python3 scripts/drc_kit_macros.py tests/measure/drc_report.json tests/measure/drc_outside.txt \
+	    $(MEASURE_TOP_DEF) $(MEASURE_LANE_DEF) --lef $(DRC_LEFS),DRC FAIL 1 markers outside)
