@@ -131,8 +131,8 @@ top          M5     straps 0.408 um, 1.35 um, M4 bars of the buffer macros
                     a pair over the centre
 top          M6     straps 0.288 um, 10.8 um  M5 in the strip
 top          M7     straps 0.544 um, 10.8 um  M6, lane M6 pins
-top          M8     mesh 1.6 um, 21.6 um      M7
-top          M9     mesh 1.6 um, 21.6 um      M8, bumps
+top          M8     mesh 2 um, 7.2 um         M7
+top          M9     mesh 2 um, 7.2 um         M8, bumps
 ============ ====== ========================= ===============================
 
 The lane holds 0.5% of static drop. The drop analysis feeds each SRAM at its
@@ -149,11 +149,17 @@ each buffer macro, the buffers dropped 10.6% (run ``top-signoff-1``). With
 the lane's pair over each buffer's centre the worst drop moved to the cells
 at the centre of the strip, 6.15% (run ``top-route-16``), most of it again
 along the rails between stacks, so the strip's M5 straps stand every 2.7 um
-and its M6 straps every 10.8 um.
+and its M6 straps every 10.8 um. That left 4.57% (``top-signoff-2``) in a
+bowl about 350 um wide over the strip's centre, smooth between bumps: the
+current spread along the M8 and M9 mesh, 1.6 um every 21.6 um of a metal of
+0.4 ohm a square. With straps of 2 um, the deck's widest, a pair every
+7.2 um, the drop is 1.92% on VDD and 2.18% on VSS (``top-ir-18``, the same
+grid as ``top-route-20``).
 
 The top's mesh is fed at bumps: a 16 um pad of each rail every 43.2 um
-along every other M9 strap, VDD and VSS staggered, about 40 um apart over
-the lane row as the plan sets. ``scripts/bump_map.py`` writes them from the
+across and along the M9 straps, VDD and VSS staggered, about 40 um apart
+over the lane row as the plan sets. A pad feeds every strap of its rail
+under its width, two or three of them at a strap pitch of 7.2 um. ``scripts/bump_map.py`` writes them from the
 routed top's DEF into ``signoff/ids_top.bumps.toml``, which the sign-off
 configuration includes.
 
@@ -244,13 +250,13 @@ Top
 ~~~
 
 clk_core enters at the south-west corner and passes the clk_core/scan_clk
-mux there. A ``BUFx12f`` beside the mux drives a trunk of SLVT ``BUFx12f``
+mux there, an SLVT ``AO22x2`` gate. A ``BUFx12f`` beside the mux drives a trunk of SLVT ``BUFx12f``
 repeaters along the south margin to its centre between lanes 3 and 4, and
 from there a balanced binary tree on the line of lane pins: each node stands
 at the middle of its group, so every lane pin is the same length of wire
 (1,245 um) and the same count of repeaters (9) from the mux. Repeaters are
-133 to 166 um apart, and the trunk's wires have a rule of double width and
-spacing on M6 and M7. The trunk is built by ``flow/top/cts.tcl`` from the
+133 to 166 um apart, and the trunk's wires have a rule of four times the
+minimum width and twice the spacing on M6 and M7. The trunk is built by ``flow/top/cts.tcl`` from the
 lane pins' places, which it finds by query, and is kept from later repair.
 
 A branch climbs the channel between lanes 3 and 4 to the bottom of the
@@ -258,7 +264,10 @@ strip, where the tree builder makes the strip's own tree. The strip
 registers are balanced to the lanes' mean register arrival: the arrival at a
 lane pin plus the mean of the earliest and latest clock paths of the lane's
 slow Liberty view. ``BUFx2`` cells ahead of the strip tree make up the
-difference, one at a time.
+difference, one at a time, as long as the strip stays at or below that mean
+in the placement estimate: routed, the strip comes about 18 ps later against
+the lanes than the estimate, and one buffer too many made the strip's
+registers the block's latest (700.4 ps at SS, ``top-route-18``).
 
 In shift the test clock enters at the east pins. A second line of repeaters
 runs down the east margin and west along the south margin to the clk_core
@@ -272,13 +281,17 @@ about 4 ns before the clk_core registers in shift, and the crossings missed
 hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
 built by the tree builder behind their muxes.
 
-The clk_core budget of 650 ps from the port to any register is missed. In
-run ``top-route-3`` the lane pins are reached at 436 ps at SS, the lanes'
-registers at 646.9 ps on average and the latest at about 666 ps by the
-lane's slow view, because every lane pin is 1,245 um of wire from the mux on
-a die 1,335 um wide, where the plan had about 966 um; the trunk takes about
-415 ps to its last repeater against the plan's 330 ps, at about the plan's
-0.3 ps/um. Closing it needs the clk_core port nearer the middle of the south
+The clk_core budget of 650 ps from the port to any register is missed by
+3.6 ps. Flat timing on ``top-route-20`` reaches the registers of lanes 0 to
+3 at up to 653.6 ps at SS, those of lanes 4 to 7 at 650.8 ps and the strip's
+at 649.0 ps (TT 530.9 ps, FF 469.2 ps), because every lane pin is 1,245 um
+of wire from the mux on a die 1,335 um wide, where the plan had about
+966 um; the lane's own tree adds about 195 ps. The SLVT mux (48 ps at SS in
+RVT), the wider trunk wires and the strip held at the lanes' mean took the
+latest arrival from 672.1 ps (``top-route-17``). ``BUFx24`` repeaters were
+tried and were 33 ps slower (``top-route-19``): at the roughly 25 fF of one
+stretch of trunk the kit's tables give them more delay than ``BUFx12f``.
+Closing the rest needs the clk_core port nearer the middle of the south
 edge, a trunk above M6 or a narrower die, each a change of the plan.
 
 Constraints
@@ -382,10 +395,10 @@ ids_lane    placement      -22.9      -135.2     -7.3       ~          ~        
 ids_lane    clock tree     2.9        0.0        6.1        ~          ~        lane-route-15
 ids_lane    global route   12.2       0.0        6.1        0          ~        lane-route-15
 ids_lane    detailed route 20.5       0.0        6.2        0          0        lane-route-15
-ids_top     placement      18.5       0.0        18.0       ~          ~        top-route-17
-ids_top     clock tree     1.6        0.0        6.0        ~          ~        top-route-17
-ids_top     global route   6.1        0.0        3.9        0          ~        top-route-17
-ids_top     detailed route -0.1       -0.3       5.3        0          0        top-route-17
+ids_top     placement      20.4       0.0        18.0       ~          ~        top-route-20
+ids_top     clock tree     1.1        0.0        6.0        ~          ~        top-route-20
+ids_top     global route   5.9        0.0        6.1        0          ~        top-route-20
+ids_top     detailed route 8.6        0.0        7.3        0          0        top-route-20
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes, and
@@ -394,12 +407,18 @@ its clock budgets, and signs off (run ``lane-signoff-6``). Hold buffers are
 (``make measure-lane``). It has 111,982 cells, and its cells and macros fill
 69.8% of the core.
 
-The top routes with no markers. The sign-off reads setup at SS 20.0 ps short
-at three ends (run ``top-signoff-2``): lane 7's ``mwr_valid``, whose pin
-drives 37.9 fF of wire to a chain of repeaters across the strip to the write
-bus, and two scan inputs, whose bound of one clk_core period in func also
-carries the shift hold margin's buffers. Hold buffers take 4.42% of its
-standard-cell area and SLVT cells 26.85% of its cells (``make
+The top routes with no markers (run ``top-route-20``, ``runs/top-route-20.rst``).
+Each strip-facing lane output drives one buffer just above the lane's pin
+band, so that the lane's view is read at a small load: left to placement,
+lane 7's ``mwr_valid`` pin drove 37.9 fF and sign-off read setup 20 ps short
+(``top-signoff-2``). Chains 1 to 4 of each lane start at registers of the
+lane's video domain, which the lane's functional view times against
+``vin_clk``; shift holds that clock low, so neither the flow nor sign-off
+sees their hold at the top, and two delay cells stand at each of those lane
+pins, checked by flat timing. The routed stage ends by taking SLVT cells
+with 40 ps of setup slack to LVT, 1,600 of them here, since the routed
+repair takes SLVT freely. Hold buffers take 4.78% of the top's
+standard-cell area and SLVT cells 26.42% of its cells (``make
 measure-top``). The top used the lane views of run ``lane-route-15``.
 
 .. image:: top_layout.png

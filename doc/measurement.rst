@@ -159,6 +159,9 @@ Case                      Bad input                                      Expecte
 ``flat-lanes``            the top's netlist without lane 7               ``FLAT FAIL 7 lane instances``
 ``flat-parasitics``       the lane's SPEF with every capacitance four    ``FLAT FAIL clk_core skew over the
                           times its value, SS, func                      block``
+``drc-macros``            ``tests/measure/drc_outside.txt``: one marker  ``DRC FAIL 1 markers outside``
+                          inside lane 0's input FIFO macro and one in
+                          the strip, under a failing rule
 ========================= ============================================== =========================================
 
 The two flat cases are made from the flow's files by
@@ -168,40 +171,36 @@ Results
 -------
 
 The figures below come from ``make measure-lane measure-top measure-flat``
-on the routed lane of run ``lane-route-8`` and on the top's clock tree and
-global route that followed run ``top-place-4`` with that lane's views. The
-top's detailed route had no extraction then, so every flat figure rests on
-the top's global-route estimate and is an estimate. The SRAM macros have a
-typical view only.
+on the routed lane of run ``lane-route-15`` and the routed top of run
+``top-route-20`` (with its SLVT to LVT step), each with its own extraction.
+The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     0.87% (1,966     9.09% (7,556     under 7%    top FAIL
+Hold buffers, area share     1.03% (2,323     4.78% (4,802     under 7%    PASS
                              cells)           cells)
-SLVT cells                   15.20%           25.04%           28%         PASS
-Utilization                  69.2%            62.6%            64%, 62%    PASS [1]_
+SLVT cells                   17.18%           26.42%           28%         PASS
+Utilization                  69.8%            62.6%            64%, 62%    PASS [1]_
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
 
 .. [1] The floorplan check passes from 2 points under the target to 6
-   over. The routed lane stands 5.2 points over its 64%.
+   over. The routed lane stands 5.8 points over its 64%.
 
 Hold buffers by cause, in cells and in percent of the level's standard-cell
-area (18,192 um2 in the lane, 7,145 um2 at the top):
+area:
 
 ================ ================ ================
 Cause            ids_lane         ids_top
 ================ ================ ================
-SRAM pins        182, 0.08%       688, 0.75%
-Lane boundary    784, 0.38%       1,945, 2.58%
-Scan crossings   940, 0.39%       376, 0.43%
-Other            60, 0.03%        4,565, 5.32%
+SRAM pins        217, 0.09%       554, 0.49%
+Lane boundary    975, 0.47%       1,004, 1.04%
+Scan crossings   978, 0.41%       580, 0.54%
+Other            153, 0.07%       2,686, 2.70%
 ================ ================ ================
 
-At the top, 2,533 of the other buffers sit at the top's own ports, most of
-them on the AXI write data, read data and addresses. The lane's boundary buffers
-are mostly on ``mret_data``, up to six a bit.
+At the top, 1,662 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
 over the clk_core tree in shift):
@@ -210,41 +209,44 @@ over the clk_core tree in shift):
 Mode   Corner Setup   Hold   Lane registers Top registers  Skew,   Skew,  vin     Insertion
                                                            lane    block  insert. limit
 ====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
-func   SS     4.0     14.3   704.3 to 726.2 748.6 to 795.5 18.4    91.2   275.5   FAIL 795.5
-func   TT     132.0   9.0    549.1 to 569.6 574.7 to 614.8 17.1    65.6   196.1   PASS 614.8
-func   FF     187.9   6.3    467.1 to 488.0 480.5 to 518.5 17.6    51.4   152.0   PASS 518.5
-shift  SS     209.3   -93.4  1180.8 to      1225.0 to      21.1    91.2   ~       ~
-                             1205.3         1271.9
-shift  TT     325.0   -63.6  934.7 to 958.7 963.8 to       20.8    69.2   ~       ~
-                                            1003.9
-shift  FF     389.1   -53.4  793.6 to 831.4 823.9 to 861.8 34.5    68.2   ~       ~
+func   SS     10.0    15.8   624.6 to 653.6 613.4 to 649.0 23.0    40.2   248.4   FAIL 653.6
+func   TT     136.6   10.7   506.9 to 530.9 478.2 to 512.9 18.5    52.7   177.0   PASS 530.9
+func   FF     187.3   6.2    444.6 to 469.2 407.3 to 442.7 19.5    61.9   137.9   PASS 469.2
+shift  SS     227.5   15.8   1060.1 to      1048.9 to      23.0    40.2   ~       ~
+                             1089.2         1084.6
+shift  TT     348.0   10.7   858.5 to 896.2 843.5 to 878.2 32.3    52.7   ~       ~
+shift  FF     417.4   6.2    750.5 to 798.6 736.7 to 772.0 43.0    61.9   ~       ~
 ====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
 
-Setup and hold are met in func at every corner. clk_core reaches the
-registers at up to 795.5 ps at SS against 650 ps, and the top's strip
-registers are clocked 22 to 69 ps after the latest lane register. Skew is met at every
-corner and in both modes.
+Setup and hold are met at every corner in both modes, and skew everywhere.
+clk_core reaches the registers of lanes 0 to 3 at up to 653.6 ps at SS
+against 650 ps (lanes 4 to 7 650.8 ps, the strip 649.0 ps); TT and FF meet
+it. The hold of the top's scan inputs into the lanes' chains that start in
+the video domain, which missed by up to 125.5 ps on ``top-route-17``, is
+met through the delay cells that the top's placement puts at those lane
+pins (``runs/top-route-20.rst``).
 
-Hold in shift fails at every corner on one kind of path: from the top's
-``scan_in`` ports into the first scan flop of the lanes' chains (such as
-the input FIFO's read-pointer synchronizer and the formatter's first
-stage). These inputs have a minimum delay of 0 from the mean arrival of
-``scan_clk``, which flat is taken over every register. At SS the reference
-arrival is 1,049 ps (early), and the lanes' first flops are clocked at
-1,204 ps (late). Between registers, hold in shift is met by 11.9 ps (SS), 9.0 ps (TT)
-and 6.3 ps (FF).
-
-Each session found 848 drivers without parasitics, all on nets without a
+Each session found 963 drivers without parasitics, all on nets without a
 load.
 
-The self-test passed every case. The flat-parasitics case failed on the
-skew over the block with 196.9 ps, where the real extraction gives 91.2 ps.
+The top's drc markers
+---------------------
+
+``scripts/drc_kit_macros.py`` (``make measure-drc-macros``) stands in for
+the item ``ids_top:drc`` of ``signoff/pending``, whose reason is a tool
+limit: the top's drc reads each lane's GDS flat and judges the kit's SRAM
+macros inside it, which the lane's own drc takes as black boxes. It reads
+the top's sign-off report and marker list, takes the rules that the report
+fails, and passes only if every marker of them lies inside the footprint of
+a kit macro in a lane (footprints from the lane's DEF, lanes from the top's,
+sizes from the LEFs, no allowance at the edges). It fails if another drc
+item fails, if a marker line cannot be read, or if the failing rules have no
+marker. On ``top-signoff-2`` it passes: 2,372 markers, all inside such
+footprints. It does not judge the markers themselves.
 
 Not measured
 ------------
 
-- The top's routed timing. The top's detailed route had no extraction, so
-  the flat figures use the global-route estimate for the top's nets.
 - The insertion limits in shift, for the reason given under flat timing.
 - Slack of a port path with the top's own reference register. Sign-off of
   the top times those with the lane's views.

@@ -72,3 +72,12 @@ top-signoff-2,ids_top,sign-off,-20.0,-35.6,1.6,,2372,6943,"whole run on top-rout
 top-levels-1,ids_top,sign-off,,,,,,,"signoff run --only levels after lane-signoff-6: passes"
 top-power-2,ids_top,sign-off,,,,,,,"signoff run --only power after lane-signoff-6: 1,424.3 mW with the lanes' own runs"
 lane-bench-1,ids_lane,bench,,,,,,,"signoff run --only bench -j 4 (build/signoff/lane_bench_q) on the frozen RTL beside one top layout run: 16 of 16 items pass, the twelve runs took 37.6 s of simulation together (sum of the simulator walltimes), no time note"
+lane-drc-2,ids_lane,sign-off,,,,,0,,"signoff run --only drc --seed 2 on lane-route-15 (build/signoff/lane_drc_s2): passes on 74 other windows of 368; stock-rule markers not judged"
+top-route-18,ids_top,detailed route,4.1,0.0,5.8,0,0,301353,"M8/M9 2 um every 7.2 um, bumps on every strap under a pad, buffer at each strip-facing lane output, trunk wires 4x width, top chains' shift hold margin 20 ps; see top-route-20.rst"
+top-timing-18,ids_top,sign-off,-1.9,,,,,,"signoff run --only timing on top-route-18: setup at SS -1.9 ps at one end (lane 4 mwr_data[39] into the write bus), hold passes"
+top-ir-18,ids_top,sign-off,,,,,,,"signoff run --only ir on top-route-18: drop 1.92% VDD, 2.18% VSS against 2.5%; passes"
+top-route-19,ids_top,detailed route,8.4,0.0,7.2,0,0,301086,"BUFx24 trunk, SLVT clk_core mux, strip at or below the lanes' mean, routed setup margin 10 ps; flat insertion 702.2 ps (BUFx24 33 ps slower), delay cells lost to repair; see top-route-20.rst"
+top-route-20,ids_top,detailed route,8.6,0.0,7.3,0,0,301507,"BUFx12f trunk again, two delay cells at each lane pin of chains 1 to 4, 1,600 SLVT cells with 40 ps of slack to LVT after the routed repair; flat setup and hold pass, insertion 653.6 ps; SLVT 26.42%, hold buffers 4.78%; see top-route-20.rst"
+top-timing-20,ids_top,sign-off,1.2,,3.4,,,,"signoff run --only timing on top-route-20 before its SLVT to LVT step: every slack item passes"
+lane-signoff-7,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps: 27 pass, drc failed only on the stale pending row ids_lane:drc, read at the run's start; see lane-signoff-8"
+model-2,both,protocol model,,,,,,,"make model on this machine: 25 of 25 runs pass; pipeline_deep_write_bus timed out at 300 s beside layout runs and passed again with MODEL_TIMEOUT=1200 (1,520,845 states)"
