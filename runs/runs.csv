@@ -81,3 +81,4 @@ top-route-20,ids_top,detailed route,8.6,0.0,7.3,0,0,301507,"BUFx12f trunk again,
 top-timing-20,ids_top,sign-off,1.2,,3.4,,,,"signoff run --only timing on top-route-20 before its SLVT to LVT step: every slack item passes"
 lane-signoff-7,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps: 27 pass, drc failed only on the stale pending row ids_lane:drc, read at the run's start; see lane-signoff-8"
 model-2,both,protocol model,,,,,,,"make model on this machine: 25 of 25 runs pass; pipeline_deep_write_bus timed out at 300 s beside layout runs and passed again with MODEL_TIMEOUT=1200 (1,520,845 states)"
+lane-signoff-8,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW, mutants 26/30 and 19/20; excerpt doc/signoff/ids_lane.txt"
