@@ -82,3 +82,5 @@ top-timing-20,ids_top,sign-off,1.2,,3.4,,,,"signoff run --only timing on top-rou
 lane-signoff-7,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps: 27 pass, drc failed only on the stale pending row ids_lane:drc, read at the run's start; see lane-signoff-8"
 model-2,both,protocol model,,,,,,,"make model on this machine: 25 of 25 runs pass; pipeline_deep_write_bus timed out at 300 s beside layout runs and passed again with MODEL_TIMEOUT=1200 (1,520,845 states)"
 lane-signoff-8,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW, mutants 26/30 and 19/20; excerpt doc/signoff/ids_lane.txt"
+top-signoff-3,ids_top,sign-off,1.2,,3.4,,2297,7266.5,"whole run on top-route-20 with --record: SIGNOFF OPEN, 28 pass, drc open under its tool: row (2,297 markers, all inside the kit macros' footprints in the lanes, make measure-drc-macros passes); drop 2.29%, power 1,424.6 mW, levels and lvs pass; excerpt doc/signoff/ids_top.txt"
+handoff-1,both,hand-off,,,,,,,"make handoff on lane-route-15 and top-route-20: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS"

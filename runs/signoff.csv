@@ -15,9 +15,21 @@ ids_lane,setup_slack_ns,0.020478
 ids_lane,synth_cells,101681
 ids_lane,timed_endpoints,103404
 ids_lane,wire_length_um,787823
+ids_top,bench_axi_read_beats,4992
+ids_top,bench_axi_write_beats,6848
+ids_top,bench_search_cycles,556
+ids_top,bench_stale_read_beats,512
+ids_top,bench_zero_strobe_beats,6
+ids_top,cell_area_um2,7266.5
+ids_top,core_area_um2,479795
+ids_top,die_area_um2,483585
 ids_top,excepted_endpoints,1230
 ids_top,exceptions,25
+ids_top,hold_slack_ns,0.003381
 ids_top,max_delays_ns,0.6734
-ids_top,power_mw,1424.23
+ids_top,period_ns,0.6734
+ids_top,power_mw,1424.6
+ids_top,setup_slack_ns,0.001203
+ids_top,synth_cells,24925
 ids_top,timed_endpoints,39257
-ids_top,wire_length_um,1.00004e+06
+ids_top,wire_length_um,987876

@@ -93,3 +93,17 @@ Not done: the clk_core insertion stays 3.6 ps over at SS. The farthest lane
 pin is about 1,245 um of trunk from the south-west mux; per the kit's
 tables, larger repeaters do not help at these loads, and the repeater
 spacing of 140 um is about the best for the trunk's wire.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/ids_top.toml --record`` ran whole on this layout
+(``top-signoff-3``, 7,257 s, after ``lane-signoff-8`` had passed on the
+lane's GDS) and ended with SIGNOFF OPEN, 28 checks passing: setup +1.2 ps
+and hold +3.4 ps at their worst over every corner and both modes, drop
+2.26% on VDD and 2.29% on VSS (the worst now at lane 2's supply pins),
+1,424.6 mW with the lanes' own power, lvs 7 of 7 and levels. drc stays open
+under its ``tool:`` row: 2,297 markers on 992 of 4,958 windows, M4.W.3
+2,253 and M4.S.2 44, and ``make measure-drc-macros`` places all of them
+inside the kit macros' footprints in the lanes. Excerpt in
+``doc/signoff/ids_top.txt``.
