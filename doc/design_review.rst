@@ -170,14 +170,16 @@ Minor findings
    * - DR-15
      - 2% of IR drop for the top was tight while the lane drops about 0.2%.
      - 0.5% lane and 2.5% top, bumps about 40 um apart.
-     - signoff ir at both levels (first full pass).
-     - Not run: needs the routed levels.
+     - signoff ir at both levels.
+     - Run: lane 0.478% (lane-signoff-8), top 2.29% with bumps 43.2 um
+       apart (top-signoff-3). Pass.
    * - DR-16
      - A flat 40% outside the lane understates the video and scan ports.
      - Strip-facing ports take 40%; video and scan ports derive from the
        top's budgets plus the top's wire.
-     - Flat timing across the hierarchy (first full pass).
-     - Not run: needs the routed levels (flat timing).
+     - Flat timing across the hierarchy (make measure-flat).
+     - Run on top-route-20 and lane-route-15: setup and hold pass in every
+       session; clk_core insertion 653.6 ps at SS against 650 ps, listed.
    * - DR-17
      - Holding PREADY low during a lane reset hangs the processor.
      - The access completes with PSLVERR.
