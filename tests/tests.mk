@@ -30,11 +30,30 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 model-test:
 	python3 model/test_model.py
 
+# The sign-off command writes a short start script for each bench run and starts the runs side
+# by side from threads. A start can meet another thread's still-open handle on a new script, and
+# the kernel then refuses it ("Text file busy") before any mutant is judged: in CI this once
+# ended the lane's check with an error, 143 s in. That refusal, and nothing else, starts the
+# check once more; its first log stays beside the second, and any other result stands as it is.
+MUTANTS_RUN = mkdir -p $(BUILD)/signoff; \
+    for attempt in 1 2; do \
+        signoff run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants \
+            > $(BUILD)/signoff/$(1).mutants.$$attempt.log 2>&1; status=$$?; \
+        cat $(BUILD)/signoff/$(1).mutants.$$attempt.log; \
+        if [ $$status -ne 0 ] && [ $$attempt -eq 1 ] && \
+            grep -q "^ERROR mutants" $(BUILD)/signoff/$(1).mutants.1.log && \
+            grep -q "the bench did not start: .*Text file busy" $(BUILD)/signoff/$(1).mutants.1.log; then \
+            echo "mutants $(1): the command could not start a bench run (Text file busy); the check runs once more"; \
+            continue; \
+        fi; \
+        exit $$status; \
+    done
+
 mutants-lane:
-	signoff run signoff/ids_lane.toml --only mutants --out $(BUILD)/signoff/ids_lane.mutants
+	@$(call MUTANTS_RUN,ids_lane)
 
 mutants-top:
-	signoff run signoff/ids_top.toml --only mutants --out $(BUILD)/signoff/ids_top.mutants
+	@$(call MUTANTS_RUN,ids_top)
 
 coverage-lane:
 	signoff run signoff/ids_lane.toml --only coverage --out $(BUILD)/signoff/ids_lane.coverage
