@@ -6,7 +6,8 @@ read_libraries $timing_corners
 read_db $::env(RESULTS_DIR)/place.odb
 read_constraints
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# clocks may reach M8 for the trunk alone; the trees are held to M4 to M7 once built
+set_routing_layers -signal M2-M7 -clock M4-M8
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -137,11 +138,12 @@ set scan_mux_net [trunk_run [list $east_x $scan_trunk_y] [list [expr {$mux_x + 1
 
 [lindex $mux_scan_pins 0] connect $scan_mux_net
 
-# trunk wires on M6 at a multiple of the width and spacing, the channel branch on M7
-create_ndr -name trunk -width "M6:M7 *$trunk_ndr_width" -spacing "M6:M7 *$trunk_ndr_spacing"
+# trunk wires on M8, the channel branch and the turns to the lane pins on M7
+lassign [split $trunk_layers -] trunk_bottom trunk_top
+create_ndr -name trunk -spacing "$trunk_bottom:$trunk_top *$trunk_ndr_spacing"
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
 detailed_placement
 set_dont_touch [get_cells trunk_*]
@@ -178,7 +180,11 @@ set stages 0
 # A buffer goes in only while the strip stays at or below the lanes' mean: routed, the strip
 # came 18 ps later against the lanes than this estimate, and with the strip 10 ps over the mean
 # here its registers set the block's latest clock arrival (700.4 ps at SS, top-route-18).
-while {$strip_arrival + $strip_delay_step <= $lane_arrival && $stages < $strip_delay_limit} {
+proc strip_needs_delay {stages strip_arrival lane_arrival} {
+    if {$::strip_delay_buffers ne ""} { return [expr {$stages < $::strip_delay_buffers}] }
+    return [expr {$strip_arrival + $::strip_delay_step <= $lane_arrival && $stages < $::strip_delay_limit}]
+}
+while {[strip_needs_delay $stages $strip_arrival $lane_arrival]} {
     set loads [lmap iterm [$strip_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -201,6 +207,13 @@ $fab_pin connect $strip_net
 lassign [[$apb_pin getInst] getLocation] x y
 $apb_pin connect [trunk_run [list $centre $strip_tap_y] [list [expr {$x / double($dbu)}] $strip_tap_y] $strip_net]
 detailed_placement
+
+# every clock net but the trunk's stays on M4 to M7
+set trunk_names [lmap net $trunk_nets { $net getName }]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue
+    set_net_routing -layers M4-M7 [get_nets [$net getName]]
+}
 
 # port budgets now count from the built trees; hold is repaired in both modes
 read_constraints {func shift}

@@ -5,21 +5,29 @@ read_libraries $timing_corners
 read_db $::env(RESULTS_DIR)/global_route.odb
 set ::clock_tree_built 1
 read_constraints {func shift}
-set_routing_layers -signal M2-M7 -clock M4-M7
+# clocks up to M8 for the trunk alone, which cts.tcl put there
+set_routing_layers -signal M2-M7 -clock M4-M8
 
 # Fillers go in ahead of the router, so that it sees their rails; decaps placed after routing
 # can break spacing to the wires.
 filler_placement $filler_cells
 check_placement -verbose
 
-set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
+set route_options {-bottom_routing_layer M2 -top_routing_layer M8}
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route.drc.rpt {*}$route_options -verbose 1
 check_wiring
 save_stage detail_route
 
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# where it is read. Read above on the global routes' estimate, its pick left the AXI inputs
+# 2.3 ps short of hold in shift at FF, as sign-off reads them on the extracted wires
+# (top-route-23): the constraints are read again on the extraction, as sign-off reads them.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+read_constraints {func shift}
+
 # repair on extracted wires; the timer sees an extraction only once it is read back. Sign-off
 # read a few ends up to 4 ps worse than this extraction (top-whole-1), hence the margins.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -hold_margin $routed_hold_margin -repair_args [list -skip_pin_swap -setup_margin $routed_setup_margin] \
     -extract_args [list -ext_model_file $rules] \
     -route_args $route_options
@@ -97,6 +105,35 @@ proc recover_slvt {share_goal slack_floor setup_margin batch} {
 }
 # down to 26.5% of the cells (limit 28%), on cells with 40 ps of setup slack, 400 at a time
 recover_slvt 26.5 40 $routed_setup_margin 400
+
+# Hold ECO from sign-off: the last delay cell ahead of each end that sign-off finds short of
+# hold, though this flow's extraction reads it above the routed margin, takes the next larger
+# delay cell, placed and routed as an edit of the routed design. top-slack-25 found one, the
+# strip's u_csr.bridge_rdata[23] into the APB register u_apb.apb_prdata[23] in shift at FF,
+# -0.6 ps, alike with a routed hold margin of 5 or 8 ps. The path also carries the 673.4 ps
+# bound of the clk_core to pclk crossing in func, 620.8 ps at SS with its five delay cells:
+# one more cell ahead of the pin, an HB2xp67 or a BUFx2, took it over that bound.
+set hold_eco_pins [list {u_apb.apb_prdata\[23\]$_SDFF_PP0_/D}]
+set hold_eco_larger {HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB3xp67 HB4xp67}
+follow_edits
+foreach pattern $hold_eco_pins {
+    set pin [get_pins $pattern]
+    if {[llength $pin] != 1} { error "hold ECO: $pattern names [llength $pin] pins" }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(HB[1-3]xp67)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+        error "hold ECO: [get_full_name $pin] is driven by $master, no delay cell below HB4xp67"
+    }
+    set larger [dict get $hold_eco_larger $size]_$flavour
+    replace_cell [get_full_name $cell] $larger
+    puts "hold ECO: [get_full_name $cell] $master to $larger ahead of [get_full_name $pin]"
+}
+puts "hold ECO: [follow_edits -detailed -route_args $route_options -extract_args [list -ext_model_file $rules]]"
+check_wiring
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/detail_route.spef
+read_spef $::env(RESULTS_DIR)/detail_route.spef
 
 report_stage detail_route
 report_clocks detail_route

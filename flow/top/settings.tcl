@@ -39,21 +39,29 @@ set place_density 0.65
 # no cells in a band above each lane, where its strip-facing pins come up
 set lane_pin_band 4.0
 
-# clock trunk: SLVT repeaters along the south margin, about 140 um apart
+# clock trunk: SLVT repeaters along the south margin, about 220 um apart
 set timing_corners {ss tt ff}
 set trunk_cell BUFx12f_ASAP7_75t_SL
 # the clk_core mux in SLVT: its and-or gate took 48 ps at SS in RVT (top-route-18, flat)
 set core_mux_cell AO22x2_ASAP7_75t_SL
-set trunk_spacing 140.0
+# The trunk runs east and west on M8 at its minimum width, below the first M8 strap of the
+# grid, and north and south on M7. By the kit's extraction rules a 139 um M8 wire has 1,195 to
+# 1,364 ohm and 8.7 fF, against 1,666 to 1,804 ohm and 13.3 fF on M6, and with the kit's
+# BUFx12f tables a stage takes least time per micron at about 220 to 250 um there (0.196 ps/um
+# at 220, against 0.284 on M6 at 140). Wider M6 wires are no way out: the rules file has one
+# width a layer, so the sign-off's extraction takes a 0.16 um wire at the minimum width's
+# resistance, where the router's takes it at a quarter (top-route-21).
+set trunk_spacing 220.0
+set trunk_layers M7-M8
 set trunk_y 4.0
 set scan_trunk_y 2.0
 set strip_tap_gap 3.0
 # slew at the lane pins, at which the lane view's clock latency is read
 set trunk_slew 30.0
-# trunk wires four times the minimum width at twice the spacing: at twice the width the lane
-# registers' latest clock came at 672.1 ps at SS (make measure-flat on top-route-17), 1,245 um
-# of trunk from the mux, against 650
-set trunk_ndr_width 4
+# Trunk wires at twice the minimum spacing, at the minimum width. A rule's width must be one of
+# the layer's LEF58_WIDTHTABLE (M6 and M7: 0.032, 0.16, 0.288, ...), or the router draws the
+# wire at the minimum and marks it TAPER: the rules of two and four times the width of
+# top-routes 17 to 20 gave minimum-width trunks.
 set trunk_ndr_spacing 2
 
 # clock trees and hold
@@ -64,9 +72,16 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set strip_delay_cell BUFx2_ASAP7_75t_R
 set strip_delay_step 20.0
 set strip_delay_limit 16
+# Delay buffers at the strip tap, a count read from a routed run; empty, the placement estimate
+# sets them. With the trunk on M8 that estimate gave three, and the global routes then put the
+# strip registers 160 ps after the lanes' (top-route-22).
+set strip_delay_buffers 0
 set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set routed_hold_margin 5
+# 8 ps since top-route-25 (was 5): sign-off read hold 6.4 ps under this flow's extraction at
+# one end in shift at FF (top-slack-24). That end stayed 0.6 ps short at 8 ps too, and the
+# routed stage's hold ECO mends it (detail_route.tcl).
+set routed_hold_margin 8
 # sign-off read setup 6 ps below the flow's extraction at one end (top-route-18)
 set routed_setup_margin 10
 
