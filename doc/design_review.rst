@@ -106,12 +106,17 @@ Serious findings
    * - DR-9
      - The 930 um clk_core trunk with RVT or LVT repeaters takes 390 to
        490 ps against 330.
-     - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6.
+     - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6, as
+       planned; built instead about 220 um apart on M8 at the minimum
+       width, since M6 allows no double width and the kit's extraction
+       rules read a legal 0.16 um wire at the minimum width's resistance
+       (runs/top-route-21.rst).
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - Run: measure-flat on top-route-17 and lane-route-15, SS func:
-       clk_core insertion 672.1 ps against 650 (listed), skew 23.0 ps in a
-       lane and 43.5 ps over the block; TT and FF pass (542.7 and 477.1 ps).
+     - Run: measure-flat on top-route-26 and lane-route-15, SS func:
+       clk_core insertion 560.7 ps against 650, skew 23.0 ps in a lane and
+       90.0 ps over the block; TT 452.1 and FF 402.3 ps. Pass (top-route-17
+       to top-route-20 on M6: 672.1 to 653.6 ps).
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -178,8 +183,8 @@ Minor findings
      - Strip-facing ports take 40%; video and scan ports derive from the
        top's budgets plus the top's wire.
      - Flat timing across the hierarchy (make measure-flat).
-     - Run on top-route-20 and lane-route-15: setup and hold pass in every
-       session; clk_core insertion 653.6 ps at SS against 650 ps, listed.
+     - Run on top-route-26 and lane-route-15: setup and hold pass in every
+       session (setup +1.2 ps at SS, hold +6.2 ps at FF). Pass.
    * - DR-17
      - Holding PREADY low during a lane reset hangs the processor.
      - The access completes with PSLVERR.

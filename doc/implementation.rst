@@ -166,9 +166,10 @@ configuration includes.
 The V6 cuts between lane pins and M7 use a pitch of 0.078 um and the V8 cuts
 a pitch of 0.114 um, because the default arrays break the cut spacing rules.
 
-Routing layers are M2 to M6 in the lane and M2 to M7 at the top. The lane's
-abstract blocks M1 to M6 over the whole lane, so the top crosses lanes on M7
-only.
+Routing layers are M2 to M6 in the lane and M2 to M7 at the top, and the
+top's clk_core and scan_clk trunks also use M8 in the south margin, below
+the grid's first M8 strap ("Clock trees"). The lane's abstract blocks M1 to M6
+over the whole lane, so the top crosses lanes on M7 only.
 
 Scan flops
 ----------
@@ -254,20 +255,37 @@ mux there, an SLVT ``AO22x2`` gate. A ``BUFx12f`` beside the mux drives a trunk 
 repeaters along the south margin to its centre between lanes 3 and 4, and
 from there a balanced binary tree on the line of lane pins: each node stands
 at the middle of its group, so every lane pin is the same length of wire
-(1,245 um) and the same count of repeaters (9) from the mux. Repeaters are
-133 to 166 um apart, and the trunk's wires have a rule of four times the
-minimum width and twice the spacing on M6 and M7. The trunk is built by ``flow/top/cts.tcl`` from the
-lane pins' places, which it finds by query, and is kept from later repair.
+(1,245 um) and the same count of repeaters (7) from the mux. Repeaters are
+about 166 to 221 um apart. The trunk runs east and west on M8 and north and
+south on M7, at the minimum width and twice the spacing, on the M8 tracks
+between the die's south edge and the grid's first M8 strap (5.08 um), where
+no strap stands. The trunk is built by ``flow/top/cts.tcl`` from the lane
+pins' places, which it finds by query, and is kept from later repair.
+
+This departs from the plan, which keeps M8 and M9 for power and puts the
+trunk on double-width M6. The technology LEF allows M6 and M7 only the
+widths of their ``LEF58_WIDTHTABLE`` (0.032, 0.16, 0.288 um and up); the
+router draws a rule's wire at any other width at the minimum and marks it
+``TAPER``, so the double- and quadruple-width rules of ``top-route-17`` to
+``top-route-20`` gave minimum-width trunks. At 0.16 um the router drew the
+trunk wide, but the kit's extraction rules, which sign-off uses, have one
+width for each layer and take a wide wire at the minimum width's resistance
+(a 221 um stretch: 2,830 ohm for sign-off, 713 ohm for the router), so the
+flow and sign-off disagreed by about 30 ps on the lanes' clock
+(``top-route-21``). At the minimum width both extractions agree, and M8 has
+about 30% less resistance and 35% less capacitance a micron than M6. The
+records are in ``runs/top-route-21.rst``.
 
 A branch climbs the channel between lanes 3 and 4 to the bottom of the
 strip, where the tree builder makes the strip's own tree. The strip
-registers are balanced to the lanes' mean register arrival: the arrival at a
-lane pin plus the mean of the earliest and latest clock paths of the lane's
-slow Liberty view. ``BUFx2`` cells ahead of the strip tree make up the
-difference, one at a time, as long as the strip stays at or below that mean
-in the placement estimate: routed, the strip comes about 18 ps later against
-the lanes than the estimate, and one buffer too many made the strip's
-registers the block's latest (700.4 ps at SS, ``top-route-18``).
+registers are meant to be balanced to the lanes' mean register arrival: the
+arrival at a lane pin plus the mean of the earliest and latest clock paths
+of the lane's slow Liberty view. ``BUFx2`` cells ahead of the strip tree can
+make up a difference. Their count is a setting read from routed runs
+(``strip_delay_buffers``): with the trunk on M8, the placement estimate
+called for three, and the global routes then put the strip 160 ps after
+the lanes (``top-route-22``); one buffer left setup 22.9 ps short at global
+route, and none is used.
 
 In shift the test clock enters at the east pins. A second line of repeaters
 runs down the east margin and west along the south margin to the clk_core
@@ -281,18 +299,14 @@ about 4 ns before the clk_core registers in shift, and the crossings missed
 hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
 built by the tree builder behind their muxes.
 
-The clk_core budget of 650 ps from the port to any register is missed by
-3.6 ps. Flat timing on ``top-route-20`` reaches the registers of lanes 0 to
-3 at up to 653.6 ps at SS, those of lanes 4 to 7 at 650.8 ps and the strip's
-at 649.0 ps (TT 530.9 ps, FF 469.2 ps), because every lane pin is 1,245 um
-of wire from the mux on a die 1,335 um wide, where the plan had about
-966 um; the lane's own tree adds about 195 ps. The SLVT mux (48 ps at SS in
-RVT), the wider trunk wires and the strip held at the lanes' mean took the
-latest arrival from 672.1 ps (``top-route-17``). ``BUFx24`` repeaters were
-tried and were 33 ps slower (``top-route-19``): at the roughly 25 fF of one
-stretch of trunk the kit's tables give them more delay than ``BUFx12f``.
-Closing the rest needs the clk_core port nearer the middle of the south
-edge, a trunk above M6 or a narrower die, each a change of the plan.
+The clk_core budget of 650 ps from the port to any register is met. Flat
+timing on ``top-route-26`` reaches the lanes' registers at up to 560.7 ps at
+SS and the strip's at up to 544.2 ps (TT 452.1 ps, FF 402.3 ps), with
+23.0 ps of skew in a lane and 90.0 ps over the block against 60 and 120 ps;
+on ``top-route-20``, with the minimum-width M6 trunk, the latest arrival was
+653.6 ps. The lane's own tree adds about 195 ps. Without delay buffers the
+strip's registers come at 470.7 to 544.2 ps, ahead of the lanes' 526.4 to
+560.7 ps.
 
 Constraints
 -----------
@@ -341,7 +355,7 @@ Routing
 -------
 
 The lane routes signals on M2 to M6 and the top on M2 to M7; clock nets use
-M4 and above. Global routing takes 15% off the capacity of every routing
+M4 and above, and at the top only the trunks' nets reach M8. Global routing takes 15% off the capacity of every routing
 layer. The stage counts overflow from the router's final congestion table,
 since its congestion report is written only when overflow is left, and fails
 if any is left. Setup, hold and electrical limits are then repaired on the
@@ -355,6 +369,20 @@ decap lands next to a wire later. After detailed routing the timing is
 repaired once more on extracted wires, the layout is extracted, and the SPEF
 is read back before the reports. Each stage writes an ODB, a DEF and a
 netlist; the routed stage also writes its SPEF.
+
+At the top, the routed stage reads its constraints again once the routes are
+extracted, ahead of that repair: the port budgets count from the register
+nearest the mean clock arrival, which the SDC picks where it is read, and
+picked on the global routes' estimate it left six AXI inputs 2.3 ps short of
+hold in shift at FF as sign-off reads them (``top-route-23``). The repair
+pads hold to 8 ps. The stage then moves SLVT cells with 40 ps of setup slack
+to LVT, and ends with a hold ECO on the routed design: the last delay cell
+ahead of each end that sign-off found short of hold, though the flow's
+extraction reads it above its margin, takes the next larger delay cell, and
+the edit is placed, routed and extracted in place. The list holds one end,
+``u_apb.apb_prdata[23]`` in shift at FF (-0.6 ps in ``top-slack-25``), a
+path that also carries the 673.4 ps bound of its crossing in func, so no
+cell could be added ahead of the pin (``runs/top-route-21.rst``).
 
 Views
 -----
@@ -395,10 +423,10 @@ ids_lane    placement      -22.9      -135.2     -7.3       ~          ~        
 ids_lane    clock tree     2.9        0.0        6.1        ~          ~        lane-route-15
 ids_lane    global route   12.2       0.0        6.1        0          ~        lane-route-15
 ids_lane    detailed route 20.5       0.0        6.2        0          0        lane-route-15
-ids_top     placement      20.4       0.0        18.0       ~          ~        top-route-20
-ids_top     clock tree     1.1        0.0        6.0        ~          ~        top-route-20
-ids_top     global route   5.9        0.0        6.1        0          ~        top-route-20
-ids_top     detailed route 8.6        0.0        7.3        0          0        top-route-20
+ids_top     placement      20.4       0.0        18.0       ~          ~        top-route-26
+ids_top     clock tree     -32.2      -79.8      6.8        ~          ~        top-route-26
+ids_top     global route   5.5        0.0        6.0        0          ~        top-route-26
+ids_top     detailed route 1.2        0.0        10.2       0          0        top-route-26
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes, and
@@ -407,7 +435,12 @@ its clock budgets, and signs off (run ``lane-signoff-6``). Hold buffers are
 (``make measure-lane``). It has 111,982 cells, and its cells and macros fill
 69.8% of the core.
 
-The top routes with no markers (run ``top-route-20``, ``runs/top-route-20.rst``).
+The top routes with no markers (run ``top-route-26``, ``runs/top-route-21.rst``;
+the changes before it in ``runs/top-route-20.rst``). At the clock tree the
+placement estimate reads the strip's registers early against the lanes,
+since it prices the trunk on M8 and the strip's tree at M5's values; the
+global routes bring them back. The routed stage's worst setup, +1.2 ps, is
+the func bound of the crossing that its hold ECO lengthened.
 Each strip-facing lane output drives one buffer just above the lane's pin
 band, so that the lane's view is read at a small load: left to placement,
 lane 7's ``mwr_valid`` pin drove 37.9 fF and sign-off read setup 20 ps short
@@ -416,9 +449,9 @@ lane's video domain, which the lane's functional view times against
 ``vin_clk``; shift holds that clock low, so neither the flow nor sign-off
 sees their hold at the top, and two delay cells stand at each of those lane
 pins, checked by flat timing. The routed stage ends by taking SLVT cells
-with 40 ps of setup slack to LVT, 1,600 of them here, since the routed
-repair takes SLVT freely. Hold buffers take 4.78% of the top's
-standard-cell area and SLVT cells 26.42% of its cells (``make
+with 40 ps of setup slack to LVT, 400 of them here, since the routed
+repair takes SLVT freely. Hold buffers take 5.62% of the top's
+standard-cell area and SLVT cells 25.82% of its cells (``make
 measure-top``). The top used the lane views of run ``lane-route-15``.
 
 .. image:: top_layout.png

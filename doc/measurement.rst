@@ -172,15 +172,16 @@ Results
 
 The figures below come from ``make measure-lane measure-top measure-flat``
 on the routed lane of run ``lane-route-15`` and the routed top of run
-``top-route-20`` (with its SLVT to LVT step), each with its own extraction.
+``top-route-26`` (with its SLVT to LVT step and its hold ECO), each with
+its own extraction.
 The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     1.03% (2,323     4.78% (4,802     under 7%    PASS
+Hold buffers, area share     1.03% (2,323     5.62% (5,726     under 7%    PASS
                              cells)           cells)
-SLVT cells                   17.18%           26.42%           28%         PASS
+SLVT cells                   17.18%           25.82%           28%         PASS
 Utilization                  69.8%            62.6%            64%, 62%    PASS [1]_
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
@@ -194,13 +195,13 @@ area:
 ================ ================ ================
 Cause            ids_lane         ids_top
 ================ ================ ================
-SRAM pins        217, 0.09%       554, 0.49%
-Lane boundary    975, 0.47%       1,004, 1.04%
-Scan crossings   978, 0.41%       580, 0.54%
-Other            153, 0.07%       2,686, 2.70%
+SRAM pins        217, 0.09%       593, 0.50%
+Lane boundary    975, 0.47%       1,635, 1.61%
+Scan crossings   978, 0.41%       855, 0.82%
+Other            153, 0.07%       2,655, 2.68%
 ================ ================ ================
 
-At the top, 1,662 of the other buffers sit at the top's own ports.
+At the top, 1,654 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
 over the clk_core tree in shift):
@@ -209,22 +210,24 @@ over the clk_core tree in shift):
 Mode   Corner Setup   Hold   Lane registers Top registers  Skew,   Skew,  vin     Insertion
                                                            lane    block  insert. limit
 ====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
-func   SS     10.0    15.8   624.6 to 653.6 613.4 to 649.0 23.0    40.2   248.4   FAIL 653.6
-func   TT     136.6   10.7   506.9 to 530.9 478.2 to 512.9 18.5    52.7   177.0   PASS 530.9
-func   FF     187.3   6.2    444.6 to 469.2 407.3 to 442.7 19.5    61.9   137.9   PASS 469.2
-shift  SS     227.5   15.8   1060.1 to      1048.9 to      23.0    40.2   ~       ~
-                             1089.2         1084.6
-shift  TT     348.0   10.7   858.5 to 896.2 843.5 to 878.2 32.3    52.7   ~       ~
-shift  FF     417.4   6.2    750.5 to 798.6 736.7 to 772.0 43.0    61.9   ~       ~
+func   SS     1.2     15.8   526.4 to 560.7 470.7 to 544.2 23.0    90.0   248.4   PASS 560.7
+func   TT     136.6   10.7   423.5 to 452.1 380.7 to 449.9 18.5    71.4   177.0   PASS 452.1
+func   FF     187.3   6.2    368.8 to 397.7 333.9 to 402.3 19.5    68.4   137.8   PASS 402.3
+shift  SS     246.3   15.8   844.0 to 878.2 788.2 to 861.7 23.0    90.0   ~       ~
+shift  TT     358.0   10.7   679.4 to 721.5 650.1 to 719.2 32.1    71.4   ~       ~
+shift  FF     423.2   6.2    590.6 to 642.6 578.8 to 647.2 42.8    68.4   ~       ~
 ====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
 
-Setup and hold are met at every corner in both modes, and skew everywhere.
-clk_core reaches the registers of lanes 0 to 3 at up to 653.6 ps at SS
-against 650 ps (lanes 4 to 7 650.8 ps, the strip 649.0 ps); TT and FF meet
-it. The hold of the top's scan inputs into the lanes' chains that start in
-the video domain, which missed by up to 125.5 ps on ``top-route-17``, is
-met through the delay cells that the top's placement puts at those lane
-pins (``runs/top-route-20.rst``).
+Setup and hold are met at every corner in both modes, and so are skew and
+insertion everywhere. clk_core reaches the lanes' registers at up to
+560.7 ps at SS and the strip's at up to 544.2 ps, against 650 ps; on
+``top-route-20``, with the trunk on minimum-width M6, it was 653.6 ps. The
+worst setup, +1.2 ps at SS, is the func bound of the clk_core to pclk
+crossing into ``u_apb.apb_prdata[23]``, which the routed stage's hold ECO
+lengthened. The hold of the top's scan inputs into the lanes' chains that
+start in the video domain, which missed by up to 125.5 ps on
+``top-route-17``, is met through the delay cells that the top's placement
+puts at those lane pins (``runs/top-route-20.rst``).
 
 Each session found 963 drivers without parasitics, all on nets without a
 load.

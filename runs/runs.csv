@@ -84,3 +84,15 @@ model-2,both,protocol model,,,,,,,"make model on this machine: 25 of 25 runs pas
 lane-signoff-8,ids_lane,sign-off,20.5,,6.2,,0,18395,"whole run on lane-route-15 with the GDS streamed without timestamps, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 162.0 mW, mutants 26/30 and 19/20; excerpt doc/signoff/ids_lane.txt"
 top-signoff-3,ids_top,sign-off,1.2,,3.4,,2297,7266.5,"whole run on top-route-20 with --record: SIGNOFF OPEN, 28 pass, drc open under its tool: row (2,297 markers, all inside the kit macros' footprints in the lanes, make measure-drc-macros passes); drop 2.29%, power 1,424.6 mW, levels and lvs pass; excerpt doc/signoff/ids_top.txt"
 handoff-1,both,hand-off,,,,,,,"make handoff on lane-route-15 and top-route-20: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS"
+top-route-21,ids_top,detailed route,9.5,0.0,7.0,0,0,301501,"trunk rule 0.16 um wide on M6/M7 (a width of the layers' table; 2x and 4x were drawn at the minimum, TAPER), repeaters 220 um apart; flat lanes up to 610.1 ps, strip 657.7 ps; see top-route-21.rst"
+top-slack-21,ids_top,sign-off,-18.7,,-39.5,,,,"signoff run --only slack,electrical,clocks on top-route-21: setup at SS -18.7 ps lane 0 mreq_addr[35] into the arbiter, shift hold -33/-39 ps at TT/FF at AXI inputs; the kit's rules extract the 0.16 um trunk at the minimum width's resistance"
+top-route-22,ids_top,detailed route,-114.7,-16599.4,7.2,,9,,"trunk on M8 (east-west) and M7 at the minimum width; the placement estimate gave the strip three delay buffers, the strip came 160 ps after the lanes at global route (setup -74.0 ps there), routed repair left 9 markers and a short; stage failed"
+top-route-23,ids_top,detailed route,11.5,0.0,7.0,0,0,301395,"as top-route-22 with no strip delay buffer (one buffer, run beside it: setup -22.9 ps at global route, a short at the routed stage); flat insertion 560.7 ps at SS, skew 90.0 ps over the block, flat setup +13.4 ps; see top-route-21.rst"
+top-slack-23,ids_top,sign-off,,,-2.3,,,,"signoff run --only slack,electrical,clocks on top-route-23: setup passes, hold in shift at FF -2.3 ps at six AXI inputs (axi_rdata[125] into u_axi.r_data[125]), electrical and clocks pass"
+top-route-24,ids_top,detailed route,5.8,0.0,5.8,0,0,301416,"top-route-23 with the constraints read again on the extraction ahead of the routed repair; flat insertion 560.7 ps, setup +8.1 ps; see top-route-21.rst"
+top-slack-24,ids_top,sign-off,,,-0.6,,,,"signoff run --only slack,electrical,clocks on top-route-24: one end 0.6 ps short of hold in shift at FF (u_csr.bridge_rdata[23] into u_apb.apb_prdata[23], +5.8 ps in the flow); setup, electrical and clocks pass"
+top-route-25,ids_top,detailed route,6.8,0.0,10.2,0,0,301438,"top-route-24 with a routed hold margin of 8 ps; see top-route-21.rst"
+top-slack-25,ids_top,sign-off,4.7,,-0.6,,,,"signoff run --only slack on top-route-25: the same end 0.6 ps short of hold in shift at FF; setup +4.7 ps"
+top-route-26,ids_top,detailed route,1.2,0.0,10.2,0,0,301438,"top-route-25 with the routed stage's hold ECO (the HB3xp67 ahead of u_apb.apb_prdata[23] to HB4xp67, placed and routed in place); DEF and GDS equal to those of the ECO tried on top-route-25's database; flat: every session passes, insertion 560.7 ps at SS, skew 90.0 ps over the block; measure-top: hold buffers 5.62%, SLVT 25.82%; see top-route-21.rst"
+top-slack-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only slack on the ECO of top-route-25's database (the same DEF as top-route-26): all 39 items pass"
+handoff-2,both,hand-off,,,,,,,"make handoff on lane-route-15 and top-route-26: GDS, LEF, Liberty per corner (one session a corner), netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS"
