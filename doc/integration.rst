@@ -11,8 +11,11 @@ Clocks and resets
 -----------------
 
 clk_core enters at the south-west corner and drives the whole clk_core
-trunk through the clk_core/scan_clk mux there; its insertion delay to the
-lanes' registers is about 650 ps at SS, to match the compositor next door.
+trunk through the clk_core/scan_clk mux there; its insertion delay to any
+register is budgeted at 650 ps at SS, to match the compositor next door, and
+measures 560.7 ps on ``top-route-26`` (452.1 ps at TT, 402.3 ps at FF), so
+a neighbour balanced to the budget sees these registers up to about 90 ps
+early.
 clk_fab, pclk and scan_clk enter at their edges (north, east, east). The
 functional clocks are asynchronous to each other and need no phase
 relation. Each reset port is asserted asynchronously and must stay low for

@@ -115,6 +115,31 @@ recover_slvt 26.5 40 $routed_setup_margin 400
 # one more cell ahead of the pin, an HB2xp67 or a BUFx2, took it over that bound.
 set hold_eco_pins [list {u_apb.apb_prdata\[23\]$_SDFF_PP0_/D}]
 set hold_eco_larger {HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB3xp67 HB4xp67}
+# The edit's session would take every filler and decap out of the rows: they are fixed for it,
+# those of the resized cell's row within 2 um of it are taken out to give it room, and the
+# gaps are filled again once it is placed (without that, the first ECO of top-route-26 left
+# no filler at all, and 15,194 n-wells reached no tap in sign-off's lvs).
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend fillers $inst
+    }
+}
+proc free_fillers_near {inst fillers} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {2 * $dbu}]
+    set freed 0
+    foreach filler $fillers {
+        set other [$filler getBBox]
+        if {[$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach} {
+            odb::dbInst_destroy $filler
+            incr freed
+        }
+    }
+    return $freed
+}
 follow_edits
 foreach pattern $hold_eco_pins {
     set pin [get_pins $pattern]
@@ -126,10 +151,18 @@ foreach pattern $hold_eco_pins {
         error "hold ECO: [get_full_name $pin] is driven by $master, no delay cell below HB4xp67"
     }
     set larger [dict get $hold_eco_larger $size]_$flavour
+    puts "hold ECO: [free_fillers_near [[ord::get_db_block] findInst [get_full_name $cell]] $fillers] fillers taken out beside [get_full_name $cell]"
     replace_cell [get_full_name $cell] $larger
     puts "hold ECO: [get_full_name $cell] $master to $larger ahead of [get_full_name $pin]"
 }
 puts "hold ECO: [follow_edits -detailed -route_args $route_options -extract_args [list -ext_model_file $rules]]"
+# plain fillers alone: a decap placed after routing can break spacing to the wires
+filler_placement FILLERxp5_ASAP7_75t_R
+check_placement -verbose
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 check_wiring
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/detail_route.spef
