@@ -379,7 +379,10 @@ pads hold to 8 ps. The stage then moves SLVT cells with 40 ps of setup slack
 to LVT, and ends with a hold ECO on the routed design: the last delay cell
 ahead of each end that sign-off found short of hold, though the flow's
 extraction reads it above its margin, takes the next larger delay cell, and
-the edit is placed, routed and extracted in place. The list holds one end,
+the edit is placed, routed and extracted in place, with the rows' fillers
+and decaps held where they stand, those within 2 um of the resized cell
+taken out to make room and the gap filled with plain fillers after it (the
+edit session alone takes every filler out). The list holds one end,
 ``u_apb.apb_prdata[23]`` in shift at FF (-0.6 ps in ``top-slack-25``), a
 path that also carries the 673.4 ps bound of its crossing in func, so no
 cell could be added ahead of the pin (``runs/top-route-21.rst``).

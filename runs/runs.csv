@@ -93,6 +93,8 @@ top-route-24,ids_top,detailed route,5.8,0.0,5.8,0,0,301416,"top-route-23 with th
 top-slack-24,ids_top,sign-off,,,-0.6,,,,"signoff run --only slack,electrical,clocks on top-route-24: one end 0.6 ps short of hold in shift at FF (u_csr.bridge_rdata[23] into u_apb.apb_prdata[23], +5.8 ps in the flow); setup, electrical and clocks pass"
 top-route-25,ids_top,detailed route,6.8,0.0,10.2,0,0,301438,"top-route-24 with a routed hold margin of 8 ps; see top-route-21.rst"
 top-slack-25,ids_top,sign-off,4.7,,-0.6,,,,"signoff run --only slack on top-route-25: the same end 0.6 ps short of hold in shift at FF; setup +4.7 ps"
-top-route-26,ids_top,detailed route,1.2,0.0,10.2,0,0,301438,"top-route-25 with the routed stage's hold ECO (the HB3xp67 ahead of u_apb.apb_prdata[23] to HB4xp67, placed and routed in place); DEF and GDS equal to those of the ECO tried on top-route-25's database; flat: every session passes, insertion 560.7 ps at SS, skew 90.0 ps over the block; measure-top: hold buffers 5.62%, SLVT 25.82%; see top-route-21.rst"
-top-slack-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only slack on the ECO of top-route-25's database (the same DEF as top-route-26): all 39 items pass"
+top-route-26,ids_top,detailed route,1.2,0.0,10.2,0,0,301438,"top-route-25 with the routed stage's hold ECO (the HB3xp67 ahead of u_apb.apb_prdata[23] to HB4xp67, placed and routed in place, fillers held and the gap refilled); flat: every session passes, insertion 560.7 ps at SS, skew 90.0 ps over the block; measure-top: hold buffers 5.62%, SLVT 25.82%; see top-route-21.rst"
+top-slack-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only slack on the first ECO of top-route-25's database, which had lost its fillers: all 39 items pass"
+top-signoff-4,ids_top,sign-off,4.7,,3.0,,,,"whole run on that first ECO (--record), stopped at 3,360 s: lvs failed (wells: 15,194 n-wells reach no tap, the ECO's edit session had taken every filler out); 26 checks had passed, ir 2.26%/2.29%; drc, routing, levels not run; runs/signoff.csv not written"
 handoff-2,both,hand-off,,,,,,,"make handoff on lane-route-15 and top-route-26: GDS, LEF, Liberty per corner (one session a corner), netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS"
+top-check-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only lvs,placement,slack on top-route-26 (ECO with the rows refilled): lvs 7 of 7 (wells pass), placement 4 of 4, slack 39 of 39"

@@ -152,3 +152,19 @@ and in func it is the clk_core to pclk crossing with its 673.4 ps bound,
 Results, on the ECO of ``top-route-25``'s database: no router marker,
 flow setup +1.2 ps (the crossing's bound) and hold +10.2 ps. Sign-off
 timing (``--only slack``): all 39 items pass, setup +4.7 ps, hold +3.0 ps.
+Its whole run (``top-signoff-4``) was stopped after 3,360 s, when lvs had
+failed on ``wells``: 15,194 n-wells reached no tap, because the edit
+session of ``follow_edits`` had taken every filler and decap out of the
+rows (590,441 before, none after). By then 26 checks had passed, among them
+slack, electrical, clocks, power, grid, macros, mutants, coverage and ir
+(2.26% on VDD, 2.29% on VSS).
+
+The ECO now holds the fillers in place during the edit, takes out those of
+the resized cell's row within 2 um of it, and fills the gaps with plain
+fillers afterwards (a decap placed after routing can break spacing to the
+wires). Rebuilt from the floorplan: the same flow figures, 590,478 fillers
+and decaps, no router marker, and flat timing and ``make measure-top`` as
+above. ``top-check-26`` (``signoff run --only lvs,placement,slack``):
+placement 4 of 4, slack 39 of 39 (setup +4.7 ps, hold +3.0 ps at their
+worst) and lvs 7 of 7, wells among them. The whole run on this layout is
+still to be made.
