@@ -962,3 +962,226 @@ write request cut off by an abort, and the minimum tree's arm for an
 unpaired entry, which no input reaches. The other two are the AXI master's
 arms for a clk_core reset while an AR or an AW waits for its ready
 (``rtl/top/ids_top_axi.sv`` lines 158 and 194), which no run times.
+
+Survivors of lane-signoff-8 and top-signoff-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant checks of the whole runs ``lane-signoff-8`` and ``top-signoff-3``
+left five lane mutants (9, 16, 20 and 27 of the whole RTL, 95 of control
+logic) and nine top mutants (0, 11, 13 and 29 of the whole RTL, 91, 92, 100,
+108 and 109 of control logic). Each survivor was run again with the present
+bench on the mutated netlist of its own run (the check's ``mutated.v``, one
+mutant chosen with ``+signoff_mutant``), built in Verilator as the bench
+check builds it, in a scratch folder outside the repository. Top survivors
+91 and 92 were also made as scratch copies of the RTL with the one change.
+Two checks were added, and they catch 91 and 92.
+
+The read order check runs in every run of both benches. The interface
+reference ("Order of competing requests") has the window loader and the
+field-n fetch alternate, starting with the loader. Both hold requests as a
+rebuild starts, because the loader fetches the first words of band 0 as at
+least eight bursts of up to 2P + 1 beats (search reference, "Refill") and
+the field fetch requests two groups of five 4-beat bursts (lane rebuild
+reference, "Units"). Each client takes its next request into its holding
+register in the cycle after a load (lane front end reference,
+"Arbitration"), and the first eight reads take at most 52 beats. When the
+lane owed no read beat and had received none for 1,000 cycles before the
+first of them, the 64-beat return space holds none of them back, and the
+eight reads must alternate between the search plane and the YC plane. A
+read belongs to the rebuild under way while it reads that rebuild's field n
+in the YC plane or a buffer on either side of it in the search plane, and
+any other read starts the next rebuild. The top bench watches AR for each
+ID, the lane bench ``mreq``. On the RTL every top run checks 8 or 16
+rebuild starts and every lane run 3 to 7.
+
+The capture read check ends the top's ``registers`` run. Lanes 0, 2, 4 and 6,
+one for each bank of the read-return buffer, are given the reset filter
+coefficients with a commit and replay fields 0 to 2 of the case and the first
+active line of field 3, whose start launches the rebuild of field 1. No read
+data are returned until the bench stops clk_core, clk_fab and pclk low,
+raises ``scan_mode`` with ``scan_en`` low and runs scan_clk. Its AXI memory,
+then on scan_clk, answers every YC read with a marker pixel (luma 0x2B5,
+chroma 0x14A) in all six places of the beat, until every lane has had 20
+such beats and the last R beat is taken. SRAM writes are blocked while
+``scan_mode`` is 1, so none of these beats may reach a lane, and the rebuild
+runs on whatever the return regions held before. The reset coefficients at
+unit steps pass the YC pixels of field n to the tile almost unchanged. Once
+every lane counts the rebuild complete, no more than one pixel of its two
+tiles may equal the marker, since about one random pixel in a million does.
+These tiles are not compared with the case. The phase takes the run from 31
+to 51 us of simulated time.
+
+The two checks failed on these mutants of the netlists and passed on the
+netlist with no mutant (150), which passed all five top runs and all twelve
+lane runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Result
+   * - top 91
+     - ``rtl/lane/ids_lane_memctl.sv:231``, ``pick_rd1`` stuck at 0 in
+       ``!pick_rd1`` (lane 4's ``read_turn``), so the field fetch wins
+       every meeting
+     - All five top runs fail, ``workload`` for example with ``BENCH FAIL
+       lane 4: reads 2 and 3 of a rebuild both come from the YC plane, where
+       the loader and the field fetch alternate``.
+   * - top 92
+     - ``rtl/common/ids_rf2_128x64.sv:15``, ``~scan_mode`` stuck at 1 in the
+       write enable of bank 2, half 1 of the read-return buffer
+     - ``registers`` fails with ``BENCH FAIL lane 4: 21 tile pixels show the
+       marker of read data returned while scan_mode was 1``. The other four
+       runs pass.
+
+On scratch copies of the RTL, lane 4 showed 18 marker pixels with only bank
+2, half 1 written during the capture, and the read order check failed at
+every checked rebuild start of both benches with ``read_turn`` loaded with 1
+in every lane.
+
+Every other survivor passes every run of its level with the present bench.
+They were read against the RTL as follows. Equivalent here means that no
+port changes under any input that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Survivor
+     - Change
+     - Why no run shows it
+   * - lane 9
+     - ``rtl/lane/ids_lane_median.sv:258``, ``bottom_room[6]`` stuck at 1 in
+       ``top_room < bottom_room``
+     - Equivalent. The compare changes only where ``top_room`` is at least
+       ``bottom_room``, and there the limit grows to ``top_room``. The
+       smoothed vector of row r changes only if its ``|dy|`` lies above
+       ``bottom_room`` of row r. The search keeps ``|dy|`` of every block
+       within ``min(4r, IN_LINES - 4 - 4r)`` (specification, "Search"), and
+       row r + 1 has 4 lines less room below, so the six vectors of rows r
+       and r + 1 in the window, or of row r twice for the last row, lie
+       within ``bottom_room`` of row r. A poor vector enters as 0. At most
+       three of the nine lie outside, so the median lies within.
+   * - lane 16
+     - ``rtl/lane/ids_lane_input_fifo.sv:48``, ``wr_clear`` stuck at 0 in
+       ``!wr_clear`` (``wr_dropped``)
+     - Equivalent. ``wr_dropped`` also rises for a word offered to a full
+       FIFO during a clear. A clear comes from a reset synchronizer's
+       output, which asserts between edges and stays low until the second
+       vin_clk edge after its port is released, so it holds through the
+       whole cycle after the first edge that sees it. At that edge
+       ``rst_vin_n`` resets the formatter, or the partner clear clears its
+       lost-word flag, and the pointers clear, so the FIFO is no longer
+       full. A line-end marker that took the flag in that cycle is offered
+       in the next one, and the clear refuses it.
+   * - lane 20
+     - ``rtl/common/ids_reset_sync.sv:15``, ``hold_n`` of
+       ``u_vin_reset_core`` never reset
+     - Not equivalent, and left without a test. ``meta_n`` still clears at
+       once and ``hold_n`` takes it at the next clk_core edge, so the
+       clk_core copy of ``rst_vin_n`` asserts one clk_core cycle later. Its
+       release is unchanged. The port is asynchronous to clk_core, and the
+       interface reference fixes neither the cycle in which the clk_core
+       side sees it nor the outcome of a FIFO word, field start or rebuild
+       end that meets it (see "Not observed"), so no expected value tells
+       the two apart.
+   * - lane 27
+     - ``rtl/lane/ids_lane_search.sv:56``, ``job_abort`` stuck at 0 in
+       ``job_start || job_abort`` (the window's clear)
+     - Equivalent. An abort no longer clears the window's held refill word
+       and its interpolator request. The abort sets the loader's
+       ``load_columns`` to 0, so no interpolator read is issued. The held
+       word is written once into its macro, and a read issued in the abort
+       cycle gives the idle interpolator one ``wi_rd_rvalid``, whose counts
+       and ``interp_block_done`` the next job start clears. That start comes
+       at least 8 cycles later, and a job reads only columns below its own
+       ``load_columns``, which it has written first.
+   * - lane 95
+     - ``rtl/lane/ids_lane_dot_product.sv:27``, ``!rst_n`` stuck at 0 for
+       the vertical filter's luma ``valid_pipe``
+     - Equivalent for resets of the interface's minimum length. The reset
+       sends the vertical filter to DONE at its first edge, so only zeros
+       enter the six-stage valid pipeline, and the queue behind it is held
+       empty by its own reset. A ``rst_core_n`` of 8 cycles of the slower
+       clock, which the synchronizer stretches by two clk_core cycles,
+       empties the pipeline before the release.
+   * - top 0
+     - ``rtl/lane/ids_lane_writer.sv:288``, lane 1's ``field_marked`` never
+       reset
+     - Equivalent. ``field_marked`` is read only together with
+       ``field_whole``, which the reset clears. ``field_whole`` is set only
+       in BEATS, which is reached only after a field start in FIELD_WAIT,
+       and that start clears ``field_marked``.
+   * - top 11
+     - ``rtl/lane/ids_lane_interpolator.sv:124``, ``state == PLAN`` stuck at
+       0 in the clear of lane 0's ``response_line``
+     - Equivalent. The interpolator leaves SCORE only after the score of
+       line 3, which follows the response that ends line 3. Each request
+       gets one response, and at that response the step and the 2-bit line
+       count both wrap to 0, so they are 0 at every PLAN. Job start and
+       abort still clear them.
+   * - top 13
+     - ``rtl/top/ids_top_write_bus.sv:240``, ``!slot_valid[n]`` stuck at 1
+       in ``region_empty``
+     - Equivalent. ``region_empty`` only releases the arbiter's
+       ``flush[n]``, and the release is only looked at while ``flush[n]`` is
+       1. The clk_fab reset that sets ``flush[n]`` empties the slots at the
+       same edge, and no slot loads while ``flush[n]`` is 1.
+   * - top 29
+     - ``rtl/top/ids_top_return_bus.sv:144``, ``out_valid && !out_lane[2]``
+       stuck at 1 as the load condition of ``west_data``
+     - Equivalent. ``west_lane`` and ``west_data`` load in every cycle, but
+       they are read only with ``west_valid``, which loads at the same edge
+       from the same condition, so they hold the design's values whenever
+       they are read.
+   * - top 100
+     - ``rtl/top/ids_top_return_bus.sv:153``, ``west_lane == n`` stuck at 1
+       for ``mret_data``
+     - Equivalent at the top's ports. Every west beat also loads
+       ``mret_data`` of the other three west lanes, whose ``mret_valid``
+       stays low, and a lane passes return data on only with their valid
+       (window writes, field fetch storage).
+   * - top 108
+     - ``rtl/lane/ids_lane_writer.sv:424``, lane 0's ``abort_request`` stuck
+       at 0 for ``line_index``
+     - Equivalent. ``line_index`` is also loaded when ``abort_request``
+       meets a line start in DISPATCH, while the writer still goes to
+       RESYNC. It is read only in BEATS, which the writer reaches only
+       through a line start in DISPATCH that loads it again.
+   * - top 109
+     - ``rtl/lane/ids_lane_median.sv:136``, ``state == SHIFT`` stuck at 0
+       for lane 4's ``window_dx``
+     - Not equivalent, and left without a test. ``window_dx[2][0]`` keeps
+       its value at block column 0, so the windows of block columns 0 and 1
+       take the top-row dx of the previous pass's last column in place of
+       column 0's. Column 0 and the last column have no room for dx, so both
+       values are 0 (a poor vector enters as 0), except in the windows of
+       block row 0. Their previous pass took its top row from the vector
+       pair that the job before left in the capture register, which is the
+       last column's pair when that job completes but may be any pair after
+       an abort or ``rst_core_n``. A run catches the mutant only if that
+       pair holds a dx of 2 or more and the first rebuild after the abort
+       has a window split so that one value moves its median, as block
+       (0, 1) of the second rebuild of top_wide has. No run has both, and
+       the pair left by an abort moves with memory timing, which the ports
+       do not fix.
+
+Top survivors 0, 11, 13, 29, 100 and 108 and lane survivors 9, 16, 27 and 95
+rest on this reading of the RTL, not on a proof, and lane 20 and top 109
+stay survivors. The mutants that these draws caught were not run again, and
+the checks that caught them are unchanged. Counting them, the present bench
+catches 26 of 30 and 19 of 20 of the lane's draw, as before, and 26 of 30 and
+17 of 20 of the top's, where the check found 15 of 20. The mutant check
+itself was not run again.
+
+With both checks in place, both benches pass as the sign-off command runs
+them. ``signoff run signoff/ids_lane.toml --only bench`` passed 16 of 16
+items with 36.5 s of runs, and ``signoff run signoff/ids_top.toml --only
+bench`` passed 19 of 19 with 40.6 s, over the 40 s that ``design.json``
+gives, which the check noted. The same check on the committed bench took
+50 s at a higher load earlier the same hour, so the note follows the load.
+The simulated time of the five top runs grew from 256 to 276 us. In the
+simulator every lane run, the lane's ``latency`` run and every top run pass.
+These runs were made in scratch folders outside the repository.

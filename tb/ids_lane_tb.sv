@@ -250,6 +250,67 @@ module ids_lane_tb;
     zero_strobe_seen = bursts;
   end
 
+  // read order of a rebuild start. The window loader and the field fetch alternate while both
+  // wait, and both have requests ready as a rebuild starts. The first eight reads of a rebuild
+  // hold at most 52 beats, so the 64-beat return region never holds one back when the lane was
+  // idle before them, and they must alternate between the search plane and the YC plane. A
+  // rebuild reads the YC plane of its field n and the search planes of the buffers either side,
+  // so a read outside those buffers starts the next rebuild.
+  localparam int OPENING_READS = 8;
+  localparam int IDLE_CYCLES = 1000;
+
+  longint core_cycle = 0;
+  int owed_beats = 0;
+  longint last_return = 0;
+  bit rebuild_known = 0;
+  logic [1:0] rebuild_buffer;
+  bit rebuild_watched = 0;
+  int rebuild_reads;
+  bit last_search;
+  int opening_checked = 0;
+
+  always @(posedge clk_core) begin
+    bit search;
+    logic [1:0] buffer;
+    bit next_rebuild;
+    string plane;
+    core_cycle++;
+    if (!rst_core_n || mflush) begin
+      owed_beats = 0;
+      rebuild_known = 0;
+    end else begin
+      if (mret_valid) begin
+        owed_beats--;
+        last_return = core_cycle;
+      end
+      if (memory.request_pulse && mreq_valid && !mreq_write) begin
+        search = mreq_addr[17:16] == 2'b11;
+        buffer = mreq_addr[19:18];
+        next_rebuild = !rebuild_known ||
+                       (search ? buffer != rebuild_buffer - 2'd1 && buffer != rebuild_buffer + 2'd1
+                               : buffer != rebuild_buffer);
+        if (next_rebuild) begin
+          rebuild_known = 1;
+          rebuild_buffer = search ? buffer + 2'd1 : buffer;
+          rebuild_reads = 0;
+          rebuild_watched = owed_beats == 0 && core_cycle - last_return >= IDLE_CYCLES;
+          if (rebuild_watched) begin
+            checks++;
+            opening_checked++;
+          end
+        end else if (rebuild_watched && rebuild_reads < OPENING_READS && search == last_search) begin
+          plane = search ? "search" : "YC";
+          fail($sformatf("reads %0d and %0d of a rebuild both come from the %s plane, where the %s alternate",
+                         rebuild_reads, rebuild_reads + 1, plane, "loader and the field fetch"));
+          rebuild_watched = 0;
+        end
+        rebuild_reads++;
+        last_search = search;
+        owed_beats += int'(mreq_beats) + 1;
+      end
+    end
+  end
+
   // resets, asserted between edges and released at a falling clk_core edge
 
   task automatic reset_both(input real length_ns);
@@ -1442,6 +1503,9 @@ module ids_lane_tb;
     endcase
 
     repeat (20) @(posedge clk_core);
+    $display("read order checked at %0d rebuild starts", opening_checked);
+    checks++;
+    if (opening_checked == 0) fail("no rebuild started on an idle lane, so the read order was never checked");
     errors += memory.errors;
     $display("FIGURE read_beats %0d", memory.read_beats);
     $display("FIGURE write_beats %0d", memory.write_beats);

@@ -38,6 +38,8 @@ module ids_tb_axi_memory (
 
   localparam logic [127:0] POISON = {8{16'hDEAD}};
   localparam logic [127:0] STALE = {8{16'h57A1}};
+  localparam logic [19:0] MARKER_PIXEL = {10'h2B5, 10'h14A};
+  localparam logic [127:0] MARKER = {2{4'h0, {3{MARKER_PIXEL}}}};
 
   typedef struct {
     logic [35:0] addr;
@@ -68,6 +70,7 @@ module ids_tb_axi_memory (
   int read_error_lane = -1;
   int exokay_lane = -1;
   bit read_stalled = 0;
+  bit yc_marker = 0;
   logic [3:0] expect_cache = 4'h3;
   logic [2:0] expect_prot = 3'h0;
 
@@ -77,6 +80,7 @@ module ids_tb_axi_memory (
   int epoch;
   int zero_strobe_beats;
   int stale_read_beats;
+  int marker_beats [8];
   longint read_beats;
   longint write_beats;
 
@@ -123,6 +127,7 @@ module ids_tb_axi_memory (
     epoch = 0;
     zero_strobe_beats = 0;
     stale_read_beats = 0;
+    foreach (marker_beats[id]) marker_beats[id] = 0;
     read_beats = 0;
     write_beats = 0;
     clear_traffic();
@@ -299,6 +304,9 @@ module ids_tb_axi_memory (
           if (reads[chosen][0].epoch != epoch) begin
             rdata <= STALE;
             stale_read_beats++;
+          end else if (yc_marker && reads[chosen][0].addr[17:16] != 2'b11) begin
+            rdata <= MARKER;
+            marker_beats[chosen]++;
           end else begin
             rdata <= read_beat(reads[chosen][0].addr + 36'(reads[chosen][0].sent));
           end

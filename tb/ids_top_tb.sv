@@ -213,8 +213,13 @@ module ids_top_tb;
     .scan_out    (scan_out)
   );
 
+  // scan_clk stands in for clk_fab during a scan capture, as it does in the design
+  logic fab_clock;
+
+  assign fab_clock = scan_mode ? scan_clk : clk_fab;
+
   ids_tb_axi_memory memory (
-    .clk     (clk_fab),
+    .clk     (fab_clock),
     .rst_n   (rst_fab_n),
     .awid    (axi_awid),
     .awaddr  (axi_awaddr),
@@ -759,6 +764,71 @@ module ids_top_tb;
     $display("field bits of IRQ_STATUS cleared in mid-run");
   endtask
 
+  // read order of a rebuild start. A lane's window loader and field fetch alternate while both
+  // wait, and both have requests ready as a rebuild starts. The first eight reads of a rebuild
+  // hold at most 52 beats, so the 64-beat return region never holds one back when the lane was
+  // idle before them, and they must alternate between the search plane and the YC plane. A
+  // rebuild reads the YC plane of its field n and the search planes of the buffers either side,
+  // so a read outside those buffers starts the next rebuild.
+  localparam int OPENING_READS = 8;
+  localparam int IDLE_CYCLES = 1000;
+
+  longint fab_cycle = 0;
+  int owed_beats [8];
+  longint last_return [8];
+  bit rebuild_known [8];
+  logic [1:0] rebuild_buffer [8];
+  bit rebuild_watched [8];
+  int rebuild_reads [8];
+  bit last_search [8];
+  int opening_checked = 0;
+
+  always @(posedge fab_clock) begin
+    int lane;
+    bit search;
+    logic [1:0] buffer;
+    bit next_rebuild;
+    string plane;
+    fab_cycle++;
+    if (!rst_fab_n || !rst_core_n) begin
+      for (int index = 0; index < 8; index++) rebuild_known[index] = 0;
+    end
+    if (!rst_fab_n) begin
+      for (int index = 0; index < 8; index++) owed_beats[index] = 0;
+    end else begin
+      if (axi_rvalid && axi_rready) begin
+        owed_beats[axi_rid]--;
+        last_return[axi_rid] = fab_cycle;
+      end
+      if (axi_arvalid && axi_arready && rst_core_n) begin
+        lane = int'(axi_arid);
+        search = axi_araddr[21:20] == 2'b11;
+        buffer = axi_araddr[23:22];
+        next_rebuild = !rebuild_known[lane] ||
+                       (search ? buffer != rebuild_buffer[lane] - 2'd1 && buffer != rebuild_buffer[lane] + 2'd1
+                               : buffer != rebuild_buffer[lane]);
+        if (next_rebuild) begin
+          rebuild_known[lane] = 1;
+          rebuild_buffer[lane] = search ? buffer + 2'd1 : buffer;
+          rebuild_reads[lane] = 0;
+          rebuild_watched[lane] = owed_beats[lane] == 0 && fab_cycle - last_return[lane] >= IDLE_CYCLES;
+          if (rebuild_watched[lane]) begin
+            checks++;
+            opening_checked++;
+          end
+        end else if (rebuild_watched[lane] && rebuild_reads[lane] < OPENING_READS && search == last_search[lane]) begin
+          plane = search ? "search" : "YC";
+          fail($sformatf("lane %0d: reads %0d and %0d of a rebuild both come from the %s plane, where the %s alternate",
+                         lane, rebuild_reads[lane], rebuild_reads[lane] + 1, plane, "loader and the field fetch"));
+          rebuild_watched[lane] = 0;
+        end
+        rebuild_reads[lane]++;
+        last_search[lane] = search;
+      end
+      if (axi_arvalid && axi_arready) owed_beats[axi_arid] += int'(axi_arlen) + 1;
+    end
+  end
+
   // tests
 
   // every traffic lane runs the case, with slow W and B responses during the refills
@@ -1200,6 +1270,107 @@ module ids_top_tb;
 
     // then all resets together at minimum length, and the case with rst_vin0_n in mid-field
     test_reset_vin();
+    capture_reads();
+  endtask
+
+  // read data returned while scan_mode is 1 must never reach a lane, since the return buffer's
+  // writes are blocked then. Lanes 0, 2, 4 and 6, one for each return bank, replay the case with
+  // identity filters at unit steps, so the YC pixels of field n reach the tile nearly unchanged.
+  // The first reads of the rebuild of field 1 are answered only in a scan capture, YC beats with
+  // a marker pixel, and the tiles may show it no more than once, which chance allows.
+  task automatic capture_reads();
+    logic [7:0] lanes;
+    int line_end;
+    int completed [8];
+    int waited;
+    bit done;
+    logic [31:0] status;
+    lanes = traffic & 8'h55;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane]) continue;
+      apb_write(lane_addr(lane, 8'h20), 32'h4000_0000);
+      apb_write(lane_addr(lane, 8'h21), 32'h0);
+      apb_write(lane_addr(lane, 8'h40), 32'h0000_4000);
+      apb_write(lane_addr(lane, CTRL), 32'h3);
+      apb_read(lane_addr(lane, STATUS), status);
+      completed[lane] = int'(status[15:8]);
+    end
+
+    // fields 0 to 2 and the first active line of field 3, whose start launches the rebuild of
+    // field 1; blanking follows, so the capture pushes no video word
+    memory.read_stalled = 1;
+    line_end = case_data.field_word(3) +
+               (case_data.value(case_data.INFO_VBLANK) + 1) * case_data.value(case_data.INFO_LINE_TOTAL) + 4;
+    for (int lane = 0; lane < 8; lane++) if (lanes[lane]) play(lane, 0, line_end);
+    for (int lane = 0; lane < 8; lane++) while (play_busy[lane]) @(negedge vin_clk[lane]);
+    repeat (100) @(posedge clk_core);
+
+    // the capture lasts until every lane has had 20 YC beats, its first group of five lines
+    clocks_held = 1;
+    #(pclk_ns);
+    scan_mode = 1;
+    scan_clock_on = 1;
+    memory.yc_marker = 1;
+    memory.read_stalled = 0;
+    waited = 0;
+    do begin
+      @(posedge scan_clk);
+      waited++;
+      done = 1;
+      for (int lane = 0; lane < 8; lane++) if (lanes[lane] && memory.marker_beats[lane] < 20) done = 0;
+    end while (!done && waited < 800);
+    memory.read_stalled = 1;
+    do @(posedge scan_clk); while (axi_rvalid);
+    memory.yc_marker = 0;
+    scan_clock_on = 0;
+    #(scan_ns);
+    scan_mode = 0;
+    clocks_held = 0;
+    memory.read_stalled = 0;
+    $display("capture of %0d scan_clk cycles: YC beats with the marker for lanes 0, 2, 4 and 6: %0d, %0d, %0d, %0d",
+             waited, memory.marker_beats[0], memory.marker_beats[2], memory.marker_beats[4], memory.marker_beats[6]);
+
+    // the rebuild ends on whatever its lane took in place of those beats
+    waited = 0;
+    do begin
+      repeat (500) @(posedge clk_core);
+      waited++;
+      done = 1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!lanes[lane]) continue;
+        apb_read(lane_addr(lane, STATUS), status);
+        if (int'(status[15:8]) == completed[lane]) done = 0;
+      end
+    end while (!done && waited < 80);
+
+    for (int lane = 0; lane < 8; lane++) begin
+      int found;
+      logic [35:0] addr;
+      logic [127:0] beat;
+      if (!lanes[lane]) continue;
+      checks++;
+      if (memory.marker_beats[lane] == 0) fail($sformatf("lane %0d: no YC read was answered during the capture", lane));
+      apb_read(lane_addr(lane, STATUS), status);
+      checks++;
+      if (int'(status[15:8]) == completed[lane])
+        fail($sformatf("lane %0d: the rebuild after the capture never completed, STATUS 0x%08h", lane, status));
+      found = 0;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int line = 0; line < case_data.value(case_data.INFO_OUT_LINES); line++) begin
+          for (int index = 0; index < (case_data.value(case_data.INFO_OUT_WIDTH) + 5) / 6; index++) begin
+            addr = {tile_base[lane][buffer], 8'h0} + 36'(line * tile_stride + index);
+            beat = memory.read_beat(addr);
+            for (int pixel = 0; pixel < 6; pixel++)
+              if (beat[64 * (pixel / 3) + 20 * (pixel % 3) +: 20] === memory.MARKER_PIXEL) found++;
+          end
+        end
+      end
+      // about one pixel in a million matches by chance, so one is allowed
+      checks++;
+      if (found > 1)
+        fail($sformatf("lane %0d: %0d tile pixels show the marker of read data returned while scan_mode was 1", lane,
+                       found));
+    end
   endtask
 
   // rises of apb_irq in clk_core cycles from the release of rst_core_n
@@ -1314,6 +1485,9 @@ module ids_top_tb;
     endcase
 
     repeat (20) @(posedge pclk);
+    $display("read order checked at %0d rebuild starts", opening_checked);
+    checks++;
+    if (opening_checked == 0) fail("no rebuild started on an idle lane, so the read order was never checked");
     errors += memory.errors;
     $display("FIGURE axi_read_beats %0d", memory.read_beats);
     $display("FIGURE axi_write_beats %0d", memory.write_beats);
