@@ -440,3 +440,17 @@ ids_reset_sync                  clk, rst_in_n, scan_mode, rst_out_n.
 ids_clock_gate                  clk, enable, scan_en, gclk. ICG cell.
 ids_clock_mux                   clk0, clk1, select, clk_out. select is static.
 =============================== ===============================================
+
+Implementation targets
+----------------------
+
+The lane is planned at about 100,000 cells at P = 4, the size of its first
+synthesis (``runs/lane-size.rst``). Most of them are in the horizontal
+filter, the matcher, the field fetch and the register block, which keeps
+the coefficient sets in flip-flops.
+
+Utilization is the area of the placed standard cells, taps included and
+fillers and decaps left out, plus the area of the macros, over the core
+area, read on the routed layout. At the top each lane counts with its whole
+footprint. It is held within one point of 64% in the lane and of 62% at the
+top. Channels between lanes are at most 10 um wide.

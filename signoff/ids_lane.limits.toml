@@ -3,7 +3,7 @@
 # the implementation from the top's and stand in its own configuration.
 kind = "block"
 kit = "asap7"
-cells = 68000                  # twice the lane estimate of 34,000
+cells = 200000                 # twice the lane size at first synthesis (about 100,000 cells at P = 4)
 
 [limits]
 ir_drop_pct = 0.5              # the lane's share of 3% per rail; the top holds 2.5%
@@ -42,3 +42,7 @@ fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_max_search_cycles"   # FIGURE search_cycles: longest block search, in clk_core cycles
 max = 560
+
+[[goal]]
+figure = "die_area_um2"        # outline at 64% utilization of the routed lane's cells and macros (about 24,700 um2), one point allowed
+max = 40000

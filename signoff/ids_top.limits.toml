@@ -78,3 +78,7 @@ fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_max_search_cycles"   # FIGURE search_cycles: longest block search of any lane, in clk_core cycles
 max = 560
+
+[[goal]]
+figure = "die_area_um2"        # outline at 62% utilization: eight lanes of at most 40,000 um2, the strip's cells and buffer macros
+max = 540000
