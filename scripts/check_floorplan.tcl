@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+  if {[string match "FILLER*" $name] || [string match "DECAP*" $name]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -68,7 +68,8 @@ proc macros_of {pattern} {
   return $found
 }
 
-# utilization: cells and macros (lanes counted by footprint) over the core
+# utilization as the specification defines it: placed standard cells with taps, and macros
+# (a lane by its whole footprint), over the core
 set macro_area 0.0
 foreach inst $macros {
   lassign [box_of $inst] x0 y0 x1 y1
@@ -84,9 +85,17 @@ if {$level eq "lane"} {
 puts [format "utilization %.1f%% (target %.0f%%), cells %.0f um2, macros %.0f um2, core %.0f um2" \
   $utilization $target $cell_area $macro_area $core_area]
 
-# placement repair adds buffers, so the placed figure may stand up to 6 points above the floorplan's
-if {$utilization < $target - 2.0 || $utilization > $target + 6.0} {
-  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization [expr {$target - 2}] [expr {$target + 6}]]
+# The target holds within one point on the routed layout. A placed layout lacks the clock tree,
+# hold buffers and the routed repair, which added 1.7 points in the lane (lane-route-16), so it
+# may stand up to 3 points under.
+set stage routed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+set below [expr {$stage eq "placed" ? 3.0 : 1.0}]
+if {$utilization < $target - $below || $utilization > $target + 1.0} {
+  fail [format "utilization %.1f%% of the %s layout outside %.0f%% to %.0f%%" $utilization $stage \
+    [expr {$target - $below}] [expr {$target + 1}]]
 }
 
 # every flop a scan flop; only the reset synchronizers keep asynchronous flops
@@ -238,7 +247,7 @@ if {$level eq "lane"} {
     check_pins $pattern south
   }
   check_keepout 1.0
-  set layer_files {flow/lane/place.tcl flow/lane/global_route.tcl flow/lane/detail_route.tcl}
+  set layer_files {flow/lane/place.tcl flow/lane/cts.tcl flow/lane/global_route.tcl flow/lane/detail_route.tcl flow/lane/settings.tcl}
   set top_layer M6
 } else {
 
@@ -304,21 +313,37 @@ if {$level eq "lane"} {
   }
   check_corner clk_core 30.0
   check_keepout 1.0
-  set layer_files {flow/top/place.tcl flow/top/global_route.tcl flow/top/detail_route.tcl}
+  set layer_files {flow/top/place.tcl flow/top/cts.tcl flow/top/global_route.tcl flow/top/detail_route.tcl flow/top/settings.tcl}
   set top_layer M7
 }
 
-# routing layers of the flow's settings
+# routing layers of the flow's settings: signal and clock ranges, the router's top layer and
+# the trunk's layers all stay at or below the level's top layer
+proc layer_number {layer} {
+  return [string range $layer 1 end]
+}
 foreach file $layer_files {
   if {![file exists $file]} {
     fail "$file is missing"
     continue
   }
   set text [read [open $file]]
-  if {![regexp -- {set_routing_layers -signal M\d-(M\d+)} $text -> highest]} {
-    fail "$file sets no signal routing layers"
-  } elseif {$highest ne $top_layer} {
-    fail "$file routes signals up to $highest, expected $top_layer"
+  if {[string match "*settings.tcl" $file]} {
+    set uses [regexp -all -inline -- {set trunk_layers M\d+-(M\d+)} $text]
+  } else {
+    if {![regexp -- {set_routing_layers -signal M\d-(M\d+)} $text -> highest]} {
+      fail "$file sets no signal routing layers"
+    } elseif {$highest ne $top_layer} {
+      fail "$file routes signals up to $highest, expected $top_layer"
+    }
+    set uses [concat [regexp -all -inline -- {-clock M\d+-(M\d+)} $text] \
+      [regexp -all -inline -- {-top_routing_layer (M\d+)} $text] \
+      [regexp -all -inline -- {-layers M\d+-(M\d+)} $text]]
+  }
+  foreach {match layer} $uses {
+    if {[layer_number $layer] > [layer_number $top_layer]} {
+      fail "$file: '$match' goes above $top_layer"
+    }
   }
 }
 

@@ -143,6 +143,8 @@ with_output_to_variable paths {
 puts $out $paths
 verdict [expr {$setup >= 0}] [format "setup worst slack %.1f ps, limit 0" $setup]
 verdict [expr {$hold >= 0}] [format "hold worst slack %.1f ps, limit 0" $hold]
+say [format "TIMING %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f endpoints %d" [string tolower $corner] $mode \
+  $setup [expr {[sta::total_negative_slack_cmd max] * 1e12}] $hold [sta::endpoint_count]]
 
 # The top's port delays count from the mean clock arrival at the registers, which flat takes
 # over the lanes' registers too, so the paths between registers are also reported apart.
@@ -166,6 +168,8 @@ proc arrivals {clock pins {others {}}} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set groups [dict create]
   set unread 0
+  set latest ""
+  set latest_late 0.0
   foreach pin $pins {
     with_output_to_variable text { report_arrival -digits 3 $pin }
     set at [string first $head $text]
@@ -195,8 +199,12 @@ proc arrivals {clock pins {others {}}} {
       }
     }
     dict lappend groups $group $late
+    if {$latest eq "" || $late > $latest_late} {
+      set latest $pin
+      set latest_late $late
+    }
   }
-  return [list $groups $unread]
+  return [list $groups $unread $latest]
 }
 
 proc spread {values} {
@@ -226,7 +234,7 @@ if {$mode eq "func"} {
   set others {fab_tree apb_tree}
 }
 set core_pins [all_registers -clock $clock -edge_triggered -clock_pins]
-lassign [arrivals $clock $core_pins $others] groups unread
+lassign [arrivals $clock $core_pins $others] groups unread latest
 say "registers of the clk_core tree: [llength $core_pins] found, [expr {[llength $core_pins] - $unread}] reached in this mode"
 
 set lane_skew 0.0
@@ -247,6 +255,7 @@ foreach group [concat $lanes top] {
 }
 lassign [spread $all] low high block_skew
 say [format "%s over the block: insertion %.1f to %.1f ps, skew %.1f ps" $label $low $high $block_skew]
+set summary [list [list $label $latest $high $block_skew [llength $all]]]
 
 # The insertion limits are those of the functional clocks from their ports; in shift the test
 # clock enters on the east edge and crosses the die to the clk_core mux first, so its figure
@@ -256,24 +265,155 @@ if {$mode eq "func"} {
   set video_high 0.0
   set video_worst ""
   for {set lane 0} {$lane < 8} {incr lane} {
-    lassign [arrivals vin$lane [all_registers -clock vin$lane -edge_triggered -clock_pins]] video video_unread
+    lassign [arrivals vin$lane [all_registers -clock vin$lane -edge_triggered -clock_pins]] video video_unread video_latest
     set values [concat {*}[dict values $video]]
     if {![llength $values]} {
       stop "vin$lane reaches no register"
     }
     lassign [spread $values] vlow vhigh vskew
     say [format "vin%d: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $lane [llength $values] $vlow $vhigh $vskew]
+    lappend summary [list vin$lane $video_latest $vhigh $vskew [llength $values]]
     if {$vhigh > $video_high} {
       set video_high $vhigh
       set video_worst vin$lane
     }
   }
   verdict [expr {$video_high <= 380.0}] [format "vin insertion %.1f ps (%s), limit 380 ps" $video_high $video_worst]
+  set trees {clk_fab clk_fab {} pclk pclk {}}
 } else {
   say [format "scan_clk insertion from its port %.1f ps, no limit in shift" $high]
+  set trees {fab_tree scan_clk.fab_tree {core_tree apb_tree} apb_tree scan_clk.apb_tree {core_tree fab_tree}}
+}
+
+# the top's other trees, in shift as the test clock reaches them through their muxes
+foreach {tree name excluded} $trees {
+  lassign [arrivals $tree [all_registers -clock $tree -edge_triggered -clock_pins] $excluded] found unread tree_latest
+  set values [concat {*}[dict values $found]]
+  if {![llength $values]} {
+    stop "$name reaches no register"
+  }
+  lassign [spread $values] low high skew
+  say [format "%s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $name [llength $values] $low $high $skew]
+  lappend summary [list $name $tree_latest $high $skew [llength $values]]
 }
 verdict [expr {$lane_skew <= 60.0}] [format "clk_core skew in a lane %.1f ps (%s), limit 60 ps" $lane_skew $lane_worst]
 verdict [expr {$block_skew <= 120.0}] [format "clk_core skew over the block %.1f ps, limit 120 ps" $block_skew]
+
+# clock paths to the latest register of each clock
+proc step_kind {instance cell} {
+  if {[regexp {(^|/)trunk_[0-9]+$} $instance]} {
+    return repeater
+  }
+  if {[string match "*clock_mux*" $instance]} {
+    return mux
+  }
+  switch -glob $cell {
+    ICG* {return gate}
+    BUF* {return buffer}
+    HB* {return buffer}
+    INV* {return inverter}
+  }
+  return cell
+}
+
+proc lane_of {name} {
+  global lanes
+  foreach lane $lanes {
+    if {[string first "$lane/" $name] == 0} {
+      return $lane
+    }
+  }
+  return ""
+}
+
+# One row a cell: the wire into it, its delay and the arrival at its output. A lane pin is no
+# point of the timing graph, so its row takes the arrival at the driver ahead of it and the wire
+# across the pin stays whole on the first cell inside the lane.
+proc clock_path {clock pin latest} {
+  set target [get_full_name $pin]
+  with_output_to_variable text { report_path -max -format full_clock_expanded -fields {input_pins} -digits 1 $pin rise }
+  set path_clock ""
+  set points {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+clock (\S+) \(rise edge\)\s*$} $line -> name]} {
+      set path_clock $name
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$} $line -> delay time name cell]} {
+      lappend points [list $delay $time $name $cell]
+    }
+  }
+  if {$path_clock ne $clock} {
+    stop "clock path to $target is of clock '$path_clock', not $clock"
+  }
+  if {![llength $points] || [lindex $points 0 3] ne "in"} {
+    stop "clock path to $target does not start at a port"
+  }
+  lassign [lindex $points end] delay time name cell
+  if {$name ne $target || abs($time - $latest) > 0.15} {
+    stop [format "clock path to %s ends at %s at %s ps, the latest arrival is %.1f ps" $target $name $time $latest]
+  }
+
+  set rows {}
+  set pending ""
+  set wire "-"
+  set region ""
+  set last_time 0.0
+  foreach point $points {
+    lassign $point delay time name cell
+    if {$cell eq "in"} {
+      lappend rows [list port $name - - $delay $time]
+      set last_time $time
+      continue
+    }
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {$instance eq $pending} {
+      lappend rows [list [step_kind $instance $cell] $instance $cell $wire $delay $time]
+      set pending ""
+    } else {
+      set lane [lane_of $name]
+      if {$lane ne $region} {
+        if {$lane eq ""} {
+          stop "clock path to $target leaves $region at $name"
+        }
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        set port [string range $net [string length "$lane/"] end]
+        if {[string first "$lane/" $net] != 0 || ![llength [get_pins -quiet -of_objects [get_cells $lane] -filter "name == $port"]]} {
+          stop "no pin of $lane on the clock net $net"
+        }
+        lappend rows [list pin $lane/$port - - - $last_time]
+        set region $lane
+      }
+      set pending $instance
+      set wire $delay
+    }
+    set last_time $time
+  }
+  lappend rows [list register $target $cell $wire - $time]
+  return $rows
+}
+
+# The tree clocks of shift stop the test clock at the muxes, so they are removed before its
+# paths are reported from the port.
+if {$mode eq "shift"} {
+  delete_generated_clock [get_clocks {core_tree fab_tree apb_tree}]
+}
+puts $out "\nclock paths to the latest registers, late arrival in ps"
+puts $out "the wire across a lane pin is given whole on the first cell inside the lane\n"
+foreach entry $summary {
+  lassign $entry name pin high
+  set rows [clock_path [expr {$mode eq "func" ? $name : "scan_clk"}] $pin $high]
+  set width [tcl::mathfunc::max {*}[lmap row $rows {string length [lindex $row 1]}]]
+  set row_format "  %-8s  %-${width}s  %-24s %6s %6s %8s"
+  puts $out "clock path of $name to [get_full_name $pin], [llength $rows] steps"
+  puts $out [format $row_format step point cell wire delay arrival]
+  foreach row $rows {
+    puts $out [format $row_format {*}$row]
+  }
+  puts $out ""
+}
+foreach entry $summary {
+  lassign $entry name pin high skew count
+  say [format "CLOCK %s %s %s insertion %.1f skew %.1f registers %d" $name [string tolower $corner] $mode $high $skew $count]
+}
 
 close $out
 exit [expr {$failures ? 1 : 0}]

@@ -15,7 +15,7 @@ xcheck:
 
 # floorplan and scan targets of the placed levels: utilization, macros, keep-outs, pins, scan flops, layers
 .PHONY: check-floorplan-lane check-floorplan-top
-CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_STAGE=placed \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_$(1).log 2>&1; \
     status=$$?; grep -E "^(utilization|flops|channel|FLOORPLAN)" $(BUILD)/check_floorplan_$(1).log; exit $$status
 

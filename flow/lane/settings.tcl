@@ -1,6 +1,6 @@
 # floorplan
 set die_width 158.16
-set die_height 229.16
+set die_height 250.8
 set core_margin 1.08
 set macro_halo 2.0
 set window_gap 3.0

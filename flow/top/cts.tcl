@@ -6,8 +6,8 @@ read_libraries $timing_corners
 read_db $::env(RESULTS_DIR)/place.odb
 read_constraints
 
-# clocks may reach M8 for the trunk alone; the trees are held to M4 to M7 once built
-set_routing_layers -signal M2-M7 -clock M4-M8
+# clocks on M4 to M7, the trunk on M6 and M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -33,9 +33,10 @@ foreach iterm [concat [lmap pair $lane_pins { lindex $pair 1 }] $strip_pins] {
 }
 
 # trunk cells: placed where the plan puts them and kept as built
-proc trunk_buffer {x y input} {
+proc trunk_buffer {x y input {cell ""}} {
+    if {$cell eq ""} { set cell $::trunk_cell }
     set name trunk_[incr ::trunk_count]
-    place_inst -name $name -cell $::trunk_cell -location [list $x $y] -status PLACED
+    place_inst -name $name -cell $cell -location [list $x $y] -status PLACED
     set inst [[ord::get_db_block] findInst $name]
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create [ord::get_db_block] ${name}_clock]
@@ -53,48 +54,70 @@ proc trunk_run {from to input} {
     set stages [expr {max(1, round($length / $::trunk_spacing))}]
     set net $input
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set net [trunk_buffer [expr {$x0 + ($x1 - $x0) * $stage / $stages}] \
-            [expr {$y0 + ($y1 - $y0) * $stage / $stages}] $net]
+        set net [trunk_buffer [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}] \
+            [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}] $net]
     }
     return $net
 }
 
-# A balanced binary tree on the line of lane pins: each node stands at the middle of its group,
-# so every pin is the same length of wire and the same count of repeaters from the centre.
-proc trunk_tree {pins x input} {
-    if {[llength $pins] <= 2} {
-        foreach pair $pins { [lindex $pair 1] connect $input }
-        return
+# The trunk runs from the mux to the far lane's pin with nothing on it but its repeaters and,
+# where it passes a nearer lane or the strip's branch, a tap: a small buffer that hangs on the
+# trunk there. A lane's tap drives its pin through delay cells that bring it to the far lane's
+# arrival. The stops are each repeater's place and its output.
+proc trunk_line {x0 x1 input} {
+    set stages [expr {max(1, round(abs($x1 - $x0) / $::trunk_spacing))}]
+    set stops [list [list $x0 $input]]
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+        set net [trunk_buffer $x $::trunk_y $net]
+        lappend stops [list $x $net]
     }
-    set half [expr {[llength $pins] / 2}]
-    foreach group [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
-        set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
-        set net [trunk_run [list $x $::trunk_y] [list $middle $::trunk_y] $input]
-        trunk_tree $group $middle $net
+    return $stops
+}
+
+proc passing_net {stops x} {
+    set net [lindex $stops 0 1]
+    foreach stop $stops {
+        if {[lindex $stop 0] <= $x} { set net [lindex $stop 1] }
     }
+    return $net
 }
 
 # the clk_core/scan_clk mux at the south-west corner, by the clk_core pin
 set trunk_count 0
 set trunk_nets {}
+set tapped_lanes {}
+set tap_nets {}
+set tap_cells {}
 set mux_x [expr {$side_margin / 2}]
 place_inst -name u_core_clock_mux.u_mux -location [list $mux_x $trunk_y] -status PLACED
 replace_cell u_core_clock_mux.u_mux $core_mux_cell
 set centre [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
 # a repeater right at the mux, whose and-or gate is too weak for the first stretch of wire
 set mux_net [trunk_buffer [expr {$mux_x + 1.0}] $trunk_y $core_net]
-set centre_net [trunk_run [list [expr {$mux_x + 1.0}] $trunk_y] [list $centre $trunk_y] $mux_net]
-trunk_tree $lane_pins $centre $centre_net
+
+set stops [trunk_line [expr {$mux_x + 1.0}] [lindex $lane_pins 7 0] $mux_net]
+[lindex $lane_pins 7 1] connect [lindex $stops end 1]
+foreach pair [lrange $lane_pins 0 6] {
+    lassign $pair x iterm
+    set tap [trunk_buffer $x [expr {$trunk_y + 1.0}] [passing_net $stops $x] $lane_tap_cell]
+    $iterm connect $tap
+    lappend tapped_lanes $iterm
+    lappend tap_nets $tap
+    lappend tap_cells trunk_$trunk_count
+}
+set strip_head [trunk_buffer $centre [expr {$trunk_y + 1.0}] [passing_net $stops $centre]]
 
 # strip branch up the channel between lanes 3 and 4 to the bottom of the strip
 set lane_height [expr {[[[ord::get_db] findMaster ids_lane] getHeight] / double($dbu)}]
 set strip_tap_y [expr {$south_margin + $lane_height + $strip_tap_gap}]
-set strip_net [trunk_run [list $centre $trunk_y] [list $centre $strip_tap_y] $centre_net]
+set strip_net [trunk_run [list $centre [expr {$trunk_y + 1.0}]] [list $centre $strip_tap_y] $strip_head]
 foreach iterm $strip_pins {
     $iterm connect $strip_net
 }
 set core_trunk_count $trunk_count
-puts "clk_core trunk: $trunk_count repeaters, centre at [format %.1f $centre] um"
+puts "clk_core trunk: $trunk_count repeaters and taps, strip branch at [format %.1f $centre] um"
 
 # In shift the test clock enters at the east pins and must reach the clk_core mux at the
 # south-west corner: repeaters run down the east margin and west along the south margin.
@@ -138,7 +161,7 @@ set scan_mux_net [trunk_run [list $east_x $scan_trunk_y] [list [expr {$mux_x + 1
 
 [lindex $mux_scan_pins 0] connect $scan_mux_net
 
-# trunk wires on M8, the channel branch and the turns to the lane pins on M7
+# trunk wires east and west on M6, the channel branch and the east run of the scan trunk on M7
 lassign [split $trunk_layers -] trunk_bottom trunk_top
 create_ndr -name trunk -spacing "$trunk_bottom:$trunk_top *$trunk_ndr_spacing"
 foreach net $trunk_nets {
@@ -148,7 +171,7 @@ foreach net $trunk_nets {
 detailed_placement
 set_dont_touch [get_cells trunk_*]
 foreach net $trunk_nets {
-    if {$net ne $strip_net} { set_dont_touch [get_nets [$net getName]] }
+    if {$net ne $strip_net && $net ni $tap_nets} { set_dont_touch [get_nets [$net getName]] }
 }
 
 # trees under the trunk's strip tap and behind the clk_fab and pclk muxes
@@ -158,18 +181,58 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
     -clk_nets [list [$strip_net getName] $fab_net $apb_net]
 attach_sram_clocks $sram_clocks $clock_buffers $sram_clock_buffer
 
-# The strip registers are balanced to the lanes' mean register arrival: the arrival at a lane
-# pin plus the lane's own clock latency from its slow view. Buffers at the strip tap delay
-# the whole strip tree until it gets there.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
+
+# Lane taps: delay cells between each tap and its lane pin bring the nearer lanes to the far
+# lane's arrival. The trunk's wires are estimated here at what the kit's extraction rules give
+# the minimum-width M6 trunk at double spacing, 1,666 to 1,804 ohm and 13.3 fF for 139 um
+# (top-route-20); the default estimate takes them at single spacing, 0.161 fF/um, and put a
+# 166 um stage at 61 ps against 42 ps.
+estimate_from_wire_rc 1
+set_wire_rc -clock -resistance [lindex $trunk_wire_rc 0] -capacitance [lindex $trunk_wire_rc 1]
 estimate_parasitics -placement
+unset_dont_touch [get_cells $tap_cells]
 for {set stage 1} {$stage <= $core_trunk_count} {incr stage} {
     lassign [[$block findInst trunk_$stage] getLocation] x y
     puts [format "trunk_%d at (%.1f, %.1f) um: %.1f ps at ss" $stage [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] [pin_arrival [get_pins trunk_$stage/Y] clk_core ss]]
 }
+proc lane_clock_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/clk_core"]
+}
+set target [pin_arrival [lane_clock_pin [lindex $lane_pins 7 1]] clk_core ss]
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach iterm $tapped_lanes {
+        set pin [lane_clock_pin $iterm]
+        set short [expr {$target - [pin_arrival $pin clk_core ss]}]
+        set cells [expr {int(floor($short / $lane_delay_step + 0.5))}]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $lane_delay_cell \
+                -location [list [expr {[lindex $lane_pins [lsearch -exact -index 1 $lane_pins $iterm] 0] - 3.0}] [expr {$trunk_y + 1.0}]] \
+                -buffer_name trunk_delay -net_name trunk_delay
+            incr added
+        }
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+foreach pair $lane_pins {
+    set pin [lane_clock_pin [lindex $pair 1]]
+    puts [format "%s: %.1f ps at ss, target %.1f ps" [get_full_name $pin] [pin_arrival $pin clk_core ss] $target]
+}
+estimate_from_wire_rc 0
+detailed_placement
+set_dont_touch [get_cells trunk_*]
+foreach net $tap_nets { set_dont_touch [get_nets [$net getName]] }
+foreach pin [get_pins -quiet trunk_delay*/Y] { set_dont_touch [get_nets -of_objects $pin] }
+
+# The strip registers are balanced to the lanes' mean register arrival: the arrival at a lane
+# pin plus the lane's own clock latency from its slow view. Buffers at the strip tap delay
+# the whole strip tree until it gets there.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set lane_pin [get_pins "[[[lindex $lane_pins 0 1] getInst] getName]/clk_core"]
 set lane_latency [liberty_clock_latency [string map {% ss} [lindex $::env(CORNER_LIBS) 0]] clk_core $trunk_slew]
 set lane_arrival [expr {[pin_arrival $lane_pin clk_core ss] + $lane_latency}]
@@ -208,7 +271,7 @@ lassign [[$apb_pin getInst] getLocation] x y
 $apb_pin connect [trunk_run [list $centre $strip_tap_y] [list [expr {$x / double($dbu)}] $strip_tap_y] $strip_net]
 detailed_placement
 
-# every clock net but the trunk's stays on M4 to M7
+# every clock net but the trunk's on M4 to M7
 set trunk_names [lmap net $trunk_nets { $net getName }]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue

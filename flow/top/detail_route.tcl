@@ -5,15 +5,14 @@ read_libraries $timing_corners
 read_db $::env(RESULTS_DIR)/global_route.odb
 set ::clock_tree_built 1
 read_constraints {func shift}
-# clocks up to M8 for the trunk alone, which cts.tcl put there
-set_routing_layers -signal M2-M7 -clock M4-M8
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Fillers go in ahead of the router, so that it sees their rails; decaps placed after routing
 # can break spacing to the wires.
 filler_placement $filler_cells
 check_placement -verbose
 
-set route_options {-bottom_routing_layer M2 -top_routing_layer M8}
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route.drc.rpt {*}$route_options -verbose 1
 check_wiring
 save_stage detail_route
@@ -108,65 +107,67 @@ recover_slvt 26.5 40 $routed_setup_margin 400
 
 # Hold ECO from sign-off: the last delay cell ahead of each end that sign-off finds short of
 # hold, though this flow's extraction reads it above the routed margin, takes the next larger
-# delay cell, placed and routed as an edit of the routed design. top-slack-25 found one, the
-# strip's u_csr.bridge_rdata[23] into the APB register u_apb.apb_prdata[23] in shift at FF,
-# -0.6 ps, alike with a routed hold margin of 5 or 8 ps. The path also carries the 673.4 ps
-# bound of the clk_core to pclk crossing in func, 620.8 ps at SS with its five delay cells:
-# one more cell ahead of the pin, an HB2xp67 or a BUFx2, took it over that bound.
-set hold_eco_pins [list {u_apb.apb_prdata\[23\]$_SDFF_PP0_/D}]
-set hold_eco_larger {HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB3xp67 HB4xp67}
-# The edit's session would take every filler and decap out of the rows: they are fixed for it,
-# those of the resized cell's row within 2 um of it are taken out to give it room, and the
-# gaps are filled again once it is placed (without that, the first ECO of top-route-26 left
-# no filler at all, and 15,194 n-wells reached no tap in sign-off's lvs).
-set fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        lappend fillers $inst
-    }
-}
-proc free_fillers_near {inst fillers} {
-    set box [$inst getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set reach [expr {2 * $dbu}]
-    set freed 0
-    foreach filler $fillers {
-        set other [$filler getBBox]
-        if {[$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach} {
-            odb::dbInst_destroy $filler
-            incr freed
+# delay cell, placed and routed as an edit of the routed design; the ends are listed in
+# settings.tcl. top-slack-25 found one, the strip's u_csr.bridge_rdata[23] into the APB
+# register u_apb.apb_prdata[23] in shift at FF, -0.6 ps, alike with a routed hold margin of 5
+# or 8 ps. That path also carries the 673.4 ps bound of the clk_core to pclk crossing in func,
+# 620.8 ps at SS with its five delay cells: one more cell ahead of the pin, an HB2xp67 or a
+# BUFx2, took it over that bound.
+if {[llength $hold_eco_pins]} {
+    set hold_eco_larger {HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB3xp67 HB4xp67}
+    # The edit's session would take every filler and decap out of the rows: they are fixed for it,
+    # those of the resized cell's row within 2 um of it are taken out to give it room, and the
+    # gaps are filled again once it is placed (without that, the first ECO of top-route-26 left
+    # no filler at all, and 15,194 n-wells reached no tap in sign-off's lvs).
+    set fillers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend fillers $inst
         }
     }
-    return $freed
-}
-follow_edits
-foreach pattern $hold_eco_pins {
-    set pin [get_pins $pattern]
-    if {[llength $pin] != 1} { error "hold ECO: $pattern names [llength $pin] pins" }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(HB[1-3]xp67)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
-        error "hold ECO: [get_full_name $pin] is driven by $master, no delay cell below HB4xp67"
+    proc free_fillers_near {inst fillers} {
+        set box [$inst getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set reach [expr {2 * $dbu}]
+        set freed 0
+        foreach filler $fillers {
+            set other [$filler getBBox]
+            if {[$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach} {
+                odb::dbInst_destroy $filler
+                incr freed
+            }
+        }
+        return $freed
     }
-    set larger [dict get $hold_eco_larger $size]_$flavour
-    puts "hold ECO: [free_fillers_near [[ord::get_db_block] findInst [get_full_name $cell]] $fillers] fillers taken out beside [get_full_name $cell]"
-    replace_cell [get_full_name $cell] $larger
-    puts "hold ECO: [get_full_name $cell] $master to $larger ahead of [get_full_name $pin]"
+    follow_edits
+    foreach pattern $hold_eco_pins {
+        set pin [get_pins $pattern]
+        if {[llength $pin] != 1} { error "hold ECO: $pattern names [llength $pin] pins" }
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(HB[1-3]xp67)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+            error "hold ECO: [get_full_name $pin] is driven by $master, no delay cell below HB4xp67"
+        }
+        set larger [dict get $hold_eco_larger $size]_$flavour
+        puts "hold ECO: [free_fillers_near [[ord::get_db_block] findInst [get_full_name $cell]] $fillers] fillers taken out beside [get_full_name $cell]"
+        replace_cell [get_full_name $cell] $larger
+        puts "hold ECO: [get_full_name $cell] $master to $larger ahead of [get_full_name $pin]"
+    }
+    puts "hold ECO: [follow_edits -detailed -route_args $route_options -extract_args [list -ext_model_file $rules]]"
+    # plain fillers alone: a decap placed after routing can break spacing to the wires
+    filler_placement FILLERxp5_ASAP7_75t_R
+    check_placement -verbose
+    global_connect
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+    }
+    check_wiring
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/detail_route.spef
+    read_spef $::env(RESULTS_DIR)/detail_route.spef
 }
-puts "hold ECO: [follow_edits -detailed -route_args $route_options -extract_args [list -ext_model_file $rules]]"
-# plain fillers alone: a decap placed after routing can break spacing to the wires
-filler_placement FILLERxp5_ASAP7_75t_R
-check_placement -verbose
-global_connect
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} { $inst setPlacementStatus PLACED }
-}
-check_wiring
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS_DIR)/detail_route.spef
-read_spef $::env(RESULTS_DIR)/detail_route.spef
 
 report_stage detail_route
 report_clocks detail_route

@@ -6,8 +6,7 @@ read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_constraints {func shift}
 
-# clocks up to M8 for the trunk alone, which cts.tcl put there
-set_routing_layers -signal M2-M7 -clock M4-M8
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 set_global_routing_layer_adjustment M6 $strip_layer_adjustment
 

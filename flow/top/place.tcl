@@ -25,7 +25,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Each strip-facing lane output drives one buffer just above the pin band, so that the lane's
 # view is read at a small load. Left to placement, lane 7's mwr_valid pin drove 37.9 fF of wire
 # to its first repeater and missed setup by 20.0 ps at sign-off, where the flow read -0.1 ps
-# (top-signoff-2).
+# (top-signoff-2). The buffers are kept from repair, which had taken out all but 164 of the
+# 1,664 before the clock tree, and lane outputs drove up to 33 fF again (top-route-28).
 proc buffer_lane_outputs {pattern cell band} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -44,25 +45,27 @@ proc buffer_lane_outputs {pattern cell band} {
             set y [expr {double($lane_top) / $dbu + $band + 0.5}]
             set safe [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_$pin" _]
             set sta_net [get_nets -of_objects [get_pins "[$inst getName]/$pin"]]
-            insert_buffer -net [get_full_name $sta_net] -buffer_cell $cell -buffer_name ${safe}_out \
-                -net_name ${safe}_out -location [list $x $y]
+            set buffer [insert_buffer -net [get_full_name $sta_net] -buffer_cell $cell -buffer_name ${safe}_out \
+                -net_name ${safe}_out -location [list $x $y]]
+            set_dont_touch $buffer
             incr count
         }
     }
     puts "lane outputs: $count buffers at the pins"
 }
 
-# Chains 1 to 4 of each lane start at registers of its video domain, which in shift take the
-# test clock through the lane's vin mux. The lane's view is written in func and times those scan
-# inputs against vin_clk, which shift holds low, so neither the flow nor sign-off sees their hold
-# at the top; flat timing across the levels missed it by 125.5 ps (top-route-17) and 53.1 ps
-# (top-route-18) at SS, and by 43.2 ps at FF, with nothing but the port buffer between the pin
-# of the top and that of the lane. A fixed chain of delay cells stands at each such lane pin,
-# and make measure-flat is the check that it suffices.
+# A fixed chain of delay cells stands at each lane scan input. Chains 1 to 4 of each lane start
+# at registers of its video domain, which in shift take the test clock through the lane's vin
+# mux. The lane's view is written in func and times those scan inputs against vin_clk, which
+# shift holds low, so neither the flow nor sign-off sees their hold at the top; flat timing
+# across the levels missed it by 125.5 ps (top-route-17) and 53.1 ps (top-route-18) at SS, and
+# by 43.2 ps at FF, with nothing but the port buffer between the pin of the top and that of the
+# lane. make measure-flat is the check that the chains suffice.
 proc delay_lane_scan_inputs {chains cells} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    unset_dont_use $cells
+    set barred [lsort -unique [lmap cell $cells { expr {$cell in $::hold_delay_cells ? $cell : [continue]} }]]
+    if {[llength $barred]} { unset_dont_use $barred }
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ids_lane"} continue
@@ -82,7 +85,7 @@ proc delay_lane_scan_inputs {chains cells} {
             }
         }
     }
-    set_dont_use $cells
+    if {[llength $barred]} { set_dont_use $barred }
     puts "lane scan inputs: $count delay cells"
 }
 
@@ -93,7 +96,7 @@ estimate_parasitics -placement
 repair_design_and_scan_enable
 buffer_port_nets $buffered_ports $port_buffer_cell
 buffer_lane_outputs $lane_output_pattern $port_buffer_cell $lane_pin_band
-delay_lane_scan_inputs $lane_video_chains $lane_scan_delay_cells
+delay_lane_scan_inputs $lane_scan_chains $lane_scan_delay_cells
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

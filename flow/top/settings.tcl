@@ -1,5 +1,7 @@
 # floorplan
-set die_height 362.16
+# 62% with the lanes' whole footprints: eight lanes of 158.16 x 250.8 um, the buffers and the
+# strip's cells, over a core 1,333 um wide
+set die_height 400.0
 set core_margin 1.08
 set side_margin 7.0
 set south_margin 8.0
@@ -39,20 +41,18 @@ set place_density 0.65
 # no cells in a band above each lane, where its strip-facing pins come up
 set lane_pin_band 4.0
 
-# clock trunk: SLVT repeaters along the south margin, about 220 um apart
+# clock trunk: SLVT repeaters along the south margin
 set timing_corners {ss tt ff}
 set trunk_cell BUFx12f_ASAP7_75t_SL
 # the clk_core mux in SLVT: its and-or gate took 48 ps at SS in RVT (top-route-18, flat)
 set core_mux_cell AO22x2_ASAP7_75t_SL
-# The trunk runs east and west on M8 at its minimum width, below the first M8 strap of the
-# grid, and north and south on M7. By the kit's extraction rules a 139 um M8 wire has 1,195 to
-# 1,364 ohm and 8.7 fF, against 1,666 to 1,804 ohm and 13.3 fF on M6, and with the kit's
-# BUFx12f tables a stage takes least time per micron at about 220 to 250 um there (0.196 ps/um
-# at 220, against 0.284 on M6 at 140). Wider M6 wires are no way out: the rules file has one
-# width a layer, so the sign-off's extraction takes a 0.16 um wire at the minimum width's
-# resistance, where the router's takes it at a quarter (top-route-21).
-set trunk_spacing 220.0
-set trunk_layers M7-M8
+# The trunk runs east and west on M6 at its minimum width and north on M7. A stage of BUFx12f
+# and minimum-width M6, as the kit's extraction rules give that wire, takes 0.255, 0.251 and
+# 0.253 ps/um at SS for 140, 180 and 220 um; 170 um keeps the slew at the next repeater near
+# 24 ps. Wider wires gain nothing: the rules file has one width a layer.
+set trunk_spacing 170.0
+set trunk_layers M6-M7
+set trunk_wire_rc {0.0125 0.0957}
 set trunk_y 4.0
 set scan_trunk_y 2.0
 set strip_tap_gap 3.0
@@ -60,9 +60,13 @@ set strip_tap_gap 3.0
 set trunk_slew 30.0
 # Trunk wires at twice the minimum spacing, at the minimum width. A rule's width must be one of
 # the layer's LEF58_WIDTHTABLE (M6 and M7: 0.032, 0.16, 0.288, ...), or the router draws the
-# wire at the minimum and marks it TAPER: the rules of two and four times the width of
-# top-routes 17 to 20 gave minimum-width trunks.
+# wire at the minimum and marks it TAPER.
 set trunk_ndr_spacing 2
+# lane taps and their delay cells; the step is set above a delay cell's own so that the first
+# round falls short and the next ones add, since cells once placed are not taken out again
+set lane_tap_cell BUFx4f_ASAP7_75t_SL
+set lane_delay_cell BUFx4f_ASAP7_75t_SL
+set lane_delay_step 20.0
 
 # clock trees and hold
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -73,15 +77,18 @@ set strip_delay_cell BUFx2_ASAP7_75t_R
 set strip_delay_step 20.0
 set strip_delay_limit 16
 # Delay buffers at the strip tap, a count read from a routed run; empty, the placement estimate
-# sets them. With the trunk on M8 that estimate gave three, and the global routes then put the
-# strip registers 160 ps after the lanes' (top-route-22).
+# sets them. That estimate prices the trunk at M5's resistance, so the lanes seem late: it gave
+# three, and the global routes then put the strip registers 160 ps after the lanes'
+# (top-route-22).
 set strip_delay_buffers 0
 set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # 8 ps since top-route-25 (was 5): sign-off read hold 6.4 ps under this flow's extraction at
 # one end in shift at FF (top-slack-24). That end stayed 0.6 ps short at 8 ps too, and the
-# routed stage's hold ECO mends it (detail_route.tcl).
+# routed stage's hold ECO mends such ends (detail_route.tcl).
 set routed_hold_margin 8
+# ends whose last delay cell the routed stage's ECO enlarges; none on this floorplan yet
+set hold_eco_pins {}
 # sign-off read setup 6 ps below the flow's extraction at one end (top-route-18)
 set routed_setup_margin 10
 
@@ -105,9 +112,13 @@ set shift_input_hold_margin [list \
     {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid} 10 \
 ]
 set port_buffer_cell BUFx4f_ASAP7_75t_R
-# delay cells ahead of the lane pins of the chains that start in the lane's video domain
-set lane_video_chains {1 2 3 4}
-set lane_scan_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells ahead of every lane scan input. In shift these inputs need about 190 ps of hold
+# delay at FF against the lane view's hold arcs, and in func they are bound by one clk_core
+# period at SS. Built by hold repair from HB4xp67 cells, which are 3.2 times slower at SS than at
+# FF, the delay took 590 ps at SS and broke that bound by 92 ps (flat, top-route-27); BUFx2 cells
+# are 2.1 times slower, and eighteen of them give about 210 ps at FF for 450 ps at SS.
+set lane_scan_chains {0 1 2 3 4 5 6 7}
+set lane_scan_delay_cells [lrepeat 18 BUFx2_ASAP7_75t_R]
 # lane outputs into the strip, each buffered at its pin
 set lane_output_pattern {^(mreq_|mret_|mwr_|csr_r)}
 set area_per_period 20
