@@ -7,7 +7,10 @@ specification, and the test or run that covers it. Findings DR-1 to DR-18
 come from the first review of the plan. Findings DR-19 to DR-24 come from a
 second review of the plan and were checked against the design as built.
 DR-25 and DR-26 were found during design and change the plan; each has its
-row below.
+row below. DR-27 to DR-32 are the findings of the review of the first full
+pass, and DR-33 to DR-40 come from a separate review of the changes made for
+them, which worked concrete cases through the change and reported only
+faults it could show.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
 
@@ -107,16 +110,15 @@ Serious findings
      - The 930 um clk_core trunk with RVT or LVT repeaters takes 390 to
        490 ps against 330.
      - SLVT BUFx12f repeaters 120 to 160 um apart on double-width M6, as
-       planned; built instead about 220 um apart on M8 at the minimum
-       width, since M6 allows no double width and the kit's extraction
-       rules read a legal 0.16 um wire at the minimum width's resistance
-       (runs/top-route-21.rst).
+       planned; M6 allows no double width and the kit's extraction rules
+       read a legal 0.16 um wire at the minimum width's resistance
+       (runs/top-route-21.rst), so the trunk is one line of repeaters
+       about 178 um apart on minimum-width M6 with delayed taps (DR-27).
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - Run: measure-flat on top-route-26 and lane-route-15, SS func:
-       clk_core insertion 560.7 ps against 650, skew 23.0 ps in a lane and
-       90.0 ps over the block; TT 452.1 and FF 402.3 ps. Pass (top-route-17
-       to top-route-20 on M6: 672.1 to 653.6 ps).
+     - Run: measure-flat on top-route-30 and lane-route-16, SS func:
+       clk_core insertion 630.6 ps against 650, skew 34.7 ps in a lane and
+       52.8 ps over the block; TT 518.6 and FF 463.5 ps. Pass.
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -183,8 +185,10 @@ Minor findings
      - Strip-facing ports take 40%; video and scan ports derive from the
        top's budgets plus the top's wire.
      - Flat timing across the hierarchy (make measure-flat).
-     - Run on top-route-26 and lane-route-15: setup and hold pass in every
-       session (setup +1.2 ps at SS, hold +6.2 ps at FF). Pass.
+     - Run on top-route-30 and lane-route-16: hold passes in every session
+       (+6.6 ps at FF); setup fails at SS in func, -2.4 ps between lane
+       outputs and strip registers (DR-32) and -58.5 ps at the scan
+       inputs' bound (DR-34). Open.
    * - DR-17
      - Holding PREADY low during a lane reset hangs the processor.
      - The access completes with PSLVERR.
@@ -315,3 +319,134 @@ Design changes
      - Run: the floorplan check passes on top-place-4 and failed on the
        earlier placement as it should; the lane's chains now also end at
        its south edge (lane-route-8), and the top places at +43.3 ps.
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-27
+     - The top's clk_core trunk ran on M8, which the requirements keep for
+       power, so the routing check of a whole top run fails; on minimum
+       width M6 as a balanced tree (top-route-20) the insertion was
+       653.6 ps against 650 ps.
+     - One line of SLVT BUFx12f repeaters about 178 um apart on M6 and M7
+       from the mux to lane 7's pin, the nearer lanes and the strip on taps,
+       the nearer lanes' pins delayed by BUFx4f cells to lane 7's arrival
+       (doc/implementation.rst, "Clock trees"). The lane tree was tried
+       without skew on purpose, with cloned gates, inverters and a wider
+       slew aim; none took more than 5 ps off the builder's 227 to 246 ps,
+       and the stock tree stays.
+     - make measure-flat (insertion, split, skew), sign-off's routing
+       check, the floorplan check on routing layers.
+     - Run: insertion 630.6 ps at SS on top-route-30, skew 52.8 / 74.0 /
+       91.9 ps over the block at SS / TT / FF; sign-off's routing check
+       passes (top-signoff-5), no clock net above M7. Pass.
+   * - DR-28
+     - The routed lane stood at 69.8% against 64%, inside a check window of
+       2 under to 6 over.
+     - Utilization defined once in the specification, held within one
+       point on the routed layout; the lane grows to 250.8 um, the die to
+       400 um.
+     - make measure-lane, make measure-top; the floorplan check in CI on
+       the placed levels (3 points under allowed there).
+     - Run: lane 63.9% (lane-route-16), top 62.1% (top-route-30); the
+       check fails at 70.2% on lane-route-15. Pass.
+   * - DR-29
+     - The top's drc row stood as a tool: row without being judged again
+       on the final layout.
+     - Judged again by the whole run; every marker of a failing rule must
+       lie inside a kit macro's footprint in a lane.
+     - top-signoff-5 and make measure-drc-macros.
+     - Not judged yet: the drc of top-signoff-5 was still running at the
+       landing. Open.
+   * - DR-30
+     - The top's shift run times the lanes by their func Liberty views, so
+       it does not see the lanes' scan pins or the vin-domain chain heads.
+     - The sign-off command takes one view of a hardened block per corner,
+       not per mode (its [[macro]] has one lib); flat timing of both modes
+       at every corner stands in and fails on a miss (README, "Open
+       items").
+     - make measure-flat, part of make signoff.
+     - Run on top-route-30: shift passes at SS, TT and FF; func fails at
+       the scan inputs' bound (DR-34). Open.
+   * - DR-31
+     - The layout pictures showed the power mesh or wires, not the
+       floorplan.
+     - scripts/floorplan_picture.py: macros by kind, cells by unit, the
+       trunk and the pins, no grid.
+     - make pictures.
+     - Run on lane-route-16 and top-route-30. Pass.
+   * - DR-32
+     - Repair removed all but 164 of the 1,664 buffers at the lane outputs,
+       so lane outputs drove up to 33 fF and the lane-to-strip paths lost
+       up to 90 ps (top-route-29).
+     - The buffers are kept from repair.
+     - Flow and sign-off setup at SS.
+     - Run: top-route-30 flow setup -4.0 ps, sign-off setup -8.9 ps at 7
+       ends and slew 331.5 ps at 16 lane output pins (top-signoff-5), where
+       routing round the lanes' north edges still left 25.6 fF on some
+       outputs. Open.
+   * - DR-33
+     - Timed against each lane's clock pin, the lanes' scan inputs move off
+       the mean arrival that the locked shift budget of 5 ns counts from.
+     - The reference stays at the mean arrival.
+     - sign-off's sdc check.
+     - Run: sign-off could not read that SDC (top-slack-28); reverted.
+       Closed.
+   * - DR-34
+     - The lane-pin reference needed more hold delay, and hold repair's
+       HB4xp67 chains (3.2 times slower at SS than at FF) broke the scan
+       inputs' func bound of one clk_core period by 92 to 125 ps flat.
+     - Eighteen BUFx2 cells (2.3 times) ahead of every lane scan input in
+       place of repair's chains.
+     - make measure-flat, ss func path-delay group and shift hold.
+     - Run on top-route-30: no HB cell left on those inputs, hold passes;
+       the bound still fails by 58.5 ps, since the lanes' own hold cells
+       add up to 161 ps. Fifteen cells are the next step. Open.
+   * - DR-35
+     - The tap delays are counted on the trunk's own wire values while the
+       later stages estimate otherwise, and see the lanes up to 60 ps apart
+       at global route.
+     - None yet; the routed lanes stand within 14 ps at SS.
+     - make measure-top (hold buffers by cause).
+     - Run: lane-boundary hold buffers 1.73% of cell area on top-route-30,
+       all hold buffers 3.70% against 7%. Open, low.
+   * - DR-36
+     - Delay cells speed up more than wire from SS to FF, so the nearer
+       lanes come early at FF.
+     - Accepted within the skew budget.
+     - make measure-flat, skew over the block at every corner and mode.
+     - Run: 91.9 ps in func and 111.2 ps in shift at FF against 120 ps.
+       Pass, with little margin.
+   * - DR-37
+     - The tap loop ends after four rounds with no check of the result.
+     - The flat skew checks judge the result.
+     - make measure-flat.
+     - Run: pass on top-route-30. Open as a weakness of the stage.
+   * - DR-38
+     - With the lane tree at 249 ps against the plan's 230 ps, the
+       insertion keeps little margin.
+     - The single line takes 20 ps off the trunk.
+     - make measure-flat.
+     - Run: 630.6 ps against 650 ps on top-route-30. Pass.
+   * - DR-39
+     - The CI floorplan check runs on the placed lane (62.2%), which a one
+       point window fails.
+     - The placed check allows 3 points under; the routed check one point.
+     - make check-floorplan-lane, make measure-lane.
+     - Run: placed lane 62.2% passes as placed and fails as routed. Pass.
+   * - DR-40
+     - The routing-layer check reads the flow's text only.
+     - It reads every clock and trunk layer setting too; the routed wires
+       are judged by sign-off's routing check.
+     - The floorplan check; sign-off routing.
+     - Run: the check fails on top-route-26's M7-M8 trunk setting and
+       passes now. Pass.

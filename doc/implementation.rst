@@ -23,10 +23,10 @@ Registers                           24,960          7,427
 Standard-cell area                  14,806 um2      3,763 um2
 Scan flop swap (+0.073 um2 a flop)  1,822 um2       542 um2
 SRAM macro area                     6,283 um2       3,371 um2
-Lane footprints                     ~               8 x 36,244 um2
+Lane footprints                     ~               8 x 39,666 um2
 Utilization target                  64%             62%
-Core                                156.0 x 227.0   1333.1 x 360.0
-Die                                 158.16 x 229.16 1335.28 x 362.16
+Core                                156.0 x 248.64  1333.12 x 397.84
+Die                                 158.16 x 250.8  1335.28 x 400.0
 =================================== =============== ================
 
 The lane figures are from run ``lane-synth-3`` at ``PARALLEL_CANDIDATES`` =
@@ -35,15 +35,22 @@ little: P = 2 gave 96,161 cells and P = 3 gave 100,295 (run
 ``lane-synth-p``). The horizontal filter, the matcher and the field fetch
 take about 20,000 cells each and the register block about 11,600.
 
-The lane core follows from 64% of cells, scan flops and macros:
-(14,806 + 1,822 + 6,283) / 0.64 = 35,800 um2. A core of 156.0 x 227.0 um
-(35,412 um2) keeps close to the planned aspect of 0.69 and gives 64.7% at the
-floorplan. The top's width is set by the lanes: two side margins of 7 um,
-eight lanes of 158.16 um and seven channels of 8 um give 1335.28 um. Its
-height follows from 62% of top cells, top macros and lane footprints over
-the core: (3,763 + 542 + 3,371 + 289,953) / 0.62 / 1333.1 = 360 um of core,
-so the die is 362.16 um tall and the strip above the lanes about 124 um.
-Both outlines must be revised once the lane's size is settled.
+Utilization is measured as the specification defines it, on the routed
+layout. The lane's outline is set from its routed content (run
+``lane-route-15``): 18,536 um2 of placed cells with their taps and 6,283
+um2 of macros, 24,819 um2 in all, need 38,780 um2 of core at 64%. The core
+keeps its width of 156.0 um, since the top's trunk crosses eight lane widths,
+and grows to 248.64 um tall, so the die is 158.16 x 250.8 um. The routed
+lane (``lane-route-16``) stands at 63.9%.
+
+The top's width is set by the lanes: two side margins of 7 um, eight lanes
+of 158.16 um and seven channels of 8 um give 1335.28 um. Its height follows
+from 62% of the top's cells with taps, its macros and the lane footprints
+over the core: (8,116 + 3,370 + 8 x 39,666) / 0.62 / 1333.12 = 397.8 um
+of core, so the die is 400 um tall and the strip above the lanes about 141
+um. The outline is 3.3:1 rather than the requirements' 4:1: with the lanes
+in one row the width is fixed, and both utilization targets then fix the
+height.
 
 Lane floorplan
 --------------
@@ -166,9 +173,8 @@ configuration includes.
 The V6 cuts between lane pins and M7 use a pitch of 0.078 um and the V8 cuts
 a pitch of 0.114 um, because the default arrays break the cut spacing rules.
 
-Routing layers are M2 to M6 in the lane and M2 to M7 at the top, and the
-top's clk_core and scan_clk trunks also use M8 in the south margin, below
-the grid's first M8 strap ("Clock trees"). The lane's abstract blocks M1 to M6
+Routing layers are M2 to M6 in the lane and M2 to M7 at the top, clock
+trunks included; M8 and M9 carry the grid alone. The lane's abstract blocks M1 to M6
 over the whole lane, so the top crosses lanes on M7 only.
 
 Scan flops
@@ -232,18 +238,24 @@ figures, as it should.
 Mode    Corner Clock      Registers  Insertion  Skew (ps)  Budget
                                      (ps)                  (ps)
 ======= ====== ========== ========== ========== ========== ==========
-func    SS     clk_core   24,930     253.6      23.8       280, 60
-func    TT     clk_core   24,930     195.4      20.7       280, 60
-func    FF     clk_core   24,930     166.5      21.7       280, 60
-func    SS     vin        263        253.4      12.8       380
-func    TT     vin        263        180.9      9.3        380
-func    FF     vin        263        140.6      7.0        380
-shift   SS     scan_clk   25,193     253.6      24.7       280, 60
-shift   TT     scan_clk   25,193     195.4      33.7       280, 60
-shift   FF     scan_clk   25,193     166.5      41.8       280, 60
+func    SS     clk_core   24,930     265.2      34.7       280, 60
+func    TT     clk_core   24,930     207.0      31.8       280, 60
+func    FF     clk_core   24,930     177.6      31.2       280, 60
+func    SS     vin        263        252.8      5.8        380
+func    TT     vin        263        181.0      6.0        380
+func    FF     vin        263        141.4      6.9        380
+shift   SS     scan_clk   25,193     265.2      34.7       280, 60
+shift   TT     scan_clk   25,193     207.0      40.1       280, 60
+shift   FF     scan_clk   25,193     177.6      50.6       280, 60
 ======= ====== ========== ========== ========== ========== ==========
 
-The figures are from run ``lane-route-7``. Every video register stands
+The figures are from run ``lane-route-16``; they count from the lane's
+clock pin with the SDC's driving cell. The latest registers sit behind
+clock gates, which the builder clocks about 100 ps before them, and the
+tree is seven or eight levels deep. Trials of the builder's options took at
+most 6 ps off (``runs/top-route-27.rst``), so the stock tree stays, and at
+the top the lane's tree takes 248.5 ps of the 650 ps budget against the
+plan's 230 ps. Every video register stands
 within 27 um of the south edge: placement keeps the 263 vin registers in a
 band of that height.
 
@@ -251,30 +263,42 @@ Top
 ~~~
 
 clk_core enters at the south-west corner and passes the clk_core/scan_clk
-mux there, an SLVT ``AO22x2`` gate. A ``BUFx12f`` beside the mux drives a trunk of SLVT ``BUFx12f``
-repeaters along the south margin to its centre between lanes 3 and 4, and
-from there a balanced binary tree on the line of lane pins: each node stands
-at the middle of its group, so every lane pin is the same length of wire
-(1,245 um) and the same count of repeaters (7) from the mux. Repeaters are
-about 166 to 221 um apart. The trunk runs east and west on M8 and north and
-south on M7, at the minimum width and twice the spacing, on the M8 tracks
-between the die's south edge and the grid's first M8 strap (5.08 um), where
-no strap stands. The trunk is built by ``flow/top/cts.tcl`` from the lane
-pins' places, which it finds by query, and is kept from later repair.
+mux there, an SLVT ``AO22x2`` gate. A ``BUFx12f`` beside the mux drives one
+line of SLVT ``BUFx12f`` repeaters along the south margin to lane 7's clock
+pin, 1,245 um away, with seven repeaters about 178 um apart and nothing else
+on the line but taps. Each nearer lane hangs a ``BUFx4f`` tap on the line
+where it passes the lane, and a chain of ``BUFx4f`` delay cells between the
+tap and the lane pin brings that pin to lane 7's arrival: 19 cells for lane
+0, none for lane 7. The strip's branch hangs a ``BUFx12f`` tap on the line
+at the channel between lanes 3 and 4. The line runs east and west on M6 and
+the branch north on M7, at the minimum width and twice the spacing, and no
+clock net goes above M7. The trunk is built by ``flow/top/cts.tcl`` from the
+lane pins' places, which it finds by query, and is kept from later repair.
 
-This departs from the plan, which keeps M8 and M9 for power and puts the
-trunk on double-width M6. The technology LEF allows M6 and M7 only the
-widths of their ``LEF58_WIDTHTABLE`` (0.032, 0.16, 0.288 um and up); the
-router draws a rule's wire at any other width at the minimum and marks it
-``TAPER``, so the double- and quadruple-width rules of ``top-route-17`` to
-``top-route-20`` gave minimum-width trunks. At 0.16 um the router drew the
-trunk wide, but the kit's extraction rules, which sign-off uses, have one
-width for each layer and take a wide wire at the minimum width's resistance
-(a 221 um stretch: 2,830 ohm for sign-off, 713 ohm for the router), so the
-flow and sign-off disagreed by about 30 ps on the lanes' clock
-(``top-route-21``). At the minimum width both extractions agree, and M8 has
-about 30% less resistance and 35% less capacitance a micron than M6. The
-records are in ``runs/top-route-21.rst``.
+A stage of ``BUFx12f`` and minimum-width M6, with the wire at the kit's
+extraction rules' values for a double-spaced wire (12.5 ohm and 0.096 fF a
+micron), takes 0.255, 0.251 and 0.253 ps/um at SS for 140, 180 and 220 um,
+so the spacing matters little there; about 170 um keeps the slew at the next
+repeater near 24 ps. Routed, a 166 um stage took 44 ps (0.265 ps/um). The
+delay cells are counted on an estimate that takes the trunk's wires at those
+values; the tool's default estimate ignores ``set_wire_rc`` and prices the
+wire at single spacing (61 ps for a 166 um stage), so the estimate is
+switched for that step alone (``estimate_from_wire_rc``, in
+``tools/pnr_stage.tcl``). Later stages estimate with the default, under
+which the lanes seem up to 60 ps apart at global route; routed, they are
+within 14 ps.
+
+The line replaces the plan's balanced binary tree. In the tree every node
+drove two or three long wires from one repeater, and its centre node alone
+took 48 ps at SS (``top-route-20``); the line has no such node on the way
+to the far lane, and the nearer lanes are delayed to match instead. The
+delay cells speed up more than the wire from SS to FF, so the nearer lanes
+arrive up to about 45 ps ahead of lane 7 at FF, which the block's skew
+budget of 120 ps holds. The kit's M6 and M7 allow only the widths of their
+``LEF58_WIDTHTABLE``, and its extraction rules read any wider wire at the
+minimum width's resistance, so a wider trunk gains nothing at sign-off
+(``runs/top-route-21.rst``). The runs are recorded in
+``runs/top-route-27.rst``.
 
 A branch climbs the channel between lanes 3 and 4 to the bottom of the
 strip, where the tree builder makes the strip's own tree. The strip
@@ -284,8 +308,9 @@ of the lane's slow Liberty view. ``BUFx2`` cells ahead of the strip tree can
 make up a difference. Their count is a setting read from routed runs
 (``strip_delay_buffers``): with the trunk on M8, the placement estimate
 called for three, and the global routes then put the strip 160 ps after
-the lanes (``top-route-22``); one buffer left setup 22.9 ps short at global
-route, and none is used.
+the lanes (``top-route-22``); none is used. On ``top-route-30`` the strip's
+registers come at 577.8 to 603.8 ps at SS, ahead of the lanes' 581.6 to
+630.6 ps.
 
 In shift the test clock enters at the east pins. A second line of repeaters
 runs down the east margin and west along the south margin to the clk_core
@@ -300,13 +325,12 @@ hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
 built by the tree builder behind their muxes.
 
 The clk_core budget of 650 ps from the port to any register is met. Flat
-timing on ``top-route-26`` reaches the lanes' registers at up to 560.7 ps at
-SS and the strip's at up to 544.2 ps (TT 452.1 ps, FF 402.3 ps), with
-23.0 ps of skew in a lane and 90.0 ps over the block against 60 and 120 ps;
-on ``top-route-20``, with the minimum-width M6 trunk, the latest arrival was
-653.6 ps. The lane's own tree adds about 195 ps. Without delay buffers the
-strip's registers come at 470.7 to 544.2 ps, ahead of the lanes' 526.4 to
-560.7 ps.
+timing on ``top-route-30`` reaches the lanes' registers at up to 630.6 ps
+at SS and the strip's at up to 603.8 ps (TT 518.6 ps, FF 463.5 ps), with
+up to 34.7 ps of skew in a lane and 52.8, 74.0 and 91.9 ps over the block
+at SS, TT and FF, against 60 and 120 ps. The path to the latest register
+splits as 26.7 ps for the port and mux, 355.4 ps of trunk to the lane pin
+and 248.5 ps of the lane's tree.
 
 Constraints
 -----------
@@ -355,7 +379,7 @@ Routing
 -------
 
 The lane routes signals on M2 to M6 and the top on M2 to M7; clock nets use
-M4 and above, and at the top only the trunks' nets reach M8. Global routing takes 15% off the capacity of every routing
+M4 to M7. Global routing takes 15% off the capacity of every routing
 layer. The stage counts overflow from the router's final congestion table,
 since its congestion report is written only when overflow is left, and fails
 if any is left. Setup, hold and electrical limits are then repaired on the
@@ -402,9 +426,13 @@ top's trunk uses to balance its strip registers.
 
 The GDS of a level (``make gds-lane``) is the routed DEF with the cells'
 layouts merged in by KLayout (``flow/stream.py``). The SRAM macros have no
-layout in the platform and stay empty cells. The pictures in ``doc/`` are
-drawn from the routed DEF by ``flow/picture.tcl`` (``make pictures``), and
-are committed.
+layout in the platform and stay empty cells. The floorplan pictures in
+``doc/`` are drawn from the routed DEF by ``scripts/floorplan_picture.py``
+(``make pictures``) and committed: macros outlined and named by kind,
+standard cells shaded by unit, the clock trunk and the pins, without the
+power grid. Cells that synthesis left unnamed take the unit of the named
+cells they connect to, so the shading is close to, not exactly, the
+hierarchy.
 
 .. image:: lane_layout.png
    :width: 40%
@@ -422,40 +450,47 @@ wires. The sign-off's figures are in ``runs/runs.csv`` beside these.
 Level       Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router   Run
                                                                        markers
 =========== ============== ========== ========== ========== ========== ======== ============
-ids_lane    placement      -22.9      -135.2     -7.3       ~          ~        lane-route-15
-ids_lane    clock tree     2.9        0.0        6.1        ~          ~        lane-route-15
-ids_lane    global route   12.2       0.0        6.1        0          ~        lane-route-15
-ids_lane    detailed route 20.5       0.0        6.2        0          0        lane-route-15
-ids_top     placement      20.4       0.0        18.0       ~          ~        top-route-26
-ids_top     clock tree     -32.2      -79.8      6.8        ~          ~        top-route-26
-ids_top     global route   5.5        0.0        6.0        0          ~        top-route-26
-ids_top     detailed route 1.2        0.0        10.2       0          0        top-route-26
+ids_lane    placement      0.5        0.0        -6.8       ~          ~        lane-route-16
+ids_lane    clock tree     2.3        0.0        6.1        ~          ~        lane-route-16
+ids_lane    global route   12.6       0.0        6.9        0          ~        lane-route-16
+ids_lane    detailed route 18.2       0.0        6.6        0          0        lane-route-16
+ids_top     placement      2.9        0.0        19.0       ~          ~        top-route-30
+ids_top     clock tree     -7.1       -9.5       -176.8     ~          ~        top-route-30
+ids_top     global route   -28.2      -165.6     6.0        0          ~        top-route-30
+ids_top     detailed route -4.0       -18.6      7.9        0          0        top-route-30
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes, and
-its clock budgets, and signs off (run ``lane-signoff-6``). Hold buffers are
-1.03% of its standard-cell area and SLVT cells 17.18% of its cells
-(``make measure-lane``). It has 111,982 cells, and its cells and macros fill
-69.8% of the core.
+its clock budgets (run ``lane-route-16``). Hold buffers are 1.14% of its
+standard-cell area and SLVT cells 16.90% of its cells (``make
+measure-lane``). It has 111,873 cells, and its cells with taps and its
+macros fill 63.9% of the core.
 
-The top routes with no markers (run ``top-route-26``, ``runs/top-route-21.rst``;
-the changes before it in ``runs/top-route-20.rst``). At the clock tree the
-placement estimate reads the strip's registers early against the lanes,
-since it prices the trunk on M8 and the strip's tree at M5's values; the
-global routes bring them back. The routed stage's worst setup, +1.2 ps, is
-the func bound of the crossing that its hold ECO lengthened.
+The top routes with no markers (run ``top-route-30``,
+``runs/top-route-27.rst``). Its clock-tree stage reads hold before repair
+and the global-route stage reads setup on an estimate that prices the trunk
+at single spacing, so both look worse than the routed stage. The routed
+stage ends 4.0 ps short of setup at 8 ends, lane outputs into the write
+bus and the arbiter, where the router took some lane output nets round the
+crowded band above the lanes' north edges.
+
 Each strip-facing lane output drives one buffer just above the lane's pin
-band, so that the lane's view is read at a small load: left to placement,
-lane 7's ``mwr_valid`` pin drove 37.9 fF and sign-off read setup 20 ps short
-(``top-signoff-2``). Chains 1 to 4 of each lane start at registers of the
+band, kept from repair, so that the lane's view is read at a small load:
+left to placement, lane 7's ``mwr_valid`` pin drove 37.9 fF and sign-off
+read setup 20 ps short (``top-signoff-2``), and repair took out all but 164
+of the 1,664 buffers until they were kept (``top-route-29``). Every lane
+scan input has a fixed chain of eighteen ``BUFx2`` cells ahead of the lane
+pin. In shift those inputs need about 190 ps of hold delay at FF against
+the lane view's hold arcs, and in func they keep a bound of one clk_core
+period at SS; hold repair's ``HB4xp67`` cells take 3.2 times as long at SS
+as at FF, ``BUFx2`` cells 2.3 times. Chains 1 to 4 start at registers of the
 lane's video domain, which the lane's functional view times against
-``vin_clk``; shift holds that clock low, so neither the flow nor sign-off
-sees their hold at the top, and two delay cells stand at each of those lane
-pins, checked by flat timing. The routed stage ends by taking SLVT cells
-with 40 ps of setup slack to LVT, 400 of them here, since the routed
-repair takes SLVT freely. Hold buffers take 5.62% of the top's
-standard-cell area and SLVT cells 25.82% of its cells (``make
-measure-top``). The top used the lane views of run ``lane-route-15``.
+``vin_clk``; shift holds that clock low, so only flat timing sees their
+hold. The routed stage ends by taking SLVT cells with 40 ps of setup slack
+to LVT, 2,400 of them here, since the routed repair takes SLVT freely. Hold
+buffers, the scan inputs' chains among them, take 3.70% of the top's
+standard-cell area and SLVT cells 25.95% of its cells (``make
+measure-top``). The top used the lane views of run ``lane-route-16``.
 
 .. image:: top_layout.png
    :width: 100%

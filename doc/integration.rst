@@ -13,9 +13,10 @@ Clocks and resets
 clk_core enters at the south-west corner and drives the whole clk_core
 trunk through the clk_core/scan_clk mux there; its insertion delay to any
 register is budgeted at 650 ps at SS, to match the compositor next door, and
-measures 560.7 ps on ``top-route-26`` (452.1 ps at TT, 402.3 ps at FF), so
-a neighbour balanced to the budget sees these registers up to about 90 ps
-early.
+measures 630.6 ps on ``top-route-30`` (518.6 ps at TT, 463.5 ps at FF), so
+a neighbour balanced to the budget sees these registers up to about 70 ps
+early at SS. The split of the latest path at SS is 26.7 ps for the port and
+mux, 355.4 ps of trunk to the lane pin and 248.5 ps inside the lane.
 clk_fab, pclk and scan_clk enter at their edges (north, east, east). The
 functional clocks are asynchronous to each other and need no phase
 relation. Each reset port is asserted asynchronously and must stay low for
@@ -39,6 +40,17 @@ The AXI4 port issues INCR bursts of 1 to 16 beats that never cross 4 KiB,
 with the lane number as ID. Software must program each lane's field ring
 and tile buffers in distinct regions: a lane reads back what it wrote and
 relies on the interconnect to return one ID's data in order. Supplies are
-on M8 and M9; the lanes draw about 3 W/mm2 with their SRAMs, so the chip's
+on M8 and M9, which carry no signal or clock; the lanes draw about 3 W/mm2 with their SRAMs, so the chip's
 bumps over the lane row should stand about 40 um apart, and the IR-drop
 share of the die is 2.5% of the 3% budget.
+
+What the top's sign-off leaves out
+----------------------------------
+
+The top's sign-off times each lane by its Liberty view, one a corner,
+written from the lane's functional SDC; the command takes no view by mode.
+In shift the lanes' scan pins and the chain heads in their video domain
+therefore carry no timing at the top, and the lanes' internal paths are not
+timed from the top's side. Flat timing of both netlists with their
+extractions, in both modes at SS, TT and FF (``make measure-flat``, part of
+``make signoff``), stands in and fails on a miss (``doc/measurement.rst``).

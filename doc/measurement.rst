@@ -85,6 +85,23 @@ insertion limits are those of the functional clocks from their ports, so in
 shift the test clock's insertion, which includes its way from the east edge
 to the clk_core mux, is printed without a limit.
 
+For each clock the report prints the path to its latest register, cell by
+cell with its wire and cell delay and the arrival (port, mux, trunk
+repeaters and taps, lane pin, the lane's buffers and gates), a line
+``CLOCK`` with insertion, skew and registers, and a line ``TIMING`` with the
+session's worst setup, total negative setup slack, worst hold and timed
+endpoints. ``scripts/timing_tables.py`` turns the six reports, and a
+sign-off report where one is given, into tables of timing by mode and
+corner and of each clock's insertion and split; it fails on a missing
+report or a line it cannot read.
+
+Flat timing also stands in for what the top's own sign-off cannot see.
+Sign-off times each lane by one Liberty view a corner (its ``[[macro]]``
+takes one view, not one a mode), written from the lane's functional SDC.
+In the top's shift run the lanes' scan pins and the chain heads in their
+video domain therefore carry no shift arcs. The flat sessions of both modes
+at every corner time those paths, and ``make signoff`` fails on a miss.
+
 The top's port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``). Flat, that mean takes in the lanes' registers, while
 the top's own sign-off takes only its own. A port path can therefore pass
@@ -133,11 +150,14 @@ cell of no known flavour fails the check.
 Utilization and channels
 ------------------------
 
-The floorplan check of the placement (``scripts/check_floorplan.tcl``) is
-run unchanged on the routed DEF. Its utilization counts cells and macros
-over the core, with the lanes at the top by their footprints, and passes
-from 2 points under the target to 6 over, since repair adds cells after
-the floorplan. It also measures the channels between the lanes at the top.
+The floorplan check (``scripts/check_floorplan.tcl``) is run on the routed
+DEF. Its utilization is the specification's: placed standard cells with
+their taps, fillers and decaps left out, and macros, with the lanes at the
+top by their footprints, over the core. It passes within one point of the
+target. In CI the same check reads the placed DEF, before the tree and the
+hold buffers, and there allows 3 points under. It also measures the
+channels between the lanes at the top, and fails where a flow script or
+setting routes a clock, signal or trunk above the level's top layer.
 
 Self-test
 ---------
@@ -171,65 +191,61 @@ Results
 -------
 
 The figures below come from ``make measure-lane measure-top measure-flat``
-on the routed lane of run ``lane-route-15`` and the routed top of run
-``top-route-26`` (with its SLVT to LVT step and its hold ECO), each with
-its own extraction.
+on the routed lane of run ``lane-route-16`` and the routed top of run
+``top-route-30``, each with its own extraction.
 The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     1.03% (2,323     5.62% (5,726     under 7%    PASS
+Hold buffers, area share     1.14% (2,579     3.70% (3,522     under 7%    PASS
                              cells)           cells)
-SLVT cells                   17.18%           25.82%           28%         PASS
-Utilization                  69.8%            62.6%            64%, 62%    PASS [1]_
+SLVT cells                   16.90%           25.95%           28%         PASS
+Utilization                  63.9%            62.1%            64%, 62%,   PASS
+                                                               one point
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
 
-.. [1] The floorplan check passes from 2 points under the target to 6
-   over. The routed lane stands 5.8 points over its 64%.
+Hold buffers by cause, in cells, um2 and percent of the level's
+standard-cell area (18,330.8 um2 in the lane, 7,455.2 um2 at the top). At
+the top the lane boundary includes the 1,152 ``BUFx2`` cells of the fixed
+chains at the lanes' scan inputs.
 
-Hold buffers by cause, in cells and in percent of the level's standard-cell
-area:
+================ ======================= =======================
+Cause            ids_lane                ids_top
+================ ======================= =======================
+SRAM pins        215, 16.02, 0.09%       277, 17.12, 0.23%
+Lane boundary    1,148, 99.67, 0.54%     1,724, 129.31, 1.73%
+Scan crossings   1,102, 83.51, 0.46%     302, 22.54, 0.30%
+Other            115, 9.20, 0.05%        1,219, 106.89, 1.43%
+================ ======================= =======================
 
-================ ================ ================
-Cause            ids_lane         ids_top
-================ ================ ================
-SRAM pins        217, 0.09%       593, 0.50%
-Lane boundary    975, 0.47%       1,635, 1.61%
-Scan crossings   978, 0.41%       855, 0.82%
-Other            153, 0.07%       2,655, 2.68%
-================ ================ ================
-
-At the top, 1,654 of the other buffers sit at the top's own ports.
+At the top, 728 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
 over the clk_core tree in shift):
 
-====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
-Mode   Corner Setup   Hold   Lane registers Top registers  Skew,   Skew,  vin     Insertion
-                                                           lane    block  insert. limit
-====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
-func   SS     1.2     15.8   526.4 to 560.7 470.7 to 544.2 23.0    90.0   248.4   PASS 560.7
-func   TT     136.6   10.7   423.5 to 452.1 380.7 to 449.9 18.5    71.4   177.0   PASS 452.1
-func   FF     187.3   6.2    368.8 to 397.7 333.9 to 402.3 19.5    68.4   137.8   PASS 402.3
-shift  SS     246.3   15.8   844.0 to 878.2 788.2 to 861.7 23.0    90.0   ~       ~
-shift  TT     358.0   10.7   679.4 to 721.5 650.1 to 719.2 32.1    71.4   ~       ~
-shift  FF     423.2   6.2    590.6 to 642.6 578.8 to 647.2 42.8    68.4   ~       ~
-====== ====== ======= ====== ============== ============== ======= ====== ======= ===========
+===== ====== ===== ==== ================ ================ ========== =========== ============= ================
+Mode  Corner Setup Hold Lane registers   Top registers    Skew, lane Skew, block vin insertion Insertion, limit
+===== ====== ===== ==== ================ ================ ========== =========== ============= ================
+func  SS     -58.5 13.6 581.6 to 630.6   577.8 to 603.8   34.7       52.8        255.5         PASS 630.6
+func  TT     131.0 9.1  444.6 to 518.6   464.7 to 490.8   31.8       74.0        183.0         PASS 518.6
+func  FF     185.5 6.6  371.6 to 463.5   406.7 to 434.3   31.2       91.9        143.0         PASS 463.5
+shift SS     147.8 13.6 1015.5 to 1064.4 1011.6 to 1037.6 34.7       52.8        ~             ~
+shift TT     309.9 9.1  805.8 to 887.9   834.1 to 860.1   39.9       82.1        ~             ~
+shift FF     396.4 6.6  688.8 to 800.0   743.3 to 770.9   50.6       111.2       ~             ~
+===== ====== ===== ==== ================ ================ ========== =========== ============= ================
 
-Setup and hold are met at every corner in both modes, and so are skew and
-insertion everywhere. clk_core reaches the lanes' registers at up to
-560.7 ps at SS and the strip's at up to 544.2 ps, against 650 ps; on
-``top-route-20``, with the trunk on minimum-width M6, it was 653.6 ps. The
-worst setup, +1.2 ps at SS, is the func bound of the clk_core to pclk
-crossing into ``u_apb.apb_prdata[23]``, which the routed stage's hold ECO
-lengthened. The hold of the top's scan inputs into the lanes' chains that
-start in the video domain, which missed by up to 125.5 ps on
-``top-route-17``, is met through the delay cells that the top's placement
-puts at those lane pins (``runs/top-route-20.rst``).
+Hold is met at every corner in both modes, and so are skew and insertion.
+clk_core reaches the lanes' registers at up to 630.6 ps at SS: 26.7 ps for
+the port and mux, 355.4 ps of trunk to lane 6's pin and 248.5 ps of the
+lane's tree. Setup fails at SS in func. Between registers it is -2.4 ps,
+lane 7's ``mwr_data[39]`` into ``u_write_bus.capture_data[935]``, where the
+lane output drives 25.6 fF of wire. At the lanes' scan inputs the func
+bound of one clk_core period fails by up to 58.5 ps: the top's eighteen
+``BUFx2`` cells take 528 ps and the lane's own hold cells up to 161 ps.
 
-Each session found 963 drivers without parasitics, all on nets without a
+Each session found 763 drivers without parasitics, all on nets without a
 load.
 
 The top's drc markers

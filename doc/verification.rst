@@ -161,6 +161,11 @@ Search length                   SEARCH_MAX lies between 17 x 32 + ceil(17 / P)
                                 cycles, the least for scoring every candidate,
                                 and 560. The run prints it as
                                 ``FIGURE search_cycles``.
+Read order                      The first eight reads of a rebuild that starts
+                                on an idle lane alternate between the search
+                                plane and the YC plane, as the window loader
+                                and the field fetch do (``mreq`` in the lane
+                                bench, AR of each ID at the top).
 =============================== ================================================
 
 The lane bench plays the top's side of the registered handshake of the
@@ -871,15 +876,13 @@ write bus's ``region_empty``                beat slot can load while ``flush`` i
 29, ``out_valid && !out_lane[2]`` stuck at  ``west_data`` and ``west_lane`` also load for east
 1 in the return bus's west stage            beats, but they are only read with ``west_valid``.
 91, ``!pick_rd1`` stuck at 0 in lane 4's    The field fetch wins every meeting with the window
-read turn                                   loader, where the two should alternate. The
-                                            interface leaves the order of one lane's reads
-                                            free, so the bench has no rule on it at AXI, and
-                                            the loader's waits changed no result.
+read turn                                   loader, where the two should alternate. Caught
+                                            since by the read-order check at a rebuild start
+                                            (see the next section).
 92, ``~scan_mode`` stuck at 1 in a return   Shows only when a read-return beat is written
-buffer macro's write enable                 while ``scan_mode`` is 1. The capture phase of
-                                            ``registers`` has no AXI traffic. The gate is not
-                                            a clock gate, so ``[[inserted]]`` does not set it
-                                            aside.
+buffer macro's write enable                 while ``scan_mode`` is 1. Caught since by the
+                                            capture phase of ``registers``, which now answers
+                                            reads during scan capture (see the next section).
 100, ``west_lane == n`` stuck at 1 for      Every west beat also loads ``mret_data`` of the
 ``mret_data``                               other west lanes, whose ``mret_valid`` stays low,
                                             and the lane takes ``mret_data`` only with
@@ -888,8 +891,8 @@ buffer macro's write enable                 while ``scan_mode`` is 1. The captur
 lane 0's writer, state DISPATCH             ``rst_vin_n``. The writer goes to RESYNC all the
                                             same, and the next line it writes sets
                                             ``line_index`` again first.
-109, ``state == SHIFT`` stuck at 0 for      Not analysed yet.
-lane 4's median ``window_dx``
+109, ``state == SHIFT`` stuck at 0 for      Not equivalent and not caught; see the next
+lane 4's median ``window_dx``               section.
 =========================================== ==================================================
 
 Survivors 0, 11, 13, 29, 100 and 108 rest on reasoning, not on a proof: the

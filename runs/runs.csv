@@ -98,3 +98,11 @@ top-slack-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only slack on the first
 top-signoff-4,ids_top,sign-off,4.7,,3.0,,,,"whole run on that first ECO (--record), stopped at 3,360 s: lvs failed (wells: 15,194 n-wells reach no tap, the ECO's edit session had taken every filler out); 26 checks had passed, ir 2.26%/2.29%; drc, routing, levels not run; runs/signoff.csv not written"
 handoff-2,both,hand-off,,,,,,,"make handoff on lane-route-15 and top-route-26: GDS, LEF, Liberty per corner (one session a corner), netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS"
 top-check-26,ids_top,sign-off,4.7,,3.0,,,,"signoff run --only lvs,placement,slack on top-route-26 (ECO with the rows refilled): lvs 7 of 7 (wells pass), placement 4 of 4, slack 39 of 39"
+lane-route-16,ids_lane,detailed route,18.2,0.0,6.6,0,0,24767,"die 158.16 x 250.8 um for 64% of the routed content; utilization 63.9%, hold buffers 1.14%, SLVT 16.90%, lane clk_core tree 265.2 ps at SS (make clocks-lane); see top-route-27.rst"
+top-route-27,ids_top,detailed route,0.2,0.0,7.1,0,0,329076,"die 1335.28 x 400 um; trunk on M6 and M7, centre node with one head an arm and taps with delay cells; flat insertion 651.4 ps at SS (limit 650), flat func setup -92.1 ps at the lanes' scan inputs; see top-route-27.rst"
+top-route-28,ids_top,detailed route,0.0,0.0,7.2,0,0,328910,"one trunk line to lane 7 with taps; lanes' scan inputs timed against their lane pins in shift; flat insertion 631.0 ps, flat func setup -125.4 ps and shift hold -68.1 ps at the scan inputs; see top-route-27.rst"
+top-slack-28,ids_top,sign-off,,,,,,,"signoff run --only slack,electrical,clocks on top-route-28: error, the shift SDC's lane pin reference found no pin in sign-off's session; SDC reverted"
+top-route-29,ids_top,detailed route,-87.6,-4800.4,3.1,0,0,328560,"18 BUFx2 ahead of every lane scan input; repair had removed all but 164 of 1,664 lane output buffers and the routed repair undid every round; see top-route-27.rst"
+top-route-30,ids_top,detailed route,-4.0,-18.6,7.9,0,0,329168,"lane output buffers kept from repair; flat insertion 630.6 ps at SS, flat setup between registers -2.4 ps and -58.5 ps at the scan inputs' func bound, hold passes; measure-top: hold buffers 3.70%, SLVT 25.95%, utilization 62.1%; see top-route-27.rst"
+lane-signoff-9,ids_lane,sign-off,21.7,,6.9,,0,18331,"whole run on lane-route-16 with the benches of commit b97ef8d, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 161.5 mW, mutants 26/30 and 19/20, coverage 98.40% and 97.14%; excerpt doc/signoff/ids_lane.txt"
+top-signoff-5,ids_top,sign-off,-8.9,,6.9,,,,"whole run on top-route-30 with lane-route-16 (--record), not finished at the landing: 25 checks pass (routing, lvs, ir 1.90%/2.21%, mutants 26/30 and 17/20, clocks, sdc, constrained among them); slack fails (setup -8.9 ps at SS, 7 ends, lane outputs into the arbiter) and electrical (slew 331.5 ps at 16 lane output pins); drc and levels were still running; no runs/signoff.csv record; excerpt doc/signoff/ids_top.txt"
