@@ -290,9 +290,10 @@ the placement database, ``build/ids_lane/scan_chains.txt`` and
 and ``top-route-30``. The lengths count flops, and each lockup latch sits
 between two of them without adding a shift cycle. ``doc/test.rst`` gives
 older figures from runs ``lane-scan-1`` and ``top-scan-1`` (3,119 flops a
-lane chain and 927 or 928 a top chain), which these supersede; the scan
-shift simulation (``make scan``) was not run on the new layouts in this
-pass.
+lane chain and 927 or 928 a top chain), which these supersede. The scan
+shift simulation (``make scan``, run ``scan-30``) flushes all 72 chains of
+these placements from their scan inputs to their scan outputs with no
+mismatch, and finds the cut it makes in lane chain 3.
 
 .. list-table::
    :header-rows: 1

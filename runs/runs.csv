@@ -106,3 +106,4 @@ top-route-29,ids_top,detailed route,-87.6,-4800.4,3.1,0,0,328560,"18 BUFx2 ahead
 top-route-30,ids_top,detailed route,-4.0,-18.6,7.9,0,0,329168,"lane output buffers kept from repair; flat insertion 630.6 ps at SS, flat setup between registers -2.4 ps and -58.5 ps at the scan inputs' func bound, hold passes; measure-top: hold buffers 3.70%, SLVT 25.95%, utilization 62.1%; see top-route-27.rst"
 lane-signoff-9,ids_lane,sign-off,21.7,,6.9,,0,18331,"whole run on lane-route-16 with the benches of commit b97ef8d, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 161.5 mW, mutants 26/30 and 19/20, coverage 98.40% and 97.14%; excerpt doc/signoff/ids_lane.txt"
 top-signoff-5,ids_top,sign-off,-8.9,,6.9,,,,"whole run on top-route-30 with lane-route-16 (--record), not finished at the landing: 25 checks pass (routing, lvs, ir 1.90%/2.21%, mutants 26/30 and 17/20, clocks, sdc, constrained among them); slack fails (setup -8.9 ps at SS, 7 ends, lane outputs into the arbiter) and electrical (slew 331.5 ps at 16 lane output pins); drc and levels were still running; no runs/signoff.csv record; excerpt doc/signoff/ids_top.txt"
+scan-30,both,scan shift,,,,,,,"make scan on the placements of lane-route-16 and top-route-30: the lane's 8 chains (3,148 or 3,149 flops) and the block's 72 chains flush with no mismatch, and the cut in lane chain 3 is found"
