@@ -107,3 +107,4 @@ top-route-30,ids_top,detailed route,-4.0,-18.6,7.9,0,0,329168,"lane output buffe
 lane-signoff-9,ids_lane,sign-off,21.7,,6.9,,0,18331,"whole run on lane-route-16 with the benches of commit b97ef8d, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 161.5 mW, mutants 26/30 and 19/20, coverage 98.40% and 97.14%; excerpt doc/signoff/ids_lane.txt"
 top-signoff-5,ids_top,sign-off,-8.9,,6.9,,,,"whole run on top-route-30 with lane-route-16 (--record), not finished at the landing: 25 checks pass (routing, lvs, ir 1.90%/2.21%, mutants 26/30 and 17/20, clocks, sdc, constrained among them); slack fails (setup -8.9 ps at SS, 7 ends, lane outputs into the arbiter) and electrical (slew 331.5 ps at 16 lane output pins); drc and levels were still running; no runs/signoff.csv record; excerpt doc/signoff/ids_top.txt"
 scan-30,both,scan shift,,,,,,,"make scan on the placements of lane-route-16 and top-route-30: the lane's 8 chains (3,148 or 3,149 flops) and the block's 72 chains flush with no mismatch, and the cut in lane chain 3 is found"
+handoff-3,both,hand-off,,,,,,,"make handoff on lane-route-16 and top-route-30: GDS, LEF, Liberty per corner (one session a corner), netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS; not yet the routed database or a SPEF for each corner"
