@@ -59,7 +59,13 @@ set clock_budgets {
 
 # repairs
 set scan_enable_slew_margin 20
-# the read data of the csr bus meets a long wire at the top (0.325 ns of slew at SS, top-whole-1)
-set buffered_ports {rst_core_n rst_vin_n csr_rdata*}
+# Every strip-facing output gets a buffer at its pin. The read data of the csr bus met a long
+# wire at the top (0.325 ns of slew at SS, top-whole-1). The other outputs were driven from deep
+# in the lane: the lane view gave mreq_addr[17] 31.9 fF of its own wire and 280 ps of slew at no
+# load, so the top's sign-off failed the slew limit at that pin of every lane (331.5 ps against
+# 320, top-signoff-5) and setup on lane outputs into the arbiter (-8.9 ps), where the top had put
+# three repeaters between the pin and its buffer 5 um away.
+set buffered_ports {rst_core_n rst_vin_n csr_rdata* csr_rvalid mreq_valid mreq_write mreq_addr*
+    mreq_beats* mreq_strb* mret_pull mwr_valid mwr_data* mwr_last}
 set shift_input_hold_margin {}
 set port_buffer_cell BUFx4f_ASAP7_75t_R

@@ -116,9 +116,12 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 # delay at FF against the lane view's hold arcs, and in func they are bound by one clk_core
 # period at SS. Built by hold repair from HB4xp67 cells, which are 3.2 times slower at SS than at
 # FF, the delay took 590 ps at SS and broke that bound by 92 ps (flat, top-route-27); BUFx2 cells
-# are 2.1 times slower, and eighteen of them give about 210 ps at FF for 450 ps at SS.
+# are 2.1 times slower. Eighteen of them (top-route-30) took 528 ps at SS, 58.5 ps over the func
+# bound (flat), and left 150 ps of shift hold at FF at lane 7's inputs, the least, both flat and
+# against the lane's FF view; each cell is about 29 ps at SS and 10.7 ps at FF. Twelve should leave
+# about 115 ps of the bound and 85 ps of hold.
 set lane_scan_chains {0 1 2 3 4 5 6 7}
-set lane_scan_delay_cells [lrepeat 18 BUFx2_ASAP7_75t_R]
+set lane_scan_delay_cells [lrepeat 12 BUFx2_ASAP7_75t_R]
 # lane outputs into the strip, each buffered at its pin
 set lane_output_pattern {^(mreq_|mret_|mwr_|csr_r)}
 set area_per_period 20
