@@ -27,7 +27,7 @@ FLOW_COMMON = flow/common.tcl flow/scan_swap.tcl
 
 .PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         cts-lane global-route-lane route-lane views-lane gds-lane clocks-lane cts-top global-route-top route-top \
-        handoff handoff-lane handoff-top signoff \
+        handoff handoff-lane handoff-top handoff-reports signoff \
         pictures early-lane early-top function-lane function-top lane top ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -202,11 +202,14 @@ $(TOP_DIR)/ids_top.gds: $(TOP_DIR)/detail_route.odb $(LANE_DIR)/ids_lane.gds flo
 
 # hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints
 HANDOFF = $(BUILD)/handoff
+# The kit's extraction rules hold one corner, so the parasitics of every corner are one extraction
+# of the routed database, written under each corner's name.
 define handoff
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/$(1).gds $(2)/$(1).lef $(CORNERS:%=$(2)/$(1)_%.lib) $(HANDOFF)/$(1)/
+	cp $(2)/detail_route.odb $(HANDOFF)/$(1)/$(1).odb
 	cp $(2)/detail_route.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/detail_route.spef $(HANDOFF)/$(1)/$(1).spef
+	for corner in $(CORNERS); do cp $(2)/detail_route.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
@@ -218,6 +221,18 @@ handoff-top: $(TOP_DIR)/ids_top.gds $(TOP_DIR)/ids_top.lef $(TOP_VIEWS)
 	$(call handoff,ids_top,$(TOP_DIR))
 
 handoff: handoff-lane handoff-top
+
+# Tables for the hand-off from the measurements and the sign-off runs: timing by mode and corner
+# and the clocks from flat timing and each level's report, and hold buffers by cause at each level.
+# They need make measure-lane measure-top measure-flat and both sign-off runs first.
+HANDOFF_REPORTS = $(MEASURE_DIR)/ids_lane/hold_buffers.rpt $(MEASURE_DIR)/ids_top/hold_buffers.rpt
+handoff-reports:
+	@mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) scripts/timing_tables.py $(MEASURE_DIR)/flat \
+	    --signoff $(BUILD)/signoff/ids_lane/report.json $(BUILD)/signoff/ids_top/report.json --output $(HANDOFF)/timing.rst
+	cp $(MEASURE_DIR)/ids_lane/hold_buffers.rpt $(HANDOFF)/ids_lane/hold_buffers.rpt
+	cp $(MEASURE_DIR)/ids_top/hold_buffers.rpt $(HANDOFF)/ids_top/hold_buffers.rpt
+	cd $(HANDOFF) && sha256sum timing.rst ids_lane/hold_buffers.rpt ids_top/hold_buffers.rpt > SHA256SUMS
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 floorplan-top: $(TOP_DIR)/floorplan.odb
@@ -242,14 +257,23 @@ early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/ids_top.toml -D build=$(BUILD) --early $(TOP_DIR)/place.def --out $(BUILD)/signoff/ids_top.early
 
 # Every level from its sources, sign-off of the lane and then of the top (whose levels check
-# reads the lane's run), and the project's own measurements. Each part runs and reports; the
-# target fails if any did.
+# reads the lane's run), the project's own measurements and the hand-off tables, then a summary
+# of the verdicts, figures and own checks. Each part runs and reports; the target fails if any did.
+# SIGNOFF_ARGS passes options to both runs, such as --record to write their figures to
+# runs/signoff.csv, or -j.
+SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane top handoff || status=1; \
-	signoff run signoff/ids_lane.toml -D build=$(BUILD) || status=1; \
-	signoff run signoff/ids_top.toml -D build=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/ids_lane.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ids_top.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	results=""; \
+	for check in $(OWN_CHECKS) handoff-reports; do \
+	    if $(MAKE) --no-print-directory $$check; then results="$$results $$check:PASS"; \
+	    else results="$$results $$check:FAIL"; status=1; fi; \
+	done; \
+	$(PYTHON_EXE) scripts/signoff_summary.py --levels $(BUILD)/signoff/ids_lane/report.json \
+	    $(BUILD)/signoff/ids_top/report.json --own $$results || status=1; \
 	exit $$status
 
 OWN_CHECKS = check-floorplan-lane check-floorplan-top xcheck scan measure-lane measure-top measure-flat \

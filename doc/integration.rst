@@ -15,6 +15,40 @@ placed at x = 7 + N x 166.16 um, y = 8 um, which is a lane width of
 Unless stated otherwise, the coordinates below are in um from the die's
 south-west corner.
 
+Hand-off files
+--------------
+
+``make handoff`` writes one folder a level under ``build/handoff`` from the
+level's routed stage, with a ``SHA256SUMS`` list in each:
+
+=========================== ===================================================
+File                        What it is for
+=========================== ===================================================
+``NAME.odb``                the routed database, with the flow's placement,
+                            clock trees, routing and fill, for an ECO or a
+                            re-extraction in the same tools
+``NAME.gds``                the layout; the top's has the lanes' GDS merged in
+``NAME.lef``                the abstract for placement and routing at the next
+                            level: outline, pins and their layers, blockages
+``NAME_ss.lib`` ...         timing views at SS, TT and FF, each written in a
+``NAME_ff.lib``             session of its own from the functional SDC without
+                            the input driver
+``NAME.v``                  the routed gate netlist, for flat timing and
+                            equivalence
+``NAME_ss.spef`` ...        parasitics of the routed nets for each corner; the
+``NAME_ff.spef``            kit's extraction rules hold one corner, so the
+                            three files are one extraction under three names
+``NAME_func.sdc``,          the constraints of the functional and the shift
+``NAME_shift.sdc``          mode; they source the sign-off command's
+                            ``sdc.tcl`` for ``at_mean_arrival``
+=========================== ===================================================
+
+``make signoff`` adds, at the top of ``build/handoff``, ``timing.rst`` (timing
+by level, mode and corner from the sign-off runs and flat timing, and each
+clock's insertion, skew and split, written by ``scripts/timing_tables.py``)
+and each level's ``hold_buffers.rpt`` (hold buffers by cause, from
+``make measure-lane`` and ``make measure-top``).
+
 Pin map
 -------
 
