@@ -257,7 +257,15 @@ def main():
         print(f"timing_tables: more than one report of a level ({', '.join(names)})", file=sys.stderr)
         return 1
 
-    inputs = {(report["inputs"].get("lane"), report["inputs"].get("top")) for report in flat.values()}
+    # Each session names its netlists and parasitics; the parasitics may be a file for each corner,
+    # which the corner's name tells apart, so they are compared with that name taken out.
+    def one_file_set(files, corner):
+        if files is None:
+            return None
+        return re.sub(rf"\b{corner.upper()}\.spef\b", "CORNER.spef", files)
+
+    inputs = {(one_file_set(report["inputs"].get("lane"), corner), one_file_set(report["inputs"].get("top"), corner))
+              for (mode, corner), report in flat.items()}
     if len(inputs) != 1 or None in next(iter(inputs)):
         print(f"timing_tables: the flat reports do not name one lane and one top: {sorted(map(str, inputs))}",
               file=sys.stderr)

@@ -50,12 +50,26 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANE_NETLIST=$(LANE_DIR)/$(MEASURE_
     FLAT_LANE_SPEF=$(LANE_DIR)/$(MEASURE_LANE_STAGE).spef FLAT_TOP_NETLIST=$(TOP_DIR)/$(MEASURE_TOP_STAGE).v \
     FLAT_TOP_SPEF=$(MEASURE_TOP_SPEF)
 
+# Flat timing reads each level's parasitics from its sign-off run, as sign-off extracted them, once
+# that run is shown to have judged the present DEF. The routed stages' own extraction read a long
+# path of top-route-33 16.1 ps better than sign-off's (runs/top-route-31.rst).
+# MEASURE_FLAT_PARASITICS=flow reads the routed stages' extraction instead, before sign-off has run.
+MEASURE_FLAT_PARASITICS ?= signoff
+FLAT_SIGNOFF_DIR = $(BUILD)/signoff
+ifeq ($(MEASURE_FLAT_PARASITICS),signoff)
+FLAT_SESSION_SPEF = FLAT_LANE_SPEF=$(FLAT_SIGNOFF_DIR)/ids_lane/parasitics/$$corner.spef \
+    FLAT_TOP_SPEF=$(FLAT_SIGNOFF_DIR)/ids_top/parasitics/$$corner.spef
+else
+FLAT_SESSION_SPEF =
+endif
+
 # sessions for one corner and mode each, such as measure-flat-ss-func
 .PHONY: $(FLAT_SESSIONS:%=measure-flat-%)
 $(FLAT_SESSIONS:%=measure-flat-%): measure-flat-%:
 	@mkdir -p $(MEASURE_DIR)/flat
 	@rm -f $(MEASURE_DIR)/flat/$*.rpt
-	@session=$*; $(FLAT_ENV) FLAT_CORNER=$${session%_*} FLAT_MODE=$${session#*_} FLAT_REPORT=$(MEASURE_DIR)/flat/$*.rpt \
+	@session=$*; corner=$$(echo $${session%_*} | tr a-z A-Z); \
+	$(FLAT_ENV) $(FLAT_SESSION_SPEF) FLAT_CORNER=$${session%_*} FLAT_MODE=$${session#*_} FLAT_REPORT=$(MEASURE_DIR)/flat/$*.rpt \
 	    $(FLAT_RUN) > $(MEASURE_DIR)/flat/$*.log 2>&1
 
 # The estimate is remade on every run rather than tracked, so that no flow stage is rebuilt for it.
@@ -69,7 +83,13 @@ measure-flat:
 	        FLAT_LIBS="$(TOP_LIBS) $(LANE_DIR)/ids_lane_ss.lib" $(FLAT_RUN) \
 	        > $(basename $(MEASURE_ESTIMATE)).log 2>&1 || { rm -f $(MEASURE_ESTIMATE); tail -5 $(basename $(MEASURE_ESTIMATE)).log; exit 1; }; \
 	fi
-	@echo "measure: flat timing of $(TOP_DIR)/$(MEASURE_TOP_STAGE).v with $(MEASURE_TOP_SPEF)"
+	@if [ "$(MEASURE_FLAT_PARASITICS)" = signoff ]; then \
+	    $(PYTHON_EXE) scripts/same_layout.py $(FLAT_SIGNOFF_DIR)/ids_lane/report.json $(MEASURE_LANE_DEF) && \
+	    $(PYTHON_EXE) scripts/same_layout.py $(FLAT_SIGNOFF_DIR)/ids_top/report.json $(MEASURE_TOP_DEF) || exit 1; \
+	    echo "measure: flat timing of $(TOP_DIR)/$(MEASURE_TOP_STAGE).v with the sign-off runs' parasitics in $(FLAT_SIGNOFF_DIR)"; \
+	else \
+	    echo "measure: flat timing of $(TOP_DIR)/$(MEASURE_TOP_STAGE).v with $(MEASURE_TOP_SPEF)"; \
+	fi
 	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(MEASURE_FLAT_JOBS) $(FLAT_SESSIONS:%=measure-flat-%) || status=1; \
 	for session in $(FLAT_SESSIONS); do \
 	    if grep -q -E "^FLAT (PASS|FAIL)" $(MEASURE_DIR)/flat/$$session.rpt 2>/dev/null; then \
