@@ -224,7 +224,8 @@ handoff: handoff-lane handoff-top
 
 # Tables for the hand-off from the measurements and the sign-off runs: timing by mode and corner
 # and the clocks from flat timing and each level's report, and hold buffers by cause at each level.
-# They need make measure-lane measure-top measure-flat and both sign-off runs first.
+# They need make measure-lane measure-top measure-flat and both sign-off runs first. The timing
+# tables are also copied to doc/timing.rst, which is committed from the run of record.
 HANDOFF_REPORTS = $(MEASURE_DIR)/ids_lane/hold_buffers.rpt $(MEASURE_DIR)/ids_top/hold_buffers.rpt
 handoff-reports:
 	@mkdir -p $(HANDOFF)
@@ -233,6 +234,7 @@ handoff-reports:
 	cp $(MEASURE_DIR)/ids_lane/hold_buffers.rpt $(HANDOFF)/ids_lane/hold_buffers.rpt
 	cp $(MEASURE_DIR)/ids_top/hold_buffers.rpt $(HANDOFF)/ids_top/hold_buffers.rpt
 	cd $(HANDOFF) && sha256sum timing.rst ids_lane/hold_buffers.rpt ids_top/hold_buffers.rpt > SHA256SUMS
+	cp $(HANDOFF)/timing.rst doc/timing.rst
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 floorplan-top: $(TOP_DIR)/floorplan.odb
