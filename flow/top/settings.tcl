@@ -82,7 +82,14 @@ set strip_delay_limit 16
 # (top-route-22).
 set strip_delay_buffers 0
 set hold_margin 6
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair's delay cells, named in LVT. The kit's tables give an HB cell's delay at SS as 1.97
+# times that at FF in RVT and 1.78 times in LVT, and paths that hold needs most in shift at FF and
+# that a bound of one clk_core period limits in func at SS had no room left with RVT HB cells: the
+# clk_fab to pclk crossing's synchronizers missed hold in shift at FF by up to 8.3 ps with 9 to
+# 29 ps of their func bound left (top-signoff-8). Given these cells, hold repair took none of them
+# and built hold from BUFx2 and BUFx4 RVT cells (top-route-34, reason not found); sign-off's slack
+# then passed, and hold buffers took 8.31% of the cell area, over the 7% limit.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # 8 ps since top-route-25 (was 5): sign-off read hold 6.4 ps under this flow's extraction at
 # one end in shift at FF (top-slack-24). That end stayed 0.6 ps short at 8 ps too, and the
 # routed stage's hold ECO mends such ends (detail_route.tcl).
@@ -102,12 +109,17 @@ set lane_scan_inputs {}
 for {set chain 0} {$chain < 64} {incr chain} { lappend lane_scan_inputs "scan_in\[$chain\]" }
 set top_scan_inputs {}
 for {set chain 64} {$chain < 72} {incr chain} { lappend top_scan_inputs "scan_in\[$chain\]" }
-# The top's own chains 64 to 71 keep 20 ps: in func they are bound by one clk_core period from
+# The top's own chains 64 to 71 keep 5 ps: in func they are bound by one clk_core period from
 # the east pins, which scan_in[67] and scan_in[66] missed by 9.6 and 5.9 ps with 50 ps of hold
-# buffers (top-signoff-2)
+# buffers (top-signoff-2), and scan_in[68] by 4.8 ps with 20 ps (top-signoff-7), where the FF
+# view left 54 to 68 ps of shift hold at those inputs. The lane scan inputs keep 10 ps beside
+# their fixed delay chains: with 50 ps, hold repair put HB3xp67 and HB4xp67 cells on chains of
+# lanes 4 to 7 and ahead of their port buffers, where the FF view then showed 94 ps and more, and
+# those cells took 185 ps at SS on lane 7's chain 6, whose func bound failed by 43.5 ps (flat,
+# top-route-31).
 set shift_input_hold_margin [list \
-    $lane_scan_inputs 50 \
-    $top_scan_inputs 20 \
+    $lane_scan_inputs 10 \
+    $top_scan_inputs 5 \
     {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 10 \
     {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid} 10 \
 ]
