@@ -10,7 +10,8 @@ DR-25 and DR-26 were found during design and change the plan; each has its
 row below. DR-27 to DR-32 are the findings of the review of the first full
 pass, and DR-33 to DR-40 come from a separate review of the changes made for
 them, which worked concrete cases through the change and reported only
-faults it could show.
+faults it could show. DR-41 to DR-43 were found in closure and are not
+the result of a review.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
 
@@ -116,9 +117,10 @@ Serious findings
        about 178 um apart on minimum-width M6 with delayed taps (DR-27).
      - Insertion-delay script on the routed top, flat across the
        hierarchy, at SS with the derate (first full pass).
-     - Run: measure-flat on top-route-30 and lane-route-16, SS func:
-       clk_core insertion 630.6 ps against 650, skew 34.7 ps in a lane and
-       52.8 ps over the block; TT 518.6 and FF 463.5 ps. Pass.
+     - Run: measure-flat on top-route-33 and lane-route-17 (the routed
+       stages' extraction), SS func: clk_core insertion 626.7 ps against
+       650, skew 25.1 ps in a lane and 49.7 ps over the block; TT 514.0 and
+       FF 458.8 ps. Pass.
    * - DR-10
      - With muxes at each level's entries the strip registers received
        scan_clk 250 to 590 ps after the lanes' registers.
@@ -185,10 +187,12 @@ Minor findings
      - Strip-facing ports take 40%; video and scan ports derive from the
        top's budgets plus the top's wire.
      - Flat timing across the hierarchy (make measure-flat).
-     - Run on top-route-30 and lane-route-16: hold passes in every session
-       (+6.6 ps at FF); setup fails at SS in func, -2.4 ps between lane
-       outputs and strip registers (DR-32) and -58.5 ps at the scan
-       inputs' bound (DR-34). Open.
+     - Run on top-route-33 and lane-route-17, on the routed stages'
+       extraction: every session passes (setup +0.6 ps at SS in func, hold
+       +6.0 ps at FF). That extraction reads some long top paths up to 16 ps
+       better than sign-off's, which failed three of them (DR-42); flat
+       timing now reads the sign-off runs' parasitics, and has not been run
+       so yet. Open.
    * - DR-17
      - Holding PREADY low during a lane reset hangs the processor.
      - The access completes with PSLVERR.
@@ -346,9 +350,11 @@ Closure review
        and the stock tree stays.
      - make measure-flat (insertion, split, skew), sign-off's routing
        check, the floorplan check on routing layers.
-     - Run: insertion 630.6 ps at SS on top-route-30, skew 52.8 / 74.0 /
-       91.9 ps over the block at SS / TT / FF; sign-off's routing check
-       passes (top-signoff-5), no clock net above M7. Pass.
+     - Run: insertion 626.7 ps at SS on top-route-33, skew 49.7 / 59.2 /
+       77.1 ps over the block at SS / TT / FF in func; sign-off's routing
+       check passed on top-route-30 (top-signoff-5), no clock net above M7;
+       sign-off's clocks check passes on top-route-33 (top-signoff-8).
+       Pass.
    * - DR-28
      - The routed lane stood at 69.8% against 64%, inside a check window of
        2 under to 6 over.
@@ -365,8 +371,11 @@ Closure review
      - Judged again by the whole run; every marker of a failing rule must
        lie inside a kit macro's footprint in a lane.
      - top-signoff-5 and make measure-drc-macros.
-     - Not judged yet: the drc of top-signoff-5 was still running at the
-       landing. Open.
+     - Not judged yet: the drc of top-signoff-5 (top-route-30) was still
+       running at its landing, top-signoff-8 (top-route-33) was stopped
+       in its drc, 24 of 1,072 windows in, so that its cores could serve
+       the next layout, and top-signoff-9 (top-route-34) was in its drc at
+       this landing. Open.
    * - DR-30
      - The top's shift run times the lanes by their func Liberty views, so
        it does not see the lanes' scan pins or the vin-domain chain heads.
@@ -375,8 +384,9 @@ Closure review
        at every corner stands in and fails on a miss (README, "Open
        items").
      - make measure-flat, part of make signoff.
-     - Run on top-route-30: shift passes at SS, TT and FF; func fails at
-       the scan inputs' bound (DR-34). Open.
+     - Run on top-route-33, on the routed stages' extraction: both modes
+       pass at SS, TT and FF. Open until flat timing has run on the sign-off
+       parasitics (DR-42).
    * - DR-31
      - The layout pictures showed the power mesh or wires, not the
        floorplan.
@@ -391,9 +401,10 @@ Closure review
      - The buffers are kept from repair.
      - Flow and sign-off setup at SS.
      - Run: top-route-30 flow setup -4.0 ps, sign-off setup -8.9 ps at 7
-       ends and slew 331.5 ps at 16 lane output pins (top-signoff-5), where
-       routing round the lanes' north edges still left 25.6 fF on some
-       outputs. Open.
+       ends and slew 331.5 ps at 16 lane output pins (top-signoff-5). The
+       cause lay inside the lane (DR-41); with its outputs buffered, sign-off
+       passes electrical and has no lane output among its failing ends on
+       top-route-32 and -33 (top-signoff-7, -8). Closed.
    * - DR-33
      - Timed against each lane's clock pin, the lanes' scan inputs move off
        the mean arrival that the locked shift budget of 5 ns counts from.
@@ -410,33 +421,36 @@ Closure review
      - make measure-flat, ss func path-delay group and shift hold.
      - Run on top-route-30: no HB cell left on those inputs, hold passes;
        the bound still fails by 58.5 ps, since the lanes' own hold cells
-       add up to 161 ps. Fifteen cells are the next step. Open.
+       add up to 161 ps. Twelve cells and a 10 ps hold margin at those
+       inputs (top-route-32): the bound passes flat (+8.9 ps at SS) and the
+       least shift hold at FF against the lane's view is 94.2 ps; sign-off
+       fails no lane scan input (top-signoff-7, -8). Closed.
    * - DR-35
      - The tap delays are counted on the trunk's own wire values while the
        later stages estimate otherwise, and see the lanes up to 60 ps apart
        at global route.
      - None yet; the routed lanes stand within 14 ps at SS.
      - make measure-top (hold buffers by cause).
-     - Run: lane-boundary hold buffers 1.73% of cell area on top-route-30,
-       all hold buffers 3.70% against 7%. Open, low.
+     - Run: lane-boundary hold buffers 1.81% of cell area on top-route-33,
+       all hold buffers 5.19% against 7%. Open, low.
    * - DR-36
      - Delay cells speed up more than wire from SS to FF, so the nearer
        lanes come early at FF.
      - Accepted within the skew budget.
      - make measure-flat, skew over the block at every corner and mode.
-     - Run: 91.9 ps in func and 111.2 ps in shift at FF against 120 ps.
-       Pass, with little margin.
+     - Run: 77.1 ps in func and 107.4 ps in shift at FF against 120 ps
+       (top-route-33). Pass, with little margin.
    * - DR-37
      - The tap loop ends after four rounds with no check of the result.
      - The flat skew checks judge the result.
      - make measure-flat.
-     - Run: pass on top-route-30. Open as a weakness of the stage.
+     - Run: pass on top-route-33. Open as a weakness of the stage.
    * - DR-38
      - With the lane tree at 249 ps against the plan's 230 ps, the
        insertion keeps little margin.
      - The single line takes 20 ps off the trunk.
      - make measure-flat.
-     - Run: 630.6 ps against 650 ps on top-route-30. Pass.
+     - Run: 626.7 ps against 650 ps on top-route-33. Pass.
    * - DR-39
      - The CI floorplan check runs on the placed lane (62.2%), which a one
        point window fails.
@@ -450,3 +464,42 @@ Closure review
      - The floorplan check; sign-off routing.
      - Run: the check fails on top-route-26's M7-M8 trunk setting and
        passes now. Pass.
+
+   * - DR-41
+     - The lane drove its strip-facing outputs from the registers' inverters
+       deep in the lane: its view gave mreq_addr[17] 31.9 fF of its own
+       wire and 280 ps of slew at no load, and the top's sign-off failed the
+       slew limit at that pin of all eight lanes (found in closure,
+       runs/top-route-31.rst).
+     - A buffer at every strip-facing output pin of the lane, as csr_rdata
+       had (flow/lane/settings.tcl).
+     - The lane view's output slews; sign-off electrical and slack at both
+       levels.
+     - Run: worst output slew at no load 85.2 ps (lane-route-17);
+       lane-signoff-10 SIGNOFF PASS; top-signoff-8 electrical passes.
+       Closed.
+   * - DR-42
+     - The routed stages' extraction and sign-off's differ: the flow read
+       scan_in[69] of top-route-33 4.96 ps over its bound and sign-off 11.14
+       ps under, and a timing probe gives both figures from the two SPEF
+       files alone (found in closure).
+     - Flat timing reads the sign-off runs' parasitics once the runs are
+       shown to have judged the present DEF (scripts/same_layout.py). The
+       cut resistances that sign-off sets before it extracts were set in
+       the flow too, and left its extraction unchanged (same SPEF), so the
+       flow still repairs on its own extraction.
+     - make measure-flat; the next whole top run.
+     - Open: the routed repair still aims at the flow's extraction; an ECO
+       stage that times on sign-off's parasitics is the next step.
+   * - DR-43
+     - The clk_fab to pclk crossing's synchronizers and the top's own scan
+       inputs need hold delay in shift at FF close to their bound of one
+       clk_core period in func at SS: top-signoff-8 failed hold by 8.3 ps
+       at 8 ends and setup by 11.1 ps at 3 (found in closure).
+     - Hold repair's delay cells named in LVT, whose SS delay is 1.78
+       times their FF delay against 1.97 in RVT; the top's own scan inputs
+       keep a 5 ps hold margin. Repair took none of the LVT cells and built
+       hold from BUFx2 and BUFx4 (top-route-34).
+     - Sign-off slack on the next top layout; make measure-top.
+     - Run: top-signoff-9 passes slack and electrical on top-route-34, but
+       hold buffers take 8.31% of the cell area against 7%. Open.

@@ -4,7 +4,7 @@ Integration notes
 ``ids_top`` is delivered as a routed block with its LEF, Liberty views at
 SS, TT and FF, netlist, SPEF, SDC by mode and GDS, built by ``make top``
 from the lane's own views (``make lane``). The top is routed
-(``top-route-30``) but not signed off, and its open items are listed in the
+(``top-route-34``) but not signed off, and its open items are listed in the
 README. The ports and their protocols are in the interface reference
 (``doc/interface.rst``).
 
@@ -56,7 +56,8 @@ The floorplan script places the groups by region and lets the pin placer
 choose the place of each pin within its region. The horizontal layer is M4
 and the vertical layer is M5. The last column gives the span that the pins
 of each group actually occupy in the PINS section of
-``build/ids_top/detail_route.def`` (``top-route-30``). That section holds
+``build/ids_top/detail_route.def`` (``top-route-30``; the PINS section of
+``top-route-34`` is the same). That section holds
 835 pins, and each of them is on the layer given in the table.
 
 .. list-table::
@@ -132,16 +133,17 @@ Clocks and resets
 clk_core enters at the south-west corner and drives the whole clk_core
 trunk through the clk_core/scan_clk mux there. Its insertion delay to any
 register is budgeted at 650 ps at SS, to match the compositor next door, and
-measures 630.6 ps on ``top-route-30`` (518.6 ps at TT, 463.5 ps at FF), so
+measures 626.7 ps on ``top-route-32`` (514.0 ps at TT, 458.8 ps at FF), so
 a neighbour balanced to the budget sees these registers up to about 70 ps
 early at SS. The split of the latest path at SS is 26.7 ps for the port and
-mux, 355.4 ps of trunk to the lane pin and 248.5 ps inside the lane.
+mux, 353.3 ps of trunk (eight repeaters and a tap buffer) to lane 6's pin
+and 246.8 ps inside the lane.
 clk_fab, pclk and scan_clk enter at their edges (north, east, east). The
 functional clocks are asynchronous to each other and need no phase
 relation.
 
 The insertion delays below are the flat timing of both netlists with their
-extractions for ``top-route-30`` (``make measure-flat``, lines starting
+extractions for ``top-route-32`` and ``lane-route-17`` (``make measure-flat``, lines starting
 ``CLOCK`` in ``build/measure/flat/{ss,tt,ff}_{func,shift}.rpt``). Each is
 the latest arrival at a register, followed by the skew over the clock's
 registers. scan_clk is reported three times, for the registers on the
@@ -162,46 +164,55 @@ clk_core trunk and for those behind the clk_fab and pclk muxes
      - west edge, M4, y = 4
      - mux at the SW corner, trunk along the south margin to each lane's
        ``clk_core`` pin and the lane's own tree, and a branch to the strip
-     - 630.6, skew 52.8
-     - 518.6, skew 74.0
-     - 463.5, skew 91.9
+     - 626.7, skew 51.2
+     - 514.0, skew 59.2
+     - 458.8, skew 77.1
    * - vin0 to vin7
      - south edge under lane N, M5
      - straight to the lane's ``vin_clk`` pin
-     - 255.1 to 255.5, skew 5.8
-     - 182.7 to 183.0, skew 6.0
-     - 142.8 to 143.0, skew 6.9
+     - 254.6 to 255.1, skew 6.0
+     - 182.2 to 182.5, skew 6.2
+     - 142.3 to 142.5, skew 6.7
    * - clk_fab
      - north edge, M5, x = 793.740
      - its own mux (``doc/top.rst``)
-     - 273.0, skew 39.3
-     - 208.7, skew 37.7
-     - 175.3, skew 37.6
+     - 278.7, skew 43.8
+     - 214.5, skew 40.1
+     - 181.7, skew 39.4
    * - pclk
      - east edge, M4, y = 231.852
      - its own mux, which the pclk net meets far from the east edge
        (``flow/top/settings.tcl``)
-     - 624.5, skew 16.2
-     - 454.9, skew 15.9
-     - 360.5, skew 15.6
+     - 599.8, skew 5.1
+     - 431.4, skew 5.9
+     - 342.5, skew 12.3
    * - scan_clk (shift)
      - east edge, M4, y = 230.892
      - clk_core mux at the SW corner and the whole clk_core trunk
-     - 1064.4, skew 52.8
-     - 887.9, skew 82.1
-     - 800.0, skew 111.2
+     - 1060.2, skew 51.2
+     - 883.1, skew 78.6
+     - 795.1, skew 107.4
    * - scan_clk ``fab_tree``
      - as above
      - clk_fab mux
-     - 1040.4, skew 39.3
-     - 869.1, skew 37.7
-     - 778.8, skew 37.6
+     - 1021.1, skew 43.8
+     - 854.4, skew 40.1
+     - 767.8, skew 39.4
    * - scan_clk ``apb_tree``
      - as above
      - pclk mux
-     - 1188.4, skew 16.2
-     - 992.7, skew 15.9
-     - 891.2, skew 15.6
+     - 1219.3, skew 5.1
+     - 1012.7, skew 5.9
+     - 909.0, skew 12.3
+
+No SDC of either level sets a slew limit on clock paths
+(``set_max_transition -clock_path``). Two limits apply to the clock trees:
+the cells' own ``max_transition`` in the kit's Liberty (320 ps at every
+corner), which sign-off's electrical check applies to the pins that the
+timer checks for slew; and sign-off's ``clock_slew_ps`` limit of 60 ps at
+the registers' clock pins at TT, which its clocks check holds. Whether the
+electrical check reaches every pin of the clock trees was not traced in the
+command, and the project has no clock-slew check of its own.
 
 Every reset port is active low and asserted asynchronously. The die
 releases it through a two-stage synchronizer in every domain that uses it,
@@ -320,12 +331,12 @@ The block has 72 chains. Chains 8N to 8N+7 belong to lane N and are the
 lane's own chains 0 to 7, and chains 64 to 71 belong to the top. The
 lengths below are read from the chain files that the stitch writes beside
 the placement database, ``build/ids_lane/scan_chains.txt`` and
-``build/ids_top/scan_chains.txt``, of the placements of ``lane-route-16``
-and ``top-route-30``. The lengths count flops, and each lockup latch sits
+``build/ids_top/scan_chains.txt``, of the placements of ``lane-route-17``
+and ``top-route-34``. The lengths count flops, and each lockup latch sits
 between two of them without adding a shift cycle. ``doc/test.rst`` gives
 older figures from runs ``lane-scan-1`` and ``top-scan-1`` (3,119 flops a
 lane chain and 927 or 928 a top chain), which these supersede. The scan
-shift simulation (``make scan``, run ``scan-30``) flushes all 72 chains of
+shift simulation (``make scan``, run ``scan-34``) flushes all 72 chains of
 these placements from their scan inputs to their scan outputs with no
 mismatch, and finds the cut it makes in lane chain 3.
 
@@ -352,7 +363,7 @@ mismatch, and finds the cut it makes in lane chain 3.
      - east edge
      - east edge
      - 1,046 (65, 67, 69, 70), 1,047 (64, 66, 68, 71)
-     - 1, 1, 2, 2, 1, 1, 2, 1
+     - 1, 1, 2, 2, 2, 1, 1, 1
 
 The latch columns are in chain order (lane 0 to 7, top 64 to 71). A lane
 holds 25,185 flops and 4 lockup latches, and the top 8,372 flops and 11
@@ -364,18 +375,18 @@ arrival in shift (vin, pclk, clk_fab, then clk_core), so every change
 launches from an earlier clock into a later one.
 
 Each of the 64 lane ``scan_in`` pins inside the die is preceded by a fixed
-chain of 18 ``BUFx2_ASAP7_75t_R`` cells (1,152 cells in all), inserted at
+chain of 12 ``BUFx2_ASAP7_75t_R`` cells (768 cells in all), inserted at
 the lane pin in the placement stage with ``dont_touch``
 (``lane_scan_delay_cells`` in ``flow/top/settings.tcl``, used by
-``flow/top/place.tcl``). In shift these inputs need about 190 ps of hold
-delay at FF against the lane view's hold arcs, and in the functional mode
-they keep the bound of one clk_core period at SS. Hold repair built that
-delay from ``HB4xp67`` cells at first, which took 590 ps at SS and broke
-the bound by 92 ps (flat, ``top-route-27``). The settings estimate about
-210 ps at FF and 450 ps at SS for the 18 buffers. No measured figure for
-the chains alone was found. Hold repair also keeps a shift hold margin of
-50 ps at the lane scan inputs, 20 ps at ``scan_in[71:64]`` and 10 ps at
-the APB and AXI inputs (``shift_input_hold_margin`` in the same file).
+``flow/top/place.tcl``). In shift these inputs need hold delay at FF
+against the lane view's hold arcs, and in the functional mode they keep
+the bound of one clk_core period at SS. Each cell takes about 29 ps at SS
+and 10.7 ps at FF (``top-route-30``, flat). Hold repair keeps a shift hold
+margin of 10 ps at the lane scan inputs beside the chains, 20 ps at
+``scan_in[71:64]`` and 10 ps at the APB and AXI inputs
+(``shift_input_hold_margin`` in the same file). On ``top-route-32`` the
+func bound holds with 8.9 ps to spare at SS and shift hold passes at FF
+(flat); ``runs/top-route-31.rst`` gives the history.
 
 Memory and power
 ----------------
@@ -398,7 +409,7 @@ top's ``fakeregfile_128x64``. The straps of each level are described in
 ============ ========================== =============== =====================
 Level        Grid at the boundary       Static drop     Run
 ============ ========================== =============== =====================
-ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-9``
+ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-10``
              (0.288 um, 2.7 um pitch)   0.5%)
 ids_top      M7 straps on the lane M6   1.90% VDD,      ``top-signoff-5``, on
              pins, M8 and M9 mesh       2.21% VSS       ``top-route-30``
@@ -406,7 +417,7 @@ ids_top      M7 straps on the lane M6   1.90% VDD,      ``top-signoff-5``, on
 ============ ========================== =============== =====================
 
 The worst sum of the two levels is 0.478% + 2.21% = 2.69% of the 3%
-budget. ``lane-signoff-9`` reports 161.5 mW for a lane, which is about
+budget. ``lane-signoff-10`` reports 161.9 mW for a lane, which is about
 4.1 W/mm2 over its 158.16 x 250.8 um outline.
 
 The drop analysis feeds the top's mesh at bumps on M9, listed in

@@ -52,7 +52,16 @@ Flat timing
 ``flat_timing.tcl`` reads the top's netlist and the lane's netlist, links
 ``ids_top`` with its eight lanes, reads the top's SDC of the mode and then
 the lane's SPEF once for each copy (``read_spef -path``) and the top's own
-SPEF. One session takes one corner, because several corners in one session
+SPEF. The parasitics are those of each level's sign-off run
+(``build/signoff/NAME/parasitics/CORNER.spef``), as sign-off extracts
+them, and ``scripts/same_layout.py`` first checks that each run's
+``report.json`` lists the present DEF with its present SHA-256; the
+session fails otherwise. The routed stages' own extraction read a long top
+path 16.1 ps better than sign-off's (``runs/top-route-31.rst``), and flat
+timing on it had passed ends that sign-off failed. ``make measure-flat
+MEASURE_FLAT_PARASITICS=flow`` reads the routed stages' SPEF instead,
+before sign-off has run; the figures below name which they read. One
+session takes one corner, because several corners in one session
 mix their clock latencies. The macros have a typical view only, which the
 SDC derates by 10%. The sessions run in the layout tool (``PNR_TOOL``),
 which takes OpenROAD's commands. Each took 2 to 4.5 minutes and up to 5 GB

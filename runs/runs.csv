@@ -108,3 +108,14 @@ lane-signoff-9,ids_lane,sign-off,21.7,,6.9,,0,18331,"whole run on lane-route-16 
 top-signoff-5,ids_top,sign-off,-8.9,,6.9,,,,"whole run on top-route-30 with lane-route-16 (--record), not finished at the landing: 25 checks pass (routing, lvs, ir 1.90%/2.21%, mutants 26/30 and 17/20, clocks, sdc, constrained among them); slack fails (setup -8.9 ps at SS, 7 ends, lane outputs into the arbiter) and electrical (slew 331.5 ps at 16 lane output pins); drc and levels were still running; no runs/signoff.csv record; excerpt doc/signoff/ids_top.txt"
 scan-30,both,scan shift,,,,,,,"make scan on the placements of lane-route-16 and top-route-30: the lane's 8 chains (3,148 or 3,149 flops) and the block's 72 chains flush with no mismatch, and the cut in lane chain 3 is found"
 handoff-3,both,hand-off,,,,,,,"make handoff on lane-route-16 and top-route-30: GDS, LEF, Liberty per corner (one session a corner), netlist, SPEF and SDC of each level under build/handoff with SHA256SUMS; not yet the routed database or a SPEF for each corner"
+lane-route-17,ids_lane,detailed route,12.3,0.0,6.0,0,0,24770,"a buffer at every strip-facing output pin; the SS view's worst output slew at no load 85.2 ps (was 280.0 ps on mreq_addr[17]); utilization 63.9%, hold buffers 0.91%, SLVT 17.61%, lane clk_core tree 263.7 ps at SS (make clocks-lane); see top-route-31.rst"
+top-route-31,ids_top,detailed route,0.6,0.0,10.2,0,0,328634,"lane-route-17 views, twelve BUFx2 ahead of each lane scan input; hold buffers 5.16%, SLVT 24.79%; flat func bound at the scan inputs -43.5 ps at SS, since hold repair added HB cells under a 50 ps shift margin; top-signoff-6 stopped after 13 checks; see top-route-31.rst"
+top-route-32,ids_top,detailed route,1.1,0.0,10.0,0,0,328758,"lane scan inputs' shift hold margin 10 ps; measure-top: hold buffers 5.20%, SLVT 25.73%, utilization 62.0%; flat (six sessions): setup +8.9 ps at SS func, hold +6.0 ps at FF, clk_core insertion 626.7 ps at SS, skew 51.2/59.2/77.1 ps over the block in func and 107.4 ps in shift at FF; see top-route-31.rst"
+own-32,both,own checks,,,,,,,"on lane-route-17 and top-route-32: check-floorplan-lane and -top, xcheck, scan (8 lane chains and 72 block chains flush, the cut in lane chain 3 found), measure-lane, measure-top, measure-flat (six sessions) and equiv-lane, equiv-top (equivalent) all pass"
+lane-signoff-10,ids_lane,sign-off,15.7,,6.0,,0,18334,"whole run on lane-route-17 with the benches of commit b97ef8d, --record: SIGNOFF PASS, 28 checks; drop 0.478%, power 161.9 mW, mutants 26/30 and 19/20, coverage 98.40% and 97.14%; excerpt doc/signoff/ids_lane.txt"
+top-signoff-6,ids_top,sign-off,,,,,,,"whole run on top-route-31, stopped after 13 checks (all passed, timing not reached), since the flat func bound at the lane scan inputs failed and the layout was to change"
+top-signoff-7,ids_top,sign-off,-4.8,,,,,,"whole run on top-route-32, stopped after 16 checks once slack failed: setup -4.8 ps at SS func at one end, scan_in[68] into u_apb.bridge_wdata[27]; electrical passed (13 items)"
+top-route-33,ids_top,detailed route,-0.4,-0.4,10.2,0,0,328740,"top scan inputs' shift hold margin 5 ps; measure-top: hold buffers 5.19%, SLVT 25.71%, utilization 62.0%; flat on the flow's SPEF passes all six sessions (setup +0.6 ps at SS func, hold +6.0 ps at FF, insertion 626.7 ps); see top-route-31.rst"
+top-signoff-8,ids_top,sign-off,-11.1,,-8.3,,,,"whole run on top-route-33 with lane-route-17, stopped in its drc after 23 checks: 22 pass (electrical, clocks, power, mutants 26/30 and 17/20, sdc among them), slack fails (setup -11.1 ps at 3 ends, top scan inputs; hold -8.3 ps at FF shift at 8 ends, u_axi_error_crossing synchronizers); excerpt doc/signoff/ids_top.txt"
+top-route-34,ids_top,detailed route,8.5,0.0,10.2,0,0,328781,"trial, not kept: hold repair given LVT delay cells took none and built hold from BUFx2 and BUFx4 (RVT); measure-top: hold buffers 8.31% (FAIL, limit 7%), SLVT 24.73%; built in a scratch build folder and copied to build/"
+own-34,both,own checks,,,,,,,"on lane-route-17 and top-route-34: scan-34 (8 lane chains of 3,148 or 3,149 flops and the block's 72 chains flush, the cut in lane chain 3 found), check-floorplan-top, equiv-top (equivalent) pass; measure-top fails hold buffers (8.31%, limit 7%)"

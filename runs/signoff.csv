@@ -2,19 +2,19 @@ name,figure,value
 ids_lane,bench_read_beats,4896
 ids_lane,bench_search_cycles,556
 ids_lane,bench_write_beats,4176
-ids_lane,cell_area_um2,18330.8
+ids_lane,cell_area_um2,18334
 ids_lane,core_area_um2,38738.5
 ids_lane,die_area_um2,39666.5
 ids_lane,excepted_endpoints,66
 ids_lane,exceptions,12
-ids_lane,hold_slack_ns,0.00685
+ids_lane,hold_slack_ns,0.005955
 ids_lane,max_delays_ns,0.6734
 ids_lane,period_ns,0.6734
-ids_lane,power_mw,161.487
-ids_lane,setup_slack_ns,0.021702
+ids_lane,power_mw,161.922
+ids_lane,setup_slack_ns,0.015713
 ids_lane,synth_cells,101681
 ids_lane,timed_endpoints,103404
-ids_lane,wire_length_um,804318
+ids_lane,wire_length_um,803138
 ids_top,bench_axi_read_beats,4992
 ids_top,bench_axi_write_beats,6848
 ids_top,bench_search_cycles,556
