@@ -116,7 +116,7 @@ define expect_failure
 	fi
 endef
 
-SELFTEST_CASES = hold hold-empty mix mix-empty flat-lanes flat-parasitics drc-macros
+SELFTEST_CASES = hold hold-empty mix mix-empty flat-lanes flat-parasitics same-layout drc-macros
 .PHONY: $(SELFTEST_CASES:%=measure-selftest-%)
 
 measure-selftest: $(SELFTEST_CASES:%=measure-selftest-%)
@@ -153,6 +153,14 @@ measure-selftest-flat-parasitics:
 	python3 tests/measure/bad_inputs.py scale-spef $(LANE_DIR)/$(MEASURE_LANE_STAGE).spef $(SELFTEST_DIR)/heavy_lane.spef --factor 4
 	$(call expect_failure,flat-parasitics,$(FLAT_ENV) FLAT_LANE_SPEF=$(SELFTEST_DIR)/heavy_lane.spef FLAT_CORNER=ss FLAT_MODE=func \
 	    FLAT_REPORT=$(SELFTEST_DIR)/flat-parasitics.rpt $(FLAT_RUN),FLAT FAIL clk_core skew over the block)
+
+# a sign-off report that judged another lane DEF than the present one: flat timing must not read
+# its parasitics
+measure-selftest-same-layout:
+	@mkdir -p $(SELFTEST_DIR)
+	printf '{"inputs": {"%s": "%064d"}}\n' $(MEASURE_LANE_DEF) 0 > $(SELFTEST_DIR)/other_layout.json
+	$(call expect_failure,same-layout,$(PYTHON_EXE) scripts/same_layout.py $(SELFTEST_DIR)/other_layout.json \
+	    $(MEASURE_LANE_DEF),LAYOUT FAIL .* judged another)
 
 # The top's drc markers against the kit's SRAM footprints inside the lanes, the stand-in for
 # ids_top:drc in signoff/pending (see scripts/drc_kit_macros.py). It reads the top's last
