@@ -450,47 +450,52 @@ wires. The sign-off's figures are in ``runs/runs.csv`` beside these.
 Level       Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router   Run
                                                                        markers
 =========== ============== ========== ========== ========== ========== ======== ============
-ids_lane    placement      0.5        0.0        -6.8       ~          ~        lane-route-16
-ids_lane    clock tree     2.3        0.0        6.1        ~          ~        lane-route-16
-ids_lane    global route   12.6       0.0        6.9        0          ~        lane-route-16
-ids_lane    detailed route 18.2       0.0        6.6        0          0        lane-route-16
-ids_top     placement      2.9        0.0        19.0       ~          ~        top-route-30
-ids_top     clock tree     -7.1       -9.5       -176.8     ~          ~        top-route-30
-ids_top     global route   -28.2      -165.6     6.0        0          ~        top-route-30
-ids_top     detailed route -4.0       -18.6      7.9        0          0        top-route-30
+ids_lane    placement      1.7        0.0        -6.9       ~          ~        lane-route-17
+ids_lane    clock tree     2.3        0.0        6.2        ~          ~        lane-route-17
+ids_lane    global route   8.6        0.0        6.1        0          ~        lane-route-17
+ids_lane    detailed route 12.3       0.0        6.0        0          0        lane-route-17
+ids_top     placement      18.9       0.0        19.2       ~          ~        top-route-34
+ids_top     clock tree     -56.9      -101.8     6.2        ~          ~        top-route-34
+ids_top     global route   2.0        0.0        6.2        0          ~        top-route-34
+ids_top     detailed route 8.5        0.0        10.2       0          0        top-route-34
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes, and
-its clock budgets (run ``lane-route-16``). Hold buffers are 1.14% of its
-standard-cell area and SLVT cells 16.90% of its cells (``make
-measure-lane``). It has 111,873 cells, and its cells with taps and its
-macros fill 63.9% of the core.
+its clock budgets (run ``lane-route-17``). Hold buffers are 0.91% of its
+standard-cell area and SLVT cells 17.61% of its cells (``make
+measure-lane``). It has 111,345 cells, and its cells with taps and its
+macros fill 63.9% of the core. Every strip-facing output has a buffer at
+its pin, so that the lane's view drives the top's load from the pin: driven
+from the registers' inverters deep in the lane, ``mreq_addr[17]`` gave the
+view 31.9 fF of the lane's own wire and 280 ps of slew at no load, and the
+top's sign-off failed the slew limit there (``runs/top-route-31.rst``).
 
-The top routes with no markers (run ``top-route-30``,
-``runs/top-route-27.rst``). Its clock-tree stage reads hold before repair
-and the global-route stage reads setup on an estimate that prices the trunk
-at single spacing, so both look worse than the routed stage. The routed
-stage ends 4.0 ps short of setup at 8 ends, lane outputs into the write
-bus and the arbiter, where the router took some lane output nets round the
-crowded band above the lanes' north edges.
+The top routes with no markers (run ``top-route-34``,
+``runs/top-route-31.rst``). Its clock-tree stage reads setup before the
+strip's data paths are repaired on their wires, so it looks worse than the
+later stages. The routed stage meets setup by 8.5 ps and hold by 10.2 ps on
+the flow's own extraction, which reads some long paths up to 16 ps better
+than sign-off's.
 
 Each strip-facing lane output drives one buffer just above the lane's pin
 band, kept from repair, so that the lane's view is read at a small load:
 left to placement, lane 7's ``mwr_valid`` pin drove 37.9 fF and sign-off
 read setup 20 ps short (``top-signoff-2``), and repair took out all but 164
 of the 1,664 buffers until they were kept (``top-route-29``). Every lane
-scan input has a fixed chain of eighteen ``BUFx2`` cells ahead of the lane
-pin. In shift those inputs need about 190 ps of hold delay at FF against
-the lane view's hold arcs, and in func they keep a bound of one clk_core
-period at SS; hold repair's ``HB4xp67`` cells take 3.2 times as long at SS
-as at FF, ``BUFx2`` cells 2.3 times. Chains 1 to 4 start at registers of the
-lane's video domain, which the lane's functional view times against
-``vin_clk``; shift holds that clock low, so only flat timing sees their
-hold. The routed stage ends by taking SLVT cells with 40 ps of setup slack
-to LVT, 2,400 of them here, since the routed repair takes SLVT freely. Hold
-buffers, the scan inputs' chains among them, take 3.70% of the top's
-standard-cell area and SLVT cells 25.95% of its cells (``make
-measure-top``). The top used the lane views of run ``lane-route-16``.
+scan input has a fixed chain of twelve ``BUFx2`` cells ahead of the lane
+pin, and hold repair keeps a 10 ps shift margin there, 5 ps at the top's
+own scan inputs. In shift those inputs need hold delay at FF against the
+lane view's hold arcs, and in func they keep a bound of one clk_core period
+at SS; each ``BUFx2`` takes about 29 ps at SS and 10.7 ps at FF. Chains 1
+to 4 start at registers of the lane's video domain, which the lane's
+functional view times against ``vin_clk``; shift holds that clock low, so
+only flat timing sees their hold. Hold repair is given the LVT ``HB`` delay
+cells, takes none of them and builds hold from ``BUFx2`` and ``BUFx4``
+cells; hold buffers, the scan inputs' chains among them, then take 8.31% of
+the top's standard-cell area, over the 7% limit, and SLVT cells 24.73% of
+its cells (``make measure-top``). The routed stage ends by taking SLVT
+cells with 40 ps of setup slack to LVT, since the routed repair takes SLVT
+freely. The top used the lane views of run ``lane-route-17``.
 
 .. image:: top_layout.png
    :width: 100%

@@ -188,6 +188,8 @@ Case                      Bad input                                      Expecte
 ``flat-lanes``            the top's netlist without lane 7               ``FLAT FAIL 7 lane instances``
 ``flat-parasitics``       the lane's SPEF with every capacitance four    ``FLAT FAIL clk_core skew over the
                           times its value, SS, func                      block``
+``same-layout``           a sign-off report that lists the lane's DEF    ``LAYOUT FAIL ... judged another``
+                          with another SHA-256
 ``drc-macros``            ``tests/measure/drc_outside.txt``: one marker  ``DRC FAIL 1 markers outside``
                           inside lane 0's input FIFO macro and one in
                           the strip, under a failing rule
@@ -199,62 +201,68 @@ The two flat cases are made from the flow's files by
 Results
 -------
 
-The figures below come from ``make measure-lane measure-top measure-flat``
-on the routed lane of run ``lane-route-16`` and the routed top of run
-``top-route-30``, each with its own extraction.
-The SRAM macros have a typical view only.
+The figures below come from ``make measure-lane measure-top`` and ``make
+measure-flat MEASURE_FLAT_PARASITICS=flow`` on the routed lane of run
+``lane-route-17`` and the routed top of run ``top-route-34``, each with the
+routed stage's own extraction; flat timing on the sign-off runs'
+parasitics has not been run yet. The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     1.14% (2,579     3.70% (3,522     under 7%    PASS
-                             cells)           cells)
-SLVT cells                   16.90%           25.95%           28%         PASS
-Utilization                  63.9%            62.1%            64%, 62%,   PASS
+Hold buffers, area share     0.91% (1,999     8.31% (6,914     under 7%    FAIL at
+                             cells)           cells)                       the top
+SLVT cells                   17.61%           24.73%           28%         PASS
+Utilization                  63.9%            62.0%            64%, 62%,   PASS
                                                                one point
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
 
 Hold buffers by cause, in cells, um2 and percent of the level's
-standard-cell area (18,330.8 um2 in the lane, 7,455.2 um2 at the top). At
-the top the lane boundary includes the 1,152 ``BUFx2`` cells of the fixed
-chains at the lanes' scan inputs.
+standard-cell area (18,334.0 um2 in the lane, 7,068.3 um2 at the top). At
+the top the lane boundary includes the 768 ``BUFx2`` cells of the fixed
+chains at the lanes' scan inputs. On ``top-route-34`` hold repair built
+hold from ``BUFx2`` and ``BUFx4`` cells rather than ``HB`` delay cells,
+which takes more area for the same delay (``runs/top-route-31.rst``); on
+``top-route-33``, with ``HB`` cells, the top's hold buffers took 5.19%
+(565, 1,732, 529 and 2,067 cells by the causes below).
 
 ================ ======================= =======================
 Cause            ids_lane                ids_top
 ================ ======================= =======================
-SRAM pins        215, 16.02, 0.09%       277, 17.12, 0.23%
-Lane boundary    1,148, 99.67, 0.54%     1,724, 129.31, 1.73%
-Scan crossings   1,102, 83.51, 0.46%     302, 22.54, 0.30%
-Other            115, 9.20, 0.05%        1,219, 106.89, 1.43%
+SRAM pins        166, 12.25, 0.07%       609, 46.76, 0.66%
+Lane boundary    859, 79.04, 0.43%       2,493, 197.43, 2.79%
+Scan crossings   882, 67.65, 0.37%       473, 36.20, 0.51%
+Other            92, 7.41, 0.04%         3,344, 307.26, 4.35%
 ================ ======================= =======================
 
-At the top, 728 of the other buffers sit at the top's own ports.
+At the top, 1,814 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
-over the clk_core tree in shift):
+over the clk_core tree in shift), on the routed stages' extraction:
 
-===== ====== ===== ==== ================ ================ ========== =========== ============= ================
-Mode  Corner Setup Hold Lane registers   Top registers    Skew, lane Skew, block vin insertion Insertion, limit
-===== ====== ===== ==== ================ ================ ========== =========== ============= ================
-func  SS     -58.5 13.6 581.6 to 630.6   577.8 to 603.8   34.7       52.8        255.5         PASS 630.6
-func  TT     131.0 9.1  444.6 to 518.6   464.7 to 490.8   31.8       74.0        183.0         PASS 518.6
-func  FF     185.5 6.6  371.6 to 463.5   406.7 to 434.3   31.2       91.9        143.0         PASS 463.5
-shift SS     147.8 13.6 1015.5 to 1064.4 1011.6 to 1037.6 34.7       52.8        ~             ~
-shift TT     309.9 9.1  805.8 to 887.9   834.1 to 860.1   39.9       82.1        ~             ~
-shift FF     396.4 6.6  688.8 to 800.0   743.3 to 770.9   50.6       111.2       ~             ~
-===== ====== ===== ==== ================ ================ ========== =========== ============= ================
+===== ====== ===== ==== ========= ========== =========== =============
+Mode  Corner Setup Hold Insertion Skew, lane Skew, block vin insertion
+===== ====== ===== ==== ========= ========== =========== =============
+func  SS     10.0  12.9 626.6     25.1       49.9        255.1
+func  TT     128.8 9.4  514.0     18.8       59.2        182.5
+func  FF     183.3 6.0  458.8     18.1       77.1        142.6
+shift SS     253.8 12.9 ~         26.0       49.9        ~
+shift TT     360.3 9.4  ~         38.2       78.6        ~
+shift FF     422.6 6.0  ~         48.4       107.4       ~
+===== ====== ===== ==== ========= ========== =========== =============
 
-Hold is met at every corner in both modes, and so are skew and insertion.
-clk_core reaches the lanes' registers at up to 630.6 ps at SS: 26.7 ps for
-the port and mux, 355.4 ps of trunk to lane 6's pin and 248.5 ps of the
-lane's tree. Setup fails at SS in func. Between registers it is -2.4 ps,
-lane 7's ``mwr_data[39]`` into ``u_write_bus.capture_data[935]``, where the
-lane output drives 25.6 fF of wire. At the lanes' scan inputs the func
-bound of one clk_core period fails by up to 58.5 ps: the top's eighteen
-``BUFx2`` cells take 528 ps and the lane's own hold cells up to 161 ps.
+Every session passes: setup, hold, skew and insertion (limit 650 ps for
+clk_core, 380 ps for vin). The worst hold, 6.0 ps at FF, lies inside a
+lane, as the lane's own run reads it. These figures read the routed stages'
+extraction, which reads some long top paths up to 16 ps better than
+sign-off's: flat timing on it passed, on ``top-route-33``, ends that
+sign-off failed, which is why it now reads the sign-off runs' parasitics.
+``doc/integration.rst`` gives each clock's insertion by corner and mode
+with the split of its latest path.
 
-Each session found 763 drivers without parasitics, all on nets without a
+Each session found 747 drivers without parasitics, all on nets without a
+load.
 load.
 
 The top's drc markers

@@ -1177,7 +1177,12 @@ stay survivors. The mutants that these draws caught were not run again, and
 the checks that caught them are unchanged. Counting them, the present bench
 catches 26 of 30 and 19 of 20 of the lane's draw, as before, and 26 of 30 and
 17 of 20 of the top's, where the check found 15 of 20. The mutant check
-itself was not run again.
+itself was not run again then. The later whole runs ran it, without
+``--seed``, on these benches: ``lane-signoff-10`` left lane
+survivors 9, 16, 20 and 27 of the whole RTL and 95 of control logic (26 of
+30 and 19 of 20 caught), and ``top-signoff-8`` and ``top-signoff-9`` left
+top survivors 0, 11, 13 and 29 and 100, 108 and 109 (26 of 30 and 17 of
+20), the survivors of the table above and no other.
 
 With both checks in place, both benches pass as the sign-off command runs
 them. ``signoff run signoff/ids_lane.toml --only bench`` passed 16 of 16
