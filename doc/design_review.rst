@@ -374,8 +374,10 @@ Closure review
      - Not judged yet: the drc of top-signoff-5 (top-route-30) was still
        running at its landing, top-signoff-8 (top-route-33) was stopped
        in its drc, 24 of 1,072 windows in, so that its cores could serve
-       the next layout, and top-signoff-9 (top-route-34) was in its drc at
-       this landing. Open.
+       the next layout. top-signoff-9 (top-route-34): 37 M4.S.2 and 2,395
+       M4.W.3 markers, all inside kit macro footprints in the lanes (make
+       measure-drc-macros, DRC PASS); the row stays a tool: row. Pass as
+       a tool: row.
    * - DR-30
      - The top's shift run times the lanes by their func Liberty views, so
        it does not see the lanes' scan pins or the vin-domain chain heads.
@@ -501,5 +503,6 @@ Closure review
        keep a 5 ps hold margin. Repair took none of the LVT cells and built
        hold from BUFx2 and BUFx4 (top-route-34).
      - Sign-off slack on the next top layout; make measure-top.
-     - Run: top-signoff-9 passes slack and electrical on top-route-34, but
-       hold buffers take 8.31% of the cell area against 7%. Open.
+     - Run: top-signoff-9 on top-route-34 is SIGNOFF OPEN (drc alone),
+       slack +7.5 / +9.9 ps, but hold buffers take 8.31% of the cell area
+       against 7%. Open.

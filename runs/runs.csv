@@ -119,3 +119,4 @@ top-route-33,ids_top,detailed route,-0.4,-0.4,10.2,0,0,328740,"top scan inputs' 
 top-signoff-8,ids_top,sign-off,-11.1,,-8.3,,,,"whole run on top-route-33 with lane-route-17, stopped in its drc after 23 checks: 22 pass (electrical, clocks, power, mutants 26/30 and 17/20, sdc among them), slack fails (setup -11.1 ps at 3 ends, top scan inputs; hold -8.3 ps at FF shift at 8 ends, u_axi_error_crossing synchronizers); excerpt doc/signoff/ids_top.txt"
 top-route-34,ids_top,detailed route,8.5,0.0,10.2,0,0,328781,"trial, not kept: hold repair given LVT delay cells took none and built hold from BUFx2 and BUFx4 (RVT); measure-top: hold buffers 8.31% (FAIL, limit 7%), SLVT 24.73%; built in a scratch build folder and copied to build/"
 own-34,both,own checks,,,,,,,"on lane-route-17 and top-route-34: scan-34 (8 lane chains of 3,148 or 3,149 flops and the block's 72 chains flush, the cut in lane chain 3 found), check-floorplan-top, equiv-top (equivalent) pass; measure-top fails hold buffers (8.31%, limit 7%)"
+top-signoff-9,ids_top,sign-off,7.5,,9.9,,2432,,"whole run on top-route-34 with lane-route-17 (--record, -j 14): SIGNOFF OPEN, 28 passed, open drc only (tool: row; 37 M4.S.2 and 2,395 M4.W.3 markers, all in kit macro footprints inside the lanes by make measure-drc-macros, DRC PASS); drop 2.21%, mutants 26/30 and 17/20, levels passes with lane-signoff-10; excerpt doc/signoff/ids_top.txt"

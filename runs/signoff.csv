@@ -20,16 +20,16 @@ ids_top,bench_axi_write_beats,6848
 ids_top,bench_search_cycles,556
 ids_top,bench_stale_read_beats,512
 ids_top,bench_zero_strobe_beats,6
-ids_top,cell_area_um2,7266.5
-ids_top,core_area_um2,479795
-ids_top,die_area_um2,483585
-ids_top,excepted_endpoints,1230
+ids_top,cell_area_um2,7068.25
+ids_top,core_area_um2,530186
+ids_top,die_area_um2,534112
+ids_top,excepted_endpoints,1232
 ids_top,exceptions,25
-ids_top,hold_slack_ns,0.003381
+ids_top,hold_slack_ns,0.009906
 ids_top,max_delays_ns,0.6734
 ids_top,period_ns,0.6734
-ids_top,power_mw,1424.6
-ids_top,setup_slack_ns,0.001203
+ids_top,power_mw,1424.27
+ids_top,setup_slack_ns,0.007526
 ids_top,synth_cells,24925
-ids_top,timed_endpoints,39257
-ids_top,wire_length_um,987876
+ids_top,timed_endpoints,39259
+ids_top,wire_length_um,1.01223e+06

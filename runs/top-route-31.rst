@@ -223,15 +223,19 @@ router markers; ``make measure-top``: hold buffers 8.31% of cell area,
 which fails the limit of 7%, SLVT 24.73%, utilization 62.0%;
 ``make equiv-top``: equivalent.
 
-``top-signoff-9`` (whole, ``--record``, ``-j 14``) on this layout passed
-slack and electrical, with every check before them.
+``top-signoff-9`` (whole, ``--record``, ``-j 14``) on this layout: SIGNOFF
+OPEN, 28 checks passed, drc open on its ``tool:`` row (below).
 
 What stays open
 ---------------
 
-- ``top-signoff-9`` was in its drc at this landing (started 23:42 at 14
-  cores; its drc began about 43 minutes in), so the top has no verdict yet,
-  and its drc row has not been judged since ``top-route-20``.
+- ``top-signoff-9`` (started 23:42 at 14 cores, ended 01:49) is SIGNOFF
+  OPEN: 28 checks pass (slack +7.5 ps setup, +9.9 ps hold; drop 2.21%;
+  lvs, routing, levels and goals among them) and drc stays open on its
+  ``tool:`` row, with 37 M4.S.2 and 2,395 M4.W.3 markers that ``make
+  measure-drc-macros`` places all inside kit macro footprints in the lanes
+  (DRC PASS). It is the top's first whole run with no open row but that
+  one; the layout still fails the hold-buffer share (8.31%).
 - Hold buffers on ``top-route-34`` exceed 7%. The next layout should keep
   RVT ``HB`` cells where they serve and mend the tight ends (the top's own
   scan inputs into ``u_apb``, the ``u_axi_error_crossing`` synchronizers)
