@@ -90,8 +90,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
-# crossings between pclk and clk_fab: the AXI attributes, held static while traffic runs, and the
-# error flags into the interrupt status
+# crossings between pclk and clk_fab: the AXI error flags into the interrupt status, each bit a
+# request and acknowledge handshake through synchronizers, and the reset state of each domain
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fab]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks pclk]

@@ -49,6 +49,7 @@ module ids_lane_input_formatter #(
   logic        field_start;
   logic        line_begin;
   logic        overflow_now;
+  logic        field_sent;
   logic        push_next;
   logic [63:0] push_data_next;
   logic        line_end_sent;
@@ -63,6 +64,7 @@ module ids_lane_input_formatter #(
   assign line_stop = in_line && (trs_found || !enable);
   assign pixel_valid = tag3 && in_line && enable && !trs_found && (pixel_count < 11'(MAX_WIDTH));
   assign overflow_now = overflow || push_dropped;
+  assign field_sent = push_next && !line_end_sent && (push_data_next[63:62] == 2'b10);
 
   always_ff @(posedge clk) begin
     stage1 <= vin_data;
@@ -197,13 +199,14 @@ module ids_lane_input_formatter #(
 
       if (field_start && enable) begin
         send_field <= 1'b1;
-      end else if (push_next && !line_end_sent && (push_data_next[63:62] == 2'b10)) begin
+      end else if (field_sent) begin
         send_field <= 1'b0;
       end
 
-      // a dropped word fails the line through the next line-end marker; a FIFO cleared by
-      // rst_core_n takes the dropped word with it, so the flag goes too
-      if (line_end_sent || partner_clear) begin
+      // a dropped word fails the line through the next line-end marker. A field-start marker
+      // ends the flag too, since words lost before it belong to the field before; a FIFO
+      // cleared by rst_core_n takes the dropped word with it, so the flag goes as well.
+      if (line_end_sent || field_sent || partner_clear) begin
         overflow <= 1'b0;
       end else if (push_dropped) begin
         overflow <= 1'b1;

@@ -6,6 +6,7 @@ module ids_lane_memctl #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
+  input  logic         job_start,
   input  logic         job_abort,
 
   // memory port, inputs already registered at the lane edge
@@ -99,6 +100,7 @@ module ids_lane_memctl #(
   logic [3:0]           read_beats;
 
   // read order queue
+  logic                  read_abort;
   logic [READ_DEPTH-1:0] read_client;
   logic [3:0]            read_length [READ_DEPTH];
   logic [READ_DEPTH-1:0] read_drop;
@@ -145,8 +147,11 @@ module ids_lane_memctl #(
 
   // a read request is registered before it meets the credit and the arbitration, so that
   // neither reaches back into the client. The client sees ready only while its register is empty.
-  assign rd0_req_ready = !rd0_held && !job_abort && !flush;
-  assign rd1_req_ready = !rd1_held && !job_abort && !flush;
+  // reads still in flight at a job start belong to the job before: their beats are dropped,
+  // so that they never reach the new job's clients
+  assign read_abort = job_abort || job_start;
+  assign rd0_req_ready = !rd0_held && !read_abort && !flush;
+  assign rd1_req_ready = !rd1_held && !read_abort && !flush;
 
   always_ff @(posedge clk) begin
     if (rd0_req_valid && rd0_req_ready) begin
@@ -160,7 +165,7 @@ module ids_lane_memctl #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || job_abort) begin
+    if (!rst_n || flush || read_abort) begin
       rd0_held <= 1'b0;
       rd1_held <= 1'b0;
     end else begin
@@ -181,7 +186,7 @@ module ids_lane_memctl #(
   assign rd0_fits = rd0_held && (credit >= ({3'd0, rd0_held_beats} + 7'd1));
   assign rd1_fits = rd1_held && (credit >= ({3'd0, rd1_held_beats} + 7'd1));
   assign read_space = read_count < (READ_BITS + 1)'(READ_DEPTH);
-  assign read_go = (rd0_fits || rd1_fits) && read_space && !job_abort;
+  assign read_go = (rd0_fits || rd1_fits) && read_space && !read_abort;
   assign pick_rd1 = rd1_fits && (!rd0_fits || read_turn);
   assign read_beats = pick_rd1 ? rd1_held_beats : rd0_held_beats;
 
@@ -268,7 +273,7 @@ module ids_lane_memctl #(
       read_drop <= '0;
       return_index <= '0;
     end else begin
-      if (job_abort) begin
+      if (read_abort) begin
         read_drop <= '1;
       end else if (load_read) begin
         read_drop[read_tail] <= 1'b0;
@@ -311,7 +316,7 @@ module ids_lane_memctl #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       head_drop <= 1'b0;
-    end else if (job_abort) begin
+    end else if (read_abort) begin
       head_drop <= 1'b1;
     end else if (load_read && (read_tail == head_next)) begin
       head_drop <= 1'b0;

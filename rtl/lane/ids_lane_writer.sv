@@ -3,6 +3,7 @@ module ids_lane_writer (
   input  logic         rst_n,
   input  logic         flush,
   input  logic         vin_clear,
+  input  logic         enable,
 
   // working set
   input  logic [10:0]  in_width,
@@ -73,6 +74,8 @@ module ids_lane_writer (
   // field state
   logic [7:0]   next_sequence;
   logic         vin_clear_seen;
+  logic         enable_seen;
+  logic         sequence_skip;
   logic [1:0]   current_buffer;
   logic         marker_parity;
   logic         field_ok;
@@ -173,6 +176,7 @@ module ids_lane_writer (
                      && (aborting || stream_end || (pixels_left == '0) || (accumulator_count >= need));
   assign burst_finished = (state == BEATS) && (burst_left == '0) && wr0_req_ready;
   assign abort_request = vin_clear && (state != RESYNC) && (state != DISCARD);
+  assign sequence_skip = (vin_clear && !vin_clear_seen) || (enable_seen && !enable);
 
   always_comb begin
     beat_next = '0;
@@ -291,6 +295,7 @@ module ids_lane_writer (
       words_read <= '0;
       next_sequence <= '0;
       vin_clear_seen <= 1'b1;
+      enable_seen <= 1'b0;
       current_buffer <= '0;
       marker_parity <= 1'b0;
       field_ok <= 1'b0;
@@ -360,11 +365,12 @@ module ids_lane_writer (
         field_ok <= 1'b0;
       end
 
-      // a video reset takes one sequence number, so the fields around it are never consecutive.
-      // vin_clear_seen leaves reset set, so a video reset already running when clk_core
-      // leaves reset takes none.
+      // a video reset and a fall of ENABLE take one sequence number each, so the fields on
+      // either side are never consecutive. vin_clear_seen leaves reset set, so a video reset
+      // already running when clk_core leaves reset takes none.
       vin_clear_seen <= vin_clear;
-      if (vin_clear && !vin_clear_seen) begin
+      enable_seen <= enable;
+      if (sequence_skip) begin
         next_sequence <= next_sequence + 8'd1;
       end
 
@@ -396,7 +402,7 @@ module ids_lane_writer (
             buffer_parity[next_sequence[1:0]] <= marker_parity;
             field_sequence <= next_sequence;
             field_parity <= marker_parity;
-            next_sequence <= next_sequence + 8'd1;
+            next_sequence <= next_sequence + (sequence_skip ? 8'd2 : 8'd1);
             field_start <= 1'b1;
             field_ok <= 1'b1;
             field_whole <= 1'b0;

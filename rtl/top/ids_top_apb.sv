@@ -53,7 +53,7 @@ module ids_top_apb (
   // decode
   assign access = apb_psel && apb_penable && !apb_pready;
   assign word = apb_paddr[15:2];
-  assign lane_space = apb_paddr[15:14] == 2'd0 && apb_paddr[13:12] != 2'd0;
+  assign lane_space = apb_paddr[15:12] == 4'h1 || apb_paddr[15:12] == 4'h2;
   assign lane_offset = apb_paddr[12:2] - 11'h400;
   assign global_defined = word <= 14'd4;
   assign global_access = access && !lane_space;

@@ -112,6 +112,8 @@ module ids_top_axi (
   logic [4:0]        w_read_left;
   logic [1:0]        w_strb;
   logic              w_cut;
+  logic              w_cut_next;
+  logic [15:0]       w_beat_strb;
   logic              w_issue;
   logic              w_read;
   logic              w_pending;
@@ -342,6 +344,9 @@ module ids_top_axi (
     end
   end
 
+  // a burst cut by a clk_core reset ends with beats of no strobes
+  assign w_cut_next = (core_down && w_active) || (w_cut && !write_pop);
+
   // write beats: read ahead from the write buffer into a four-beat queue
   assign w_issue = w_active && w_read_left != 5'd0 && ({1'b0, w_count} + 4'(w_pending)) < 4'd4;
   assign w_read = w_issue && !w_cut && !core_down;
@@ -378,12 +383,7 @@ module ids_top_axi (
           w_read_left <= w_read_left - 5'd1;
         end
       end
-      // a burst cut by a clk_core reset ends with beats of no strobes
-      if (core_down && w_active) begin
-        w_cut <= 1'b1;
-      end else if (write_pop) begin
-        w_cut <= 1'b0;
-      end
+      w_cut <= w_cut_next;
       w_pending <= w_issue;
       w_count <= w_count + 3'(w_push) - 3'(w_pop);
       w_tail <= w_tail + 2'(w_push);
@@ -421,13 +421,16 @@ module ids_top_axi (
     end
   end
 
+  // a beat takes its strobe when it is shown and keeps it until accepted, so only beats
+  // shown after a cut carry none
   always_ff @(posedge clk) begin
     if (w_pop) begin
       axi_wdata <= w_entry_data[w_head];
+      w_beat_strb <= w_cut_next ? 16'd0 : {{8{w_strb[1]}}, {8{w_strb[0]}}};
     end
   end
 
-  assign axi_wstrb = (w_cut || !axi_wvalid) ? 16'd0 : {{8{w_strb[1]}}, {8{w_strb[0]}}};
+  assign axi_wstrb = axi_wvalid ? w_beat_strb : 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
