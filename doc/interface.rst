@@ -60,7 +60,8 @@ axi_awprot     out   3        From AXI_ATTR.
 axi_awvalid    out   1
 axi_awready    in    1
 axi_wdata      out   128
-axi_wstrb      out   16       Byte enables. Constant over a burst.
+axi_wstrb      out   16       Byte enables. Constant over a burst that is
+                              not cut (below).
 axi_wlast      out   1
 axi_wvalid     out   1
 axi_wready     in    1
@@ -89,8 +90,9 @@ axi_rready     out   1
 Once ``axi_awvalid`` or ``axi_arvalid`` is asserted it is held, with its
 payload, until accepted, whatever reset other than ``rst_fab_n`` is
 asserted. Every burst whose address has been accepted is completed with
-all its W beats and ``axi_wlast``. Beats sent after ``rst_core_n`` has cut
-off the burst's data carry ``axi_wstrb`` of zero.
+all its W beats and ``axi_wlast``. A W beat keeps the ``axi_wstrb`` it is
+shown with until it is accepted. Beats shown after ``rst_core_n`` has cut off
+the burst's data carry ``axi_wstrb`` of zero.
 
 APB slave (pclk)
 ~~~~~~~~~~~~~~~~
@@ -210,9 +212,11 @@ back only after every write burst of it has had its ``mdone_valid``.
 While ``mflush`` is high the top accepts nothing from the lane, sends no
 return beat and no ``mdone_valid``. ``mflush`` stays high for at least 4
 clk_core cycles, and the top never accepts a request, or grants a beat,
-that the lane was showing when ``mflush`` rose. The lane drops its partial bursts and
-pending requests, resets its return-space and write-completion counts, and
-marks the fields in progress as failed. The top raises ``mflush`` at the
+that the lane was showing when ``mflush`` rose. The lane lowers ``mreq_valid``
+and ``mwr_valid`` from the second clk_core cycle after ``mflush`` rises at its
+port. It drops its partial bursts and pending requests, resets its
+return-space and write-completion counts, and marks the fields in progress
+as failed. The top raises ``mflush`` at the
 lane port two clk_core cycles after it sees ``rst_fab_n`` asserted and lowers it only
 after the clk_fab side has left reset and every queue and buffer region of
 the lane is empty.
@@ -231,7 +235,8 @@ Top registers
 ~~~~~~~~~~~~~
 
 Addresses are byte offsets on APB. Global registers are in the pclk domain.
-An access to an undefined global address completes with PSLVERR.
+An access to an address outside this map completes with PSLVERR. Bits above
+a register's fields read as 0 and are ignored on write.
 
 =========== =============== ==== ============================================
 Offset      Name            Acc  Description
@@ -243,6 +248,8 @@ Offset      Name            Acc  Description
                                  Reset 0x0000_0003.
 0x000C      IRQ_STATUS      W1C  Bit N: lane N finished or failed a field.
                                  Bit 8+N: an AXI error response for lane N.
+                                 A bit set in the cycle of its clear stays
+                                 set.
 0x0010      IRQ_ENABLE      RW   Enables for IRQ_STATUS. Reset 0.
 0x1000 +    LANE_REG        RW   Lane N's register at word address A
 0x400*N +                        (N = 0 to 7, A = 0 to 255), reached through
@@ -276,13 +283,14 @@ Addr   Name            Acc  S Description
                               rst_core_n).
 0x02   SEARCH_MAX      RW     Longest block search in cycles since it was
                               last written, bits 11:0. Any write clears it.
-0x03   IN_WIDTH        RW   S Active pixels per line, multiple of 8, 64 to
-                              1920. Reset 1920.
-0x04   IN_LINES        RW   S Active lines per field, multiple of 4, 8 to
-                              540. Reset 540.
-0x05   OUT_WIDTH       RW   S Output pixels per line, even, 2 to 960.
-                              Reset 960.
-0x06   OUT_LINES       RW   S Output lines, 1 to 540. Reset 540.
+                              Reset 0.
+0x03   IN_WIDTH        RW   S Active pixels per line, bits 10:0, multiple of
+                              8, 64 to 1920. Reset 1920.
+0x04   IN_LINES        RW   S Active lines per field, bits 9:0, multiple of
+                              4, 8 to 540. Reset 540.
+0x05   OUT_WIDTH       RW   S Output pixels per line, bits 9:0, even, 2 to
+                              960. Reset 960.
+0x06   OUT_LINES       RW   S Output lines, bits 9:0, 1 to 540. Reset 540.
 0x07   H_STEP          RW   S Input pixels per output pixel, unsigned
                               4.12, at least 0x2000. Reset 0x2000.
 0x08   V_STEP          RW   S Frame lines per output line, unsigned 4.12,
@@ -294,10 +302,12 @@ Addr   Name            Acc  S Description
 0x0B   TILE_BASE1      RW   S Byte address bits 39:12 of tile buffer 1.
                               Reset 0.
 0x0C   TILE_STRIDE     RW   S Beats from one output line to the next,
-                              bits 11:0. Reset 160.
+                              bits 11:0, at least ceil(OUT_WIDTH / 6).
+                              Reset 160.
 0x0D   POOR_SAD        RW   S Poor-match threshold, bits 12:0. Reset 1024.
 0x0E   FIELD_INFO      RO     Bits 7:0 sequence number of the last field
                               captured, bit 8 its parity (1 = bottom).
+                              Reset 0.
 0x20   HCOEF           RW   S Horizontal phase p (0 to 15), word 0x20 +
                               2p + k (k = 0 or 1) holds taps 4k to 4k+3 in
                               bytes 0 to 3, each signed 8 bit. Reset: phase
@@ -373,7 +383,10 @@ Writer and tile writer in one lane    The writer first; the tile writer
 Window loader and field-n fetch       Alternate, starting with the loader.
 CSR write during a field start        The field start uses the working set
                                       as it was before the cycle; the write
-                                      goes to the shadow set.
+                                      goes to the shadow set. A shadow write
+                                      in the cycle of a field start that
+                                      takes a commit is not in the copy and
+                                      waits for the next commit.
 COMMIT in the cycle of a field start  The commit waits for the next field
                                       start.
 Equal SADs                            The candidate with the smaller

@@ -58,12 +58,15 @@ Bits      Pixel word                 Marker word
 ========= ========================== ==========================================
 
 The flag of a field start marker is F of the field. The flag of a line end
-marker is set when a word of the line was lost because the FIFO was full.
+marker is the error bit, set when a word was lost because the FIFO was full.
 
 A field start marker is sent before the first line of a field and a line
 end marker after every stored line, also one cut short by ENABLE. A word
-offered while the FIFO is full is lost, and the next line end marker then
-carries the error bit. A word offered while the write side is cleared by
+offered while the FIFO is full is lost and sets the formatter's lost-word
+flag. The flag ends at the next line end marker, which carries it as the
+error bit, at the next field start marker pushed into the FIFO, or when a
+clk_core reset clears the FIFO. Words lost before a field start marker thus
+belong to the field before it. A word offered while the write side is cleared by
 either reset is discarded without setting the bit, because the writer drops
 all input up to the next field start after a reset. Otherwise a line cut by
 ``rst_core_n`` would fail the first line of the next field.
@@ -110,10 +113,9 @@ search passes, and the plane layout splits 169 of them.
 
 After the last segment the writer skips the rest of the line up to its line
 end marker. A line that ends before IN_WIDTH pixels, or whose line end
-marker carries the error bit, makes the field incomplete. The missing beats
-of such a line are written as zero. A field is whole when its line IN_LINES-1
-has been written in full and no line failed. Lines beyond IN_LINES are read
-and dropped.
+marker carries the error bit, makes the field incomplete. A field is whole
+when its line IN_LINES-1 has been written in full and no line failed. Lines
+beyond IN_LINES are read and dropped.
 
 A field start marker that arrives before line IN_LINES-1 ends the field
 short. The lines it did not send are not written, and the field stays
@@ -137,7 +139,9 @@ in that cycle.
 
 Each assertion of the video reset seen through ``u_vin_reset_core`` while
 the writer is out of reset advances the next sequence number by one more,
-and no field is captured for that number. A video reset that is already
+and no field is captured for that number. Each fall of CTRL.ENABLE does
+the same, so the fields captured on the two sides of a pause are never
+consecutive and no rebuild pairs them. A video reset that is already
 asserted when the clk_core reset ends takes no number. A marker that is
 still waiting for the previous field's completions when the video reset
 arrives is cleared with the FIFO and takes no number, so the field after the
@@ -147,11 +151,13 @@ whole and its last burst is done. A commit taking effect clears all four
 flags.
 
 The field in capture is dropped and stays incomplete when ``rst_vin_n`` or
-``mflush`` asserts. The writer then discards FIFO words up to the next field
-start marker. A burst already announced to the memory client is finished
-with zero beats after a video reset. After ``mflush`` the burst is dropped,
-because the memory client drops it too. Field starts that arrive while
-``mflush`` is high are discarded and take no sequence number.
+``mflush`` asserts. A field that is whole, with every burst completed, stays
+complete. After either the writer discards FIFO words up to the next field
+start marker. A burst already announced to the memory client is finished with zero
+beats after a video reset. After ``mflush`` the burst is dropped, because
+the memory client drops it too. While ``mflush`` is high the writer reads
+nothing from the input FIFO. A field start that arrives meanwhile is taken
+when ``mflush`` falls, and its field fails if the full FIFO lost a word.
 
 Memory client
 -------------
@@ -248,9 +254,9 @@ F+4   ``job_start`` with ``job_buf_prev``, ``job_buf_cur``, ``job_buf_next`` and
 The control unit counts field starts since the clk_core reset. The first two
 have no field n = s-2, so their check at F+3 is skipped and they count
 nothing. From the third on, every field start is checked and counts either a
-launch or a failed field. A video reset does not restart this count, because
-the sequence number it advances already fails the checks that would pair
-fields from both sides of it.
+launch or a failed field. A video reset or a fall of CTRL.ENABLE does not
+restart this count, because the sequence number it advances already fails
+the checks that would pair fields from both sides of it.
 
 The check needs the three buffers complete, consecutive sequence numbers,
 parities of n-1 and n+1 different from that of n, no rebuild running at

@@ -110,9 +110,62 @@ writer takes no pixel. This costs at most one cycle an output line.
 Cycle budget
 ------------
 
-The search allows one block every 560 cycles. The following figures were
-measured in a block-level simulation of ``ids_lane_rebuild`` against a
-model of this section, which is not kept in the repository, at IN_WIDTH
+The search allows one block every 560 cycles. A rebuild of a field of R block
+rows and C block columns runs from ``job_start`` to ``tile_done``, and the
+search paces it. Within a block row the vectors leave the matcher exactly 544
+cycles apart (17 rows of 32 steps at any P). Before the search of a block row
+the window loader waits until the search has finished the row above and the
+interpolator the row above that. It then loads the row's band of 2P + 1 words
+(fewer in a narrow field) of up to 24 lines of each field, and the first
+vector of the row leaves 557 cycles after the band is in. After the last
+vector the median and the interpolator still build the last block row, and
+the filters, the last output lines and the completions of the last tile
+bursts follow. The length is therefore
+
+   544 R C + (R - 1) (wait + band + 13) + (band 0 + 13) + end
+
+with the parts below, measured in the lane testbench at P = 4 with its
+default memory timing (runs ``+test=case`` of the cases tie, texture,
+filter, threshold, smooth and extreme, three rebuilds each, with a monitor
+of ``job_start``, ``vec_valid``, the loader's state and ``tile_done`` that is
+not kept in the repository).
+
+====================== ================================================ ===============
+Part                   Content                                          Measured cycles
+====================== ================================================ ===============
+block                  one search                                       544
+wait, second row       the band starts before the first row's last      -7
+                       vector leaves
+wait, later rows       the interpolator finishes the row above          111 to 127
+band 0                 the first band                                   192 to 214
+band                   each later band                                  135 to 332
+end, per block column  median and interpolator of the last block row    111 to 134
+end, rest              filters, last output lines, tile completions     437 to 583
+====================== ================================================ ===============
+
+============ ======== ========== ==============================
+Case         R x C    Output     Rebuild length (cycles)
+============ ======== ========== ==============================
+tie          3 x 8    32 x 12    15,178 to 15,218
+filter       3 x 12   38 x 13    22,170 to 22,180
+texture      3 x 12   48 x 12    22,244 to 22,333
+threshold    3 x 16   64 x 12    29,312 to 29,333
+smooth       4 x 16   64 x 16    38,461 to 38,475
+extreme      6 x 20   80 x 24    70,283 to 70,334
+============ ======== ========== ==============================
+
+The band loads and the end depend on the read latency. With reads answered
+up to 100 and 400 cycles late (``+read_latency``) the later bands of the
+extreme case took up to 493 and 1,658 cycles and its rebuilds 71,187 to
+71,244 and 79,984 to 80,142 cycles, still with 544 cycles a block. An output
+wider than the frame lengthens the end, which is 32,045 to 32,143 cycles in
+the stripes case (OUT_WIDTH 776 from 64 pixels). At 1080i (R = 135,
+C = 240) the largest default-memory figures give about 17.72 million
+cycles, 547 a block, against the 733 allowed. Bands of 1,658 cycles, as with
+reads 400 cycles late, add about 6 a block.
+
+The unit figures below were measured in a block-level simulation of
+``ids_lane_rebuild`` against a model of this section, which is not kept in the repository, at IN_WIDTH
 1920, IN_LINES 8, OUT_WIDTH 960 and H_STEP and V_STEP 2.0, with the window
 read port ready in 40% of cycles and a vector every 560 cycles. The lane
 testbench has not measured them yet.

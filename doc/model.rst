@@ -113,21 +113,18 @@ The model takes these decisions where the specification leaves a choice.
   the field is captured with the new working set. The rebuild considered at
   the same field start then fails, because the commit marks every buffer
   incomplete.
-- While CTRL.ENABLE is 0, field starts are ignored: nothing is captured,
-  counted or committed.
 - At a field start the field two before it is counted as completed or
   failed only if it was captured since reset, so the first two field starts
   count nothing. A rebuild is counted as completed when it ends. LAST_FAILED
   follows the latest count.
 - STATUS.TILE is 0 after reset, so the first rebuild writes tile buffer 1.
-- A TRS that starts a new field is one with V = 1, or one whose F differs
-  from the current field's parity. Before the first field only V = 1
-  counts. An active line ends at the first word of the next TRS, which is
-  not a pixel.
+- A field starts at the first active line after a TRS that has V set to 1,
+  or an F different from that of the TRS before it. A reset of the vin
+  domain forgets the TRSs before it, and the stream given to the model
+  begins at such a reset. An active line ends at the first word of the next
+  TRS, which is not a pixel.
 - Slots after the last pixel of a YC-plane line are written as 0, as in the
   tile.
-- A line shorter than IN_WIDTH is written as whole beats, with 0 in the
-  slots it lacks. No case contains such a line.
 - The fields completed and failed counters of STATUS count rebuilds, not
   captured fields.
 - The SAD of the vector used by the interpolator is that of the same

@@ -25,16 +25,19 @@ bit 7 is V (1 in vertical blanking) and bit 6 is H (1 for EAV, 0 for SAV).
 The protection bits are not checked.
 
 An active line starts with the word after an SAV whose V is 0 and ends at
-the next TRS. A field starts at the first active line after a TRS with V set
-to 1 or with a different F. Pixel x of an active line is ``{Y, C}`` with
-Y = luma and C = chroma of the x-th word; C is Cb for even x and Cr for
-odd x. Only the first IN_WIDTH pixels and IN_LINES lines of a field are
-stored. A line with fewer than IN_WIDTH pixels is stored with the missing
-pixels written as 0. A field with fewer than IN_LINES lines stores the lines
-it sends, and the lines after them are not written, so they keep what the
-buffer held before. Either makes the field incomplete, and an incomplete
-field is never read by a rebuild. While CTRL.ENABLE is 0 field starts are
-ignored: nothing is captured, counted or committed.
+the next TRS. A field starts at the first active line after a TRS that has
+V set to 1, or an F different from that of the TRS before it. A reset of the
+vin domain forgets the TRSs before it. Pixel x of an active line is
+``{Y, C}`` with Y = luma and C = chroma of the x-th word; C is Cb for even x
+and Cr for odd x. Only the first IN_WIDTH pixels and IN_LINES lines of a
+field are stored. A line with fewer than IN_WIDTH pixels, or with none,
+makes the field incomplete, and what its buffer holds from that line on is
+not defined. A field with fewer than IN_LINES lines stores the lines it
+sends and is incomplete too. The lines it does not send are not written, so
+they keep what the buffer held before. An incomplete field is never read by
+a rebuild. While CTRL.ENABLE is 0 field starts are ignored, and nothing is
+captured, counted or committed. A fall of CTRL.ENABLE takes one sequence
+number (see "Field ring").
 
 Field ring
 ~~~~~~~~~~
@@ -43,12 +46,13 @@ Captured fields are numbered by an 8-bit sequence number s that counts field
 starts from 0 for the first field after reset, and field s is written to
 ring buffer ``s mod 4``. A field start is counted when the writer takes its
 first word from the input FIFO. Each reset of the vin domain alone, as the
-writer sees it through its synchronizer, advances s by one more without
-capturing, so the fields before and after such a reset are never
-consecutive. A field start caught in the FIFO by the reset is lost, so the
-number after a reset is one or two above the last field started before
-it. Buffer k starts at
-byte address ``RING_BASE * 2^24 + k * 2^22``.
+writer sees it through its synchronizer, and each fall of CTRL.ENABLE
+advances s by one more without capturing. The fields captured before and
+after such a reset or pause are therefore never consecutive, and the field
+starts that would pair them in a rebuild count failed fields and launch
+nothing. A field start caught in the FIFO by a reset is lost, so the number
+after a reset is one or two above the last field started before it. Buffer
+k starts at byte address ``RING_BASE * 2^24 + k * 2^22``.
 
 ============== ============ ================================================
 Plane          Offset       Layout

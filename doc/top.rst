@@ -161,7 +161,9 @@ register. A write burst is taken from its queue only when the AW register is
 free and the previous burst has sent its last beat, and its beats are then
 read from the write buffer into a queue of four beats that drives the W
 channel. W beats may be sent before the AW handshake, as AXI4 allows.
-``axi_wstrb`` is ``{8{strb[1]}, 8{strb[0]}}`` for every beat of a burst.
+``axi_wstrb`` is ``{8{strb[1]}, 8{strb[0]}}`` for every beat of a burst. A
+beat takes its strobe when it is shown on the W channel and keeps it until
+it is accepted.
 
 ``axi_rready`` and ``axi_bready`` are high whenever clk_fab is out of reset.
 An R beat is written into the region of lane ``axi_rid`` in the read-return
@@ -246,9 +248,21 @@ bridge accesses clk_core therefore reads the lanes' STATUS in turn, lane 0
 to lane 7, and raises the lane's bit N in IRQ_STATUS when the fields
 completed or fields failed count (STATUS bits 23:8) has changed since the
 last read. The poll timer restarts when a poll is answered, which puts
-polls 264 clk_core cycles apart when no bridge access intervenes. A bit is thus set
-at most about 2,100 clk_core cycles after the lane's count moves. A bridge
-access waits at most for one poll in flight.
+polls 264 clk_core cycles apart when no bridge access intervenes, and each
+lane's STATUS 2,112 cycles apart. The lane samples STATUS 4 cycles after the
+poll is issued, and the answer reaches the field event crossing 6 cycles
+after that. The crossing's synchronizer, its receive register and
+IRQ_STATUS take at most 5 pclk cycles more. A bit is thus set at most 2,117
+clk_core cycles and 5 pclk cycles after the lane's count moves (2,192
+clk_core cycles, 1.48 us, at the nominal clocks).
+
+A bridge access waits at most for one poll in flight. A poll that falls due
+while a bridge access runs waits for its acknowledge to be seen in pclk and
+for the request to fall again in clk_core, at most 14 clk_core cycles and 5
+pclk cycles after the poll was due. At most one access is served ahead of
+each poll, so every bridge access in that time adds at most 14 clk_core and
+5 pclk cycles to the bound. With accesses back to back the bound is 2,229
+clk_core and 45 pclk cycles (2,898 clk_core cycles at the nominal clocks).
 
 LANE_ENABLE and AXI_ATTR reach clk_core as held values with a toggle that
 moves on each write and once after ``rst_apb_n``. clk_core takes the values
@@ -323,8 +337,10 @@ Reset                        Effect at the top
                              clk_fab clears the queues' read pointers and the
                              region pointers, holds a valid AR or AW until it
                              is accepted, and finishes a burst whose data was
-                             cut with beats of ``axi_wstrb`` zero and a correct
-                             ``axi_wlast``. Every R beat and B response owed
+                             cut with a correct ``axi_wlast``. A beat shown
+                             before the cut keeps its strobe until accepted,
+                             and the beats shown after it carry ``axi_wstrb``
+                             zero. Every R beat and B response owed
                              when clk_fab sees the reset is marked stale, as
                              are those of an AR or AW still held then. Stale
                              responses are dropped, also after the release,

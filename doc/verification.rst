@@ -558,12 +558,10 @@ Not observed
   only while no bridge access intervenes. The wait of an APB access that
   meets a poll is not checked.
 - The delay from a lane's count moving to its IRQ_STATUS bit is not
-  checked. The STATUS poll waits while bridge accesses follow each other,
-  and in a trial of the workload that wrote and read back the shadow
-  registers of every lane (944 accesses) alongside the stream, the bits of
-  the first field events rose only after the last of those accesses. The workload therefore
-  clears the bits before the coefficient accesses and waits 2,400 clk_core
-  cycles after the last access before it reads IRQ_STATUS.
+  checked against its bound (top level reference, "APB registers and csr
+  bridge"). The workload clears the bits before the coefficient accesses
+  and waits 2,400 clk_core cycles after the last access, more than the
+  bound of 2,192 at the nominal clocks, before it reads IRQ_STATUS.
 
 Results
 -------

@@ -174,13 +174,16 @@ def make_stream(fields, active_width, total, vblank):
 
 
 def parse_stream(words):
-    """Yield ('field', parity) at each field start and ('line', pixels) per active line."""
+    """Yield ('field', parity) at each field start and ('line', pixels) per active line.
+
+    The stream is taken to begin at a reset of the vin domain, which forgets the TRSs before it.
+    """
     history = [None, None, None]
     active = False
     pixels = []
     started = False
     pending = False
-    parity = 0
+    last_parity = None
     for word in words:
         luma = word >> 10
         if history == [0x3FF, 0, 0]:
@@ -192,14 +195,14 @@ def parse_stream(words):
             trs_parity = (luma >> 8) & 1
             vertical = (luma >> 7) & 1
             horizontal = (luma >> 6) & 1
-            if vertical or (started and trs_parity != parity):
+            if vertical or (last_parity is not None and trs_parity != last_parity):
                 pending = True
+            last_parity = trs_parity
             if not horizontal and not vertical:
                 if pending:
                     pending = False
                     started = True
-                    parity = trs_parity
-                    yield ("field", parity)
+                    yield ("field", trs_parity)
                 active = started
         elif active:
             pixels.append(word)
@@ -584,6 +587,8 @@ class Lane:
 
     def write_register(self, address, value):
         if address == CTRL:
+            if self.enable and not value & 1:
+                self.sequence = (self.sequence + 1) & 0xFF
             self.enable = bool(value & 1)
             if value & 2:
                 self.commit_pending = True

@@ -248,6 +248,13 @@ class VideoTest(unittest.TestCase):
         kinds = [kind for kind, _ in model.parse_stream(words)]
         self.assertEqual(kinds, ["field", "line", "field", "line", "line"])
 
+    def test_field_start_after_reset(self):
+        pixels = [0x40000] * 8
+        words = model.stream_line(1, 0, pixels, 20) * 2
+        words += model.stream_line(0, 0, pixels, 20) * 2
+        kinds = [kind for kind, _ in model.parse_stream(words)]
+        self.assertEqual(kinds, ["field", "line", "line"])
+
     def test_yc_beat_layout(self):
         data = model.pack_yc_beat([0xFFFFF] * 6)
         self.assertEqual(data >> 60 & 0xF, 0)
@@ -308,6 +315,16 @@ class VideoTest(unittest.TestCase):
 
 
 class LaneTest(unittest.TestCase):
+    def test_enable_fall_takes_a_number(self):
+        lane = model.Lane()
+        lane.write_register(model.CTRL, 1)
+        lane.field_start(0)
+        lane.write_register(model.CTRL, 0)
+        lane.field_start(1)
+        lane.write_register(model.CTRL, 1)
+        lane.field_start(0)
+        self.assertEqual([field.sequence for field in lane.fields], [0, 2])
+
     def run_lane(self, parities):
         width, lines = 64, 8
         lane = model.Lane((4,))
