@@ -92,21 +92,21 @@ $(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,)
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp $(LANE_DIR)/place.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/cts.summary.rpt
 
 $(LANE_DIR)/global_route.stamp: $(LANE_DIR)/cts.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,)
 
 $(LANE_DIR)/global_route.odb: $(LANE_DIR)/global_route.stamp $(LANE_DIR)/cts.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/global_route.summary.rpt
 
 $(LANE_DIR)/detail_route.stamp: $(LANE_DIR)/global_route.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,)
 
 $(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_route.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/detail_route.summary.rpt
 
 $(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb
@@ -170,21 +170,21 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/top/settings.tcl flow/top/cts.tcl,)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/cts.summary.rpt
 
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/global_route.tcl,)
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp $(TOP_DIR)/cts.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/global_route.summary.rpt
 
 $(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/global_route.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/detail_route.tcl,)
 
 $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.stamp $(TOP_DIR)/global_route.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/detail_route.summary.rpt
 
 # the top's abstract, views and GDS, for its integrators; the lanes' layouts are merged in
@@ -283,8 +283,8 @@ OWN_CHECKS = check-floorplan-lane check-floorplan-top xcheck scan measure-lane m
 
 # continuous integration: run with make -k, so that every part reports
 ci: model-test function-lane function-top coverage-lane coverage-top mutants-lane mutants-top xcheck early-lane early-top \
-    check-floorplan-lane check-floorplan-top scan lane route-top-listed equiv-lane equiv-top equiv-selftest \
-    measure-selftest bench-misses
+    check-floorplan-lane check-floorplan-top scan lane-listed route-top-listed equiv-lane equiv-top equiv-selftest \
+    measure-selftest gate-selftest bench-misses
 
 function-lane:
 	signoff run signoff/ids_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ids_lane.function

@@ -61,7 +61,35 @@ coverage-lane:
 coverage-top:
 	signoff run signoff/ids_top.toml --only coverage --out $(BUILD)/signoff/ids_top.coverage
 
-# the top's routing: a failed stage passes only with its misses listed in signoff/pending
-.PHONY: route-top-listed
+# each level's layout: a failed stage passes only where signoff/pending lists every check that
+# its run records show failing (setup and hold as slack, routing and antennas as routing)
+LAYOUT_STAGES = floorplan place cts global_route detail_route
+layout_records = $$(for record in $(LAYOUT_STAGES:%=$(1)/%.run.json); do test -f $$record && echo $$record; done)
+
+.PHONY: lane-listed route-top-listed
+lane-listed:
+	@$(MAKE) --no-print-directory lane || python3 scripts/pending_gate.py ids_lane $(call layout_records,$(LANE_DIR))
+
 route-top-listed:
-	@$(MAKE) --no-print-directory route-top || python3 scripts/pending_gate.py ids_top routing slack
+	@$(MAKE) --no-print-directory route-top || python3 scripts/pending_gate.py ids_top $(call layout_records,$(TOP_DIR))
+
+# the pending gate on real run records: two registers timed at a period they meet and at one
+# they miss by far, judged with an empty pending list and with one that lists the slack
+GATE_DIR = $(BUILD)/gate
+GATE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) GATE_INVBUF_LIB=$(GATE_DIR)/invbuf.lib GATE_PERIOD_PS=$(2) \
+    $(call PNR_RUN,$(GATE_DIR)/$(1),tests/gate/two_flops.tcl,timed setup hold) > /dev/null
+
+.PHONY: gate-selftest
+gate-selftest:
+	@mkdir -p $(GATE_DIR)
+	@zcat $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz > $(GATE_DIR)/invbuf.lib
+	@$(call GATE_RUN,met,1000) || { echo "gate selftest: FAIL, the run at 1000 ps did not pass"; exit 1; }
+	@if $(call GATE_RUN,missed,10); then echo "gate selftest: FAIL, the run at 10 ps passed"; exit 1; fi
+	@printf '' > $(GATE_DIR)/pending.empty
+	@printf 'ids_gate:slack  two registers at 10 ps, for this self-test\n' > $(GATE_DIR)/pending.listed
+	@if python3 scripts/pending_gate.py ids_gate $(GATE_DIR)/missed.run.json --pending $(GATE_DIR)/pending.empty \
+	    > $(GATE_DIR)/unlisted.log; then echo "gate selftest: FAIL, an unlisted setup miss passed"; exit 1; fi
+	@grep -q "setup fails with no row" $(GATE_DIR)/unlisted.log || { cat $(GATE_DIR)/unlisted.log; echo "gate selftest: FAIL, no line names the setup miss"; exit 1; }
+	@python3 scripts/pending_gate.py ids_gate $(GATE_DIR)/missed.run.json --pending $(GATE_DIR)/pending.listed \
+	    > $(GATE_DIR)/listed.log || { cat $(GATE_DIR)/listed.log; echo "gate selftest: FAIL, a listed miss did not pass"; exit 1; }
+	@echo "gate selftest: PASS, $$(grep -m1 'setup fails' $(GATE_DIR)/unlisted.log)"
