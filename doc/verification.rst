@@ -42,7 +42,11 @@ Plusargs
 ================================ ================================================
 Plusarg                          Meaning
 ================================ ================================================
-``+test=NAME``                   Test to run (tables below).
+``+test=NAME``                   Test to run (tables below). The last phases
+                                 of the lane's ``reset_vin``, ``flush`` and
+                                 ``commit`` runs also run alone, as
+                                 ``lost_word``, ``stale_read`` and
+                                 ``enable_pause``.
 ``+case=NAME``                   Case folder in ``tests/cases``.
 ``+parallel=P``                  Which ``pP`` results to expect (default 4, the
                                  planned PARALLEL_CANDIDATES).
@@ -66,6 +70,8 @@ Plusarg                          Meaning
 ``+full_fifo_points=N``          Lane ``reset_core`` only: full-FIFO points to
                                  run (default 2; 3 adds the point described
                                  under Results).
+``+stale_latency=N``,             Lane ``flush`` only: read latency and gap of
+``+stale_gap=N``                 the stale-return phase.
 ``+short_lines=N``               Lane ``csr`` only: the short-field phase sets
                                  IN_LINES N lines above the stream's (default
                                  4, so that whole lines are missing).
@@ -75,8 +81,10 @@ Plusarg                          Meaning
                                  latency.
 Memory knobs                     Lane: ``request_ready_pct``,
                                  ``write_ready_pct``, ``return_pct``,
-                                 ``return_delay`` (1 to 6), ``read_latency``,
-                                 ``issue_delay``, ``done_delay``. Top:
+                                 ``return_delay`` (1 to 6), ``read_latency``
+                                 and ``read_latency_min`` (each read's latency
+                                 is drawn between the two), ``issue_delay``,
+                                 ``done_delay``. Top:
                                  ``ar_ready_pct``, ``aw_ready_pct``,
                                  ``w_ready_pct``, ``axi_read_latency``,
                                  ``axi_write_latency``.
@@ -228,6 +236,14 @@ Run                         What it checks, and the finding or case it covers
                             field 2 is kept although the later lines of field 2
                             overflow the FIFO: FIELD_INFO must read sequence 3 once
                             writes resume after three lines of field 2.
+                            Last, with vin_clk at four clk_core cycles,
+                            ``mwr_ready`` is held low from active line 3 of field 3
+                            until ten lines after its end, so the input FIFO drops
+                            words and field 3's last line-end markers. Field 3
+                            must fail, field 4 must be complete and the start of
+                            field 7 must launch the rebuild of field 5 (STATUS
+                            0x0004010E); the field-1 tile and field 4's buffer are
+                            checked.
 ``reset_core``, tie         ``rst_core_n`` alone while a rebuild reads and the writer
                             holds beats (DR-3), a csr read in the first cycle after
                             it ends (reset value of CTRL), then the whole case. Then
@@ -239,7 +255,15 @@ Run                         What it checks, and the finding or case it covers
                             the rebuild of field 1 (STATUS BUSY, one field failed).
 ``flush``, tie              ``mflush`` for 40 cycles in mid-rebuild, as the top
                             raises it for ``rst_fab_n`` (DR-4): the rebuild must fail
-                            and the replayed case must follow exactly.
+                            and the replayed case must follow exactly. Last, with
+                            the lanes/lane1 case, an output tile of 8 x 4 and every
+                            read answered 2,500 clk_core cycles after
+                            ``mreq_ready``, the source waits in the last blanking
+                            line before fields 4 and 5 until the rebuild before has
+                            completed, so that the next field start comes about
+                            2,000 cycles after it with reads of the old rebuild
+                            still outstanding (the run fails if none are). Each
+                            tile must match the model's, cut to 8 x 4.
 ``commit``, tie             TILE_BASE0, TILE_STRIDE, RING_BASE and TILE_BASE1 are
                             rewritten without a commit around the starts of fields 2
                             and 3. The new stride of 4093 beats carries out of the
@@ -248,7 +272,14 @@ Run                         What it checks, and the finding or case it covers
                             and tiles), with COMMIT_PENDING clear.
                             After a commit, COMMIT_PENDING reads 1 until the next
                             field start, and the replayed case must appear at the
-                            new bases and stride (DR-7).
+                            new bases and stride (DR-7). Last, with the lanes/lane1
+                            case and vin_clk at four clk_core cycles, fields 0 to 5
+                            are captured, CTRL.ENABLE is written 0, two fields are
+                            sent while it is 0, ENABLE is written 1 and four more
+                            fields follow. The starts of the second and third
+                            fields after the pause must each count one failed field
+                            and launch nothing, and the fourth must launch a rebuild
+                            whose tile matches the case's.
 ``csr``, tie                Reset values, read back of every kind of register,
                             COMMIT reading 0, read-only and undefined addresses,
                             registers kept over ``rst_vin_n``, ``rst_core_n`` during
@@ -456,14 +487,21 @@ Run                         What it checks, and the finding or case it covers
                             returned afterwards as a marked pattern, which must not
                             reach a tile, and the run fails if none was returned. W
                             beats after the reset are checked for WLAST and strobe.
-                            The case must follow on every lane (DR-4).
+                            The case must follow on every lane (DR-4). Last, the
+                            case on all eight lanes with WREADY held low once the
+                            first beat of a burst whose AW was accepted waits on
+                            the port, then ``rst_core_n`` at its minimum length; the
+                            run fails if no such beat was waiting.
 ``reset_fab``, top_wide     ``rst_fab_n`` alone at 8 clk_fab cycles in mid-rebuild,
                             the AXI memory reset with it. Each lane must show the
                             failed rebuild (the result of ``mflush``), then the
                             replayed case (DR-4).
 ``registers``, top_poor     From a random start state: global registers and their
                             resets, PSLVERR for undefined global addresses, lane
-                            registers of all eight lanes, ``rst_core_n`` during a
+                            registers of all eight lanes, a read and a write of
+                            0x3000 to 0x3FFC and of addresses above 0x4000 that
+                            must end with PSLVERR and change no register of any
+                            lane, ``rst_core_n`` during a
                             lane read and an access as soon as pclk sees the
                             release. Then ``rst_apb_n`` at its minimum length in
                             each pclk cycle of a lane register write, with an APB
@@ -504,13 +542,9 @@ Run                         What it checks, and the finding or case it covers
                             off their slots.
 =========================== ===========================================================
 
-AXI4 requires a W beat's strobe to stay stable while ``axi_wvalid`` waits
-for ``axi_wready``. The interface reference asks for zero strobes on every
-beat sent after ``rst_core_n`` has cut a burst's data, and the design
-clears the strobe of a beat that is already waiting: in ``reset_core`` it
-went from 0xFFFF to 0x0000 four clk_fab cycles after the reset asserted,
-before the check allowed it. The check accepts exactly that change, and
-the conflict is left to the interface reference.
+The AXI memory model checks that a waiting W beat keeps its data, WLAST
+and strobe until ``axi_wready`` (AXI4, A3.2.1). Beats shown after
+``rst_core_n`` has cut a burst carry strobe 0.
 
 Minimum reset lengths at the top are those of the interface reference,
 taken in the slowest clock involved as the run sets it (8 cycles of the

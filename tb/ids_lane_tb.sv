@@ -5,6 +5,8 @@ module ids_lane_tb;
   localparam logic [7:0] SEARCH_MAX = 8'h02;
   localparam logic [7:0] IN_WIDTH = 8'h03;
   localparam logic [7:0] IN_LINES = 8'h04;
+  localparam logic [7:0] OUT_WIDTH = 8'h05;
+  localparam logic [7:0] OUT_LINES = 8'h06;
   localparam logic [7:0] RING_BASE = 8'h09;
   localparam logic [7:0] TILE_BASE0 = 8'h0A;
   localparam logic [7:0] TILE_BASE1 = 8'h0B;
@@ -145,6 +147,8 @@ module ids_lane_tb;
   int tiles_checked;
   int full_fifo_points = 2;
   int short_lines = 4;
+  int stale_latency = 2500;
+  int stale_gap = 2000;
   real run_vin_ns;
 
   // working set of the case, as the lane should hold it; a stored size of 0 is the case's own
@@ -450,15 +454,20 @@ module ids_lane_tb;
     end
   endfunction
 
-  // rebuild j of the case, written to tile buffer number buffer
-  function automatic void check_tile(input int j, input int buffer);
+  // rebuild j of the case, written to tile buffer number buffer. A width and a line count other
+  // than 0 check a tile of that size, which holds the case's pixels of its top left corner
+  function automatic void check_tile(input int j, input int buffer, input int width = 0, input int lines = 0);
     int per_rebuild;
     int shown;
     int bad;
+    int beats;
     int case_buffer;
     int case_stride;
+    int line;
+    int beat;
     longint offset;
     logic [191:0] record;
+    logic [127:0] expected;
     logic [35:0] addr;
     per_rebuild = case_data.value(case_data.INFO_TILE_PER_REBUILD);
     case_buffer = case_data.value(case_data.INFO_FIRST_TILE) ^ (j & 1);
@@ -467,21 +476,30 @@ module ids_lane_tb;
       if (case_data.regs[index][39:32] == TILE_STRIDE) case_stride = int'(case_data.regs[index][11:0]);
     shown = 0;
     bad = 0;
+    beats = 0;
     for (int index = j * per_rebuild; index < (j + 1) * per_rebuild; index++) begin
       record = case_data.tile[index];
       offset = longint'(record[167:132]) - longint'({case_data.tile_base[case_buffer], 8'h0});
-      addr = {tile_base[buffer], 8'h0} + 36'((offset / case_stride) * tile_stride + offset % case_stride);
-      if (!compare_beat(addr, record[191:176], record[127:0], $sformatf("tile of rebuild %0d", j), shown)) bad++;
+      line = int'(offset / case_stride);
+      beat = int'(offset % case_stride);
+      expected = record[127:0];
+      if (width > 0) begin
+        if (line >= lines || beat >= (width + 5) / 6) continue;
+        // slot t at bit 64 (t div 3) + 20 (t mod 3)
+        for (int slot = width - 6 * beat; slot < 6; slot++) expected[64 * (slot / 3) + 20 * (slot % 3) +: 20] = '0;
+      end
+      addr = {tile_base[buffer], 8'h0} + 36'(line * tile_stride + beat);
+      beats++;
+      if (!compare_beat(addr, record[191:176], expected, $sformatf("tile of rebuild %0d", j), shown)) bad++;
     end
     checks++;
     tiles_checked++;
-    if (bad > 0) begin
+    if (bad > 0 || beats == 0) begin
       errors++;
       $display("BENCH FAIL tile of rebuild %0d of case %s in buffer %0d: %0d of %0d beats differ",
-               j, case_name, buffer, bad, per_rebuild);
+               j, case_name, buffer, bad, beats);
     end else begin
-      $display("tile of rebuild %0d of case %s in buffer %0d matches (%0d beats)", j, case_name, buffer,
-               per_rebuild);
+      $display("tile of rebuild %0d of case %s in buffer %0d matches (%0d beats)", j, case_name, buffer, beats);
     end
   endfunction
 
@@ -724,6 +742,7 @@ module ids_lane_tb;
     vin_ns = 4.0 * core_ns;
     reset_vin_stalled();
     vin_ns = run_vin_ns;
+    lost_word_phase(case_name);
   endtask
 
   // rst_vin_n in field 1 while the writer is held in a burst by stalled writes, and the stream
@@ -876,6 +895,85 @@ module ids_lane_tb;
     csr_write_reg(CTRL, 32'h3);
     run_case(0, 0);
     report_search();
+    stale_read_phase("lanes/lane1");
+  endtask
+
+  // reads answered 2,500 cycles after they are taken and an 8 x 4 tile, so that a rebuild ends
+  // with reads of its loader and field fetch still in flight. The starts of fields 4 and 5 are
+  // held back until the rebuild before has ended and then come about 2,000 cycles later, before
+  // those reads return. Every rebuild must still write the tile of its own three fields. vin_clk
+  // runs at four clk_core cycles to keep the phase short.
+  task automatic stale_read_phase(input string name);
+    int line_total;
+    int vblank;
+    int words;
+    int first_rebuilt;
+    int next_word;
+    int hold_word;
+    int waited;
+    int latency;
+    int latency_min;
+    int resume_cycles;
+    logic [31:0] status;
+    void'($value$plusargs("stale_latency=%d", stale_latency));
+    void'($value$plusargs("stale_gap=%d", stale_gap));
+    run_vin_ns = vin_ns;
+    vin_ns = 4.0 * core_ns;
+    load_case(name);
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    csr_write_reg(OUT_WIDTH, 32'd8);
+    csr_write_reg(OUT_LINES, 32'd4);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    words = case_data.value(case_data.INFO_WORDS);
+    first_rebuilt = case_data.value(case_data.INFO_FIRST_REBUILT);
+    resume_cycles = int'(real'(16 + line_total - case_data.value(case_data.INFO_STREAM_WIDTH)) * vin_ns /
+                         core_ns);
+    latency = memory.read_latency;
+    latency_min = memory.read_latency_min;
+    memory.read_latency = stale_latency;
+    memory.read_latency_min = stale_latency;
+    next_word = 0;
+
+    // fields 0 to 3 play through. The source then stops 16 words before the end of the last
+    // blanking line of fields 4 and 5 until the rebuild before has ended
+    for (int j = 0; j < 3; j++) begin
+      if (j < 2) begin
+        hold_word = case_data.field_word(first_rebuilt + j + 3) + vblank * line_total - 16;
+        source.play(next_word, hold_word - next_word);
+        next_word = hold_word;
+      end else begin
+        source.play(next_word, words - next_word);
+      end
+      waited = 0;
+      do begin
+        repeat (20) @(posedge clk_core);
+        waited += 20;
+        read_status(status);
+      end while (int'(status[15:8]) != j + 1 && waited < 60000);
+      checks++;
+      if (int'(status[15:8]) != j + 1 || status[3]) begin
+        fail($sformatf("STATUS 0x%08h %0d cycles after the source stopped, expected the rebuild of field %0d completed",
+                       status, waited, first_rebuilt + j));
+        break;
+      end
+      check_tile(j, (j + 1) % 2, 8, 4);
+      if (j < 2) begin
+        repeat (stale_gap - resume_cycles) @(posedge clk_core);
+        checks++;
+        if (owed_beats == 0)
+          fail($sformatf("no read in flight as field %0d starts, so no rebuild meets the returns of the one before",
+                         first_rebuilt + j + 3));
+        $display("field %0d starts with %0d read beats of the rebuild of field %0d in flight",
+                 first_rebuilt + j + 3, owed_beats, first_rebuilt + j);
+      end
+    end
+    memory.read_latency = latency;
+    memory.read_latency_min = latency_min;
+    vin_ns = run_vin_ns;
   endtask
 
   // a field start in the middle of a reconfiguration keeps the old set until commit
@@ -936,6 +1034,159 @@ module ids_lane_tb;
     run_case(0, 0);
     expect_reg(STATUS, 32'h1, 32'h0, "COMMIT_PENDING after the field start");
     report_search();
+    enable_pause_phase("lanes/lane1");
+  endtask
+
+  // polls STATUS until no rebuild runs
+  task automatic wait_idle(output logic [31:0] status, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      repeat (20) @(posedge clk_core);
+      waited += 20;
+      read_status(status);
+    end while (status[3] && waited < 60000);
+    checks++;
+    if (status[3]) fail($sformatf("STATUS 0x%08h: a rebuild still runs %0d cycles %s", status, waited, what));
+  endtask
+
+  // CTRL.ENABLE is 0 from the blanking after field 5 to the blanking after field 7, so that
+  // fields 6 and 7, the case's fields 0 and 1 again, are ignored, and fields 8 to 11 are the
+  // case's fields 2 to 5. No rebuild may take fields from both sides of the pause. The start of
+  // field 8 may rebuild field 4 from fields 3 to 5 or count it failed, the starts of fields 9 and
+  // 10 must each count a failed field and launch nothing, and the start of field 11 rebuilds
+  // field 9 from fields 8 to 10. vin_clk runs at four clk_core cycles, and each field start from
+  // field 3 on waits in the blanking until no rebuild runs.
+  task automatic enable_pause_phase(input string name);
+    int line_total;
+    int vblank;
+    int words;
+    int first_rebuilt;
+    int next_word;
+    int hold_word;
+    int resume_sequence;
+    logic [31:0] earlier;
+    logic [31:0] status;
+    logic [31:0] info;
+    run_vin_ns = vin_ns;
+    vin_ns = 4.0 * core_ns;
+    load_case(name);
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    words = case_data.value(case_data.INFO_WORDS);
+    first_rebuilt = case_data.value(case_data.INFO_FIRST_REBUILT);
+
+    // fields 0 to 5 with their rebuilds, then ENABLE cleared in the trailing blanking
+    next_word = 0;
+    for (int f = 3; f < 6; f++) begin
+      hold_word = case_data.field_word(f) + vblank * line_total - 16;
+      source.play(next_word, hold_word - next_word);
+      next_word = hold_word;
+      wait_idle(status, $sformatf("before field %0d", f));
+    end
+    source.play(next_word, words - next_word);
+    wait_idle(status, "after field 5");
+    expect_reg(STATUS, 32'hFFFF_FFFF, case_data.info[case_data.INFO_STATUS], "STATUS before the pause");
+    csr_write_reg(CTRL, 32'h0);
+
+    // fields 6 and 7 ignored, ENABLE set again after the EAV that ends field 7
+    next_word = case_data.field_word(2) + 8;
+    source.play(0, next_word);
+    csr_write_reg(CTRL, 32'h1);
+
+    resume_sequence = 0;
+    for (int f = 8; f < 12; f++) begin
+      hold_word = case_data.field_word(f - 6) + vblank * line_total - 16;
+      source.play(next_word, hold_word - next_word);
+      wait_idle(earlier, $sformatf("before field %0d", f));
+      next_word = case_data.field_word(f - 6) + (vblank + 1) * line_total + 8;
+      source.play(hold_word, next_word - hold_word);
+      repeat (400) @(posedge clk_core);
+      read_status(status);
+      csr_read_reg(FIELD_INFO, info);
+      checks++;
+      if (f == 8) begin
+        // the numbering may skip one over the pause
+        resume_sequence = int'(info[7:0]);
+        if (resume_sequence != 6 && resume_sequence != 7)
+          fail($sformatf("FIELD_INFO 0x%03h at field 8 after the pause, expected sequence 6 or 7", info[8:0]));
+      end else if (int'(info[7:0]) != resume_sequence + f - 8) begin
+        fail($sformatf("FIELD_INFO 0x%03h at field %0d, expected sequence %0d", info[8:0], f,
+                       resume_sequence + f - 8));
+      end
+      checks++;
+      if (f == 8 && (status[15:8] != earlier[15:8] || status[23:16] != earlier[23:16] + 8'(!status[3])))
+        fail($sformatf("STATUS 0x%08h after the start of field 8, 0x%08h before it: no rebuild launched or failed",
+                       status, earlier));
+      if ((f == 9 || f == 10) &&
+          (status[3] || status[15:8] != earlier[15:8] || status[23:16] != earlier[23:16] + 8'd1))
+        fail($sformatf("STATUS 0x%08h after the start of field %0d, 0x%08h before it: %s", status, f, earlier,
+                       "expected one failed field and no rebuild of fields from both sides of the pause"));
+      if (f == 11 && (!status[3] || status[23:8] != earlier[23:8]))
+        fail($sformatf("STATUS 0x%08h after the start of field 11, 0x%08h before it: %s", status, earlier,
+                       "expected the rebuild of field 9 running"));
+      if (f == 10) check_ring(2, resume_sequence % 4);
+    end
+
+    // the rebuild of field 9 is the case's rebuild of its field 3
+    source.play(next_word, words - next_word);
+    wait_idle(status, "after field 11");
+    checks++;
+    if (status[15:8] != earlier[15:8] + 8'd1)
+      fail($sformatf("STATUS 0x%08h after the stream, 0x%08h before field 11: the rebuild of field 9 did not complete",
+                     status, earlier));
+    else
+      check_tile(3 - first_rebuilt, 1 - int'(earlier[2]));
+    vin_ns = run_vin_ns;
+  endtask
+
+  // mwr_ready is held low from active line 3 of field 3 until ten lines after its last line, in a
+  // blanking that is stretched so that writes resume long before field 4. The full input FIFO
+  // loses words up to the end of field 3, its last line end markers among them. Field 3 fails,
+  // field 4 is whole, and the start of field 7 (the case's field 1 again) launches the rebuild of
+  // field 5 from fields 4 to 6. vin_clk runs at four clk_core cycles to keep the phase short.
+  task automatic lost_word_phase(input string name);
+    int line_total;
+    int vblank;
+    int words;
+    int hold_word;
+    logic [31:0] status;
+    run_vin_ns = vin_ns;
+    vin_ns = 4.0 * core_ns;
+    load_case(name);
+    reset_both(min_core_reset_ns());
+    wait_core_release();
+    memory.clear_memory();
+    configure(1);
+    line_total = case_data.value(case_data.INFO_LINE_TOTAL);
+    vblank = case_data.value(case_data.INFO_VBLANK);
+    words = case_data.value(case_data.INFO_WORDS);
+
+    hold_word = case_data.field_word(4) + 8;
+    fork
+      source.play(0, hold_word);
+      begin
+        wait_word(case_data.field_word(3) + (vblank + 3) * line_total);
+        memory.write_ready_pct = 0;
+      end
+    join
+    repeat (10 * line_total) @(posedge vin_clk);
+    memory.write_ready_pct = 60;
+
+    // the rebuild of field 1 ends before field 4, whose start would overrun it
+    wait_idle(status, "after writes resumed");
+    repeat (4 * line_total) @(posedge vin_clk);
+    source.play(hold_word, words - hold_word);
+    source.play(0, case_data.field_word(1) + (vblank + 1) * line_total + 8);
+    repeat (400) @(posedge clk_core);
+    check_tile(0, 1);
+    check_ring(4, 0);
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0004_010E, "STATUS after the start of field 7, fields 0 and 2 to 4 failed");
+    vin_ns = run_vin_ns;
   endtask
 
   // in ring buffer number buffer, the pixels that a sent line lacks must read 0, and the lines
@@ -1496,6 +1747,9 @@ module ids_lane_tb;
       "reset_vin": test_reset_vin();
       "reset_core": test_reset_core();
       "flush": test_flush();
+      "stale_read": stale_read_phase(case_name);
+      "enable_pause": enable_pause_phase(case_name);
+      "lost_word": lost_word_phase(case_name);
       "commit": test_commit();
       "csr": test_csr();
       "reset_min": test_reset_min();

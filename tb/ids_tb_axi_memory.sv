@@ -70,6 +70,8 @@ module ids_tb_axi_memory (
   int read_error_lane = -1;
   int exokay_lane = -1;
   bit read_stalled = 0;
+  bit w_stop_first = 0;
+  bit w_stopped = 0;
   bit yc_marker = 0;
   logic [3:0] expect_cache = 4'h3;
   logic [2:0] expect_prot = 3'h0;
@@ -98,7 +100,6 @@ module ids_tb_axi_memory (
   logic [54:0] aw_payload;
   bit w_held;
   logic [144:0] w_payload;
-  int w_epoch;
   bit r_held;
   bit b_held;
 
@@ -170,6 +171,10 @@ module ids_tb_axi_memory (
     b_held = 0;
   endfunction
 
+  function automatic bit first_beat_waiting();
+    return wvalid && !wready && wstrb != 16'h0 && writes.size() > 0 && w_queue.size() == 0 && w_count == 0;
+  endfunction
+
   // requests issued before this call get stale data
   function automatic void new_epoch();
     epoch++;
@@ -213,14 +218,11 @@ module ids_tb_axi_memory (
       aw_held = awvalid && !awready;
       aw_payload = {awid, awaddr, awlen, awcache};
 
-      // a held beat keeps its payload, except that its strobe drops to zero once rst_core_n
-      // has cut the burst's data, as the interface reference asks of every beat sent after it
-      if (w_held && (!wvalid || {wlast, wdata} != {w_payload[144], w_payload[127:0]} ||
-                     (wstrb != w_payload[143:128] && (wstrb != 16'h0 || epoch == w_epoch))))
+      // a held beat keeps its payload, strobe included, until accepted
+      if (w_held && (!wvalid || {wlast, wstrb, wdata} != w_payload))
         fail($sformatf("W dropped or changed before wready: valid %0d, last %0d from %0d, strobe %04h from %04h, %s",
                        wvalid, wlast, w_payload[144], wstrb, w_payload[143:128],
                        wdata == w_payload[127:0] ? "data held" : "data changed"));
-      if (!w_held) w_epoch = epoch;
       w_held = wvalid && !wready;
       w_payload = {wlast, wstrb, wdata};
 
@@ -318,9 +320,13 @@ module ids_tb_axi_memory (
         end
       end
 
+      // with w_stop_first, WREADY stays low from the first time the first beat of a burst
+      // whose address was taken is shown and left waiting
+      if (w_stop_first && first_beat_waiting()) w_stopped = 1;
+
       arready <= $urandom_range(99) < ar_ready_pct;
       awready <= $urandom_range(99) < aw_ready_pct;
-      wready <= $urandom_range(99) < w_ready_pct;
+      wready <= !w_stopped && $urandom_range(99) < w_ready_pct;
     end
   end
 

@@ -41,6 +41,7 @@ module ids_tb_lane_memory (
   int return_pct = 80;
   int return_delay = 4;
   int read_latency = 20;
+  int read_latency_min = 0;
   int issue_delay = 10;
   int done_delay = 30;
 
@@ -103,6 +104,7 @@ module ids_tb_lane_memory (
     void'($value$plusargs("return_pct=%d", return_pct));
     void'($value$plusargs("return_delay=%d", return_delay));
     void'($value$plusargs("read_latency=%d", read_latency));
+    void'($value$plusargs("read_latency_min=%d", read_latency_min));
     void'($value$plusargs("issue_delay=%d", issue_delay));
     void'($value$plusargs("done_delay=%d", done_delay));
     if (return_delay < 1 || return_delay > 6) begin
@@ -270,7 +272,7 @@ module ids_tb_lane_memory (
           if (!inside_window(mreq_addr + 36'(beat), 1))
             fail($sformatf("read of beat 0x%0h outside the field ring", mreq_addr + 36'(beat)));
           entry.addr = mreq_addr + 36'(beat);
-          entry.ready_at = cycle + longint'($urandom_range(read_latency));
+          entry.ready_at = cycle + longint'($urandom_range(read_latency, read_latency_min));
           read_queue.push_back(entry);
         end
         reserved += int'(mreq_beats) + 1;

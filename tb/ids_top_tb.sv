@@ -13,6 +13,9 @@ module ids_top_tb;
   localparam logic [15:0] AXI_ATTR = 16'h0008;
   localparam logic [15:0] IRQ_STATUS = 16'h000C;
   localparam logic [15:0] IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] BEYOND_LANES [14] = '{16'h3000, 16'h300C, 16'h3010, 16'h3434, 16'h3800, 16'h3BFC,
+                                                 16'h3C34, 16'h3FFC, 16'h4000, 16'h4004, 16'h500C, 16'h8008,
+                                                 16'hC010, 16'hFFFC};
   localparam int SEARCH_LIMIT = 560;
   localparam int POLL_CYCLES = 264;
 
@@ -851,7 +854,7 @@ module ids_top_tb;
       end
     join
 
-    // the poll raises an IRQ_STATUS bit at most about 2,100 clk_core cycles after a count moves
+    // the poll raises an IRQ_STATUS bit at most 2,117 clk_core and 5 pclk cycles after a count moves
     repeat (2400) @(posedge clk_core);
     // a cut stream ends with the rebuild of field n - 2 done and only field 0 failed
     if (fields == case_data.value(case_data.INFO_FIELDS)) begin
@@ -957,10 +960,60 @@ module ids_top_tb;
     start_traffic();
     run_case(1);
     report_search();
+    cut_waiting_beat(line_total, vblank);
     $display("FIGURE stale_read_beats %0d", memory.stale_read_beats);
     $display("FIGURE zero_strobe_beats %0d", memory.zero_strobe_beats);
     checks++;
     if (memory.stale_read_beats == 0) fail("no read data owed from before rst_core_n was returned after it");
+  endtask
+
+  // the case again on every traffic lane, until the first W beat of a burst whose AW was taken
+  // waits on the port with WREADY low; rst_core_n at minimum length then cuts that burst. The
+  // memory checks that the beat keeps its strobe until it is accepted after the reset.
+  task automatic cut_waiting_beat(input int line_total, input int vblank);
+    int waited;
+    bit held;
+    realtime asserted;
+    for (int lane = 0; lane < 8; lane++) if (traffic[lane]) play(lane, 0, words);
+    wait_word(0, case_data.field_word(1) + (vblank + 2) * line_total);
+    memory.w_stop_first = 1;
+    waited = 0;
+    while (!memory.w_stopped && waited < 5000) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    repeat (50) @(posedge clk_fab);
+    @(negedge clk_fab);
+    held = memory.first_beat_waiting();
+    rst_core_n = 0;
+    asserted = $realtime;
+    memory.new_epoch();
+
+    // the sources stop inside the reset
+    fork
+      #(8.0 * slowest_ns());
+      begin
+        for (int lane = 0; lane < 8; lane++) play_halt[lane] = play_busy[lane];
+        for (int lane = 0; lane < 8; lane++) while (play_busy[lane]) @(negedge vin_clk[lane]);
+      end
+    join
+    rst_core_n = 1;
+    memory.w_stop_first = 0;
+    memory.w_stopped = 0;
+    $display("rst_core_n of %.1f ns with %s W beat of an accepted AW waiting (at %0t)", $realtime - asserted,
+             held ? "the first" : "no first", $time);
+    checks++;
+    if (!held) fail("rst_core_n cut no burst whose first W beat was waiting on the port");
+
+    // the cut burst ends with all its beats
+    waited = 0;
+    while (memory.writes.size() > 0 && waited < 2000) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    checks++;
+    if (memory.writes.size() > 0) fail($sformatf("%0d write bursts unfinished after rst_core_n", memory.writes.size()));
+    wait_lanes_ready();
   endtask
 
   // rst_fab_n with the memory reset alongside, as the interconnect port is
@@ -1163,6 +1216,31 @@ module ids_top_tb;
       expect_apb(lane_addr(lane, 8'h0D), 32'h1FFF, 32'h100 + 32'(lane * 37), "POOR_SAD of each lane");
       expect_apb(lane_addr(lane, 8'h03), 32'h7FF, 1920, "IN_WIDTH of each lane");
       expect_apb(lane_addr(lane, 8'h1F), 32'hFFFF_FFFF, 32'h0, "undefined lane address");
+    end
+
+    // every address above the lane space, which ends at 0x2FFC, is undefined
+    foreach (BEYOND_LANES[index]) begin
+      apb_access(0, BEYOND_LANES[index], '0, rdata, slverr);
+      checks++;
+      if (!slverr)
+        fail($sformatf("read of undefined 0x%04h without PSLVERR, data 0x%08h", BEYOND_LANES[index], rdata));
+      // bit 0 would set ENABLE where the word aliases a lane's CTRL
+      apb_access(1, BEYOND_LANES[index], BEYOND_LANES[index][9:0] == 10'h0 ? 32'h99 : 32'h98, rdata, slverr);
+      checks++;
+      if (!slverr) fail($sformatf("write of undefined 0x%04h without PSLVERR", BEYOND_LANES[index]));
+    end
+    expect_apb(LANE_ENABLE, 32'hFF, 32'hA5, "LANE_ENABLE after writes above the lane space");
+    expect_apb(AXI_ATTR, 32'h7F, 32'h2C, "AXI_ATTR after writes above the lane space");
+    expect_apb(IRQ_ENABLE, 32'hFFFF, 32'hF00F, "IRQ_ENABLE after writes above the lane space");
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_apb(lane_addr(lane, CTRL), 32'h1, 32'h0,
+                 $sformatf("lane %0d CTRL after writes above the lane space", lane));
+      expect_apb(lane_addr(lane, 8'h03), 32'h7FF, 1920,
+                 $sformatf("lane %0d IN_WIDTH after writes above the lane space", lane));
+      expect_apb(lane_addr(lane, 8'h04), 32'h3FF, 540,
+                 $sformatf("lane %0d IN_LINES after writes above the lane space", lane));
+      expect_apb(lane_addr(lane, 8'h0D), 32'h1FFF, 32'h100 + 32'(lane * 37),
+                 $sformatf("lane %0d POOR_SAD after writes above the lane space", lane));
     end
 
     // rst_core_n during a lane read, then an access as soon as pclk sees the release
