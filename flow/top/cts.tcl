@@ -116,8 +116,28 @@ set strip_net [trunk_run [list $centre [expr {$trunk_y + 1.0}]] [list $centre $s
 foreach iterm $strip_pins {
     $iterm connect $strip_net
 }
+
 set core_trunk_count $trunk_count
-puts "clk_core trunk: $trunk_count repeaters and taps, strip branch at [format %.1f $centre] um"
+
+# The clk_fab mux stands beside the strip tap, which feeds its scan_clk input below, and its
+# clk_fab input comes down from the north pin through repeaters. Left to the placer, the mux
+# went 230 um east of both: its unbuffered input took 203 ps at SS and the clk_fab registers
+# under the AXI pins came 106 ps after the others (top-route-35 trial).
+set fab_port [$block findBTerm clk_fab]
+set fab_box [[lindex [$fab_port getBPins] 0] getBBox]
+set fab_pin_x [expr {([$fab_box xMin] + [$fab_box xMax]) / 2.0 / $dbu}]
+set fab_pin_y [expr {[$fab_box yMin] / double($dbu) - $side_margin / 2}]
+set fab_mux_x [expr {$centre + $fab_mux_offset}]
+place_inst -name u_fab_clock_mux.u_mux -location [list $fab_mux_x $strip_tap_y] -status PLACED
+set fab_input {}
+foreach iterm [[$block findInst u_fab_clock_mux.u_mux] getITerms] {
+    if {[$iterm getNet] eq [$fab_port getNet]} { set fab_input $iterm }
+}
+if {$fab_input eq ""} { error "clk_fab does not reach u_fab_clock_mux.u_mux" }
+$fab_input disconnect
+$fab_input connect [trunk_run [list $fab_pin_x $fab_pin_y] [list $fab_mux_x $strip_tap_y] \
+    [trunk_buffer $fab_pin_x $fab_pin_y [$fab_port getNet]]]
+puts "clk_core trunk: $core_trunk_count repeaters and taps, strip branch at [format %.1f $centre] um"
 
 # In shift the test clock enters at the east pins and must reach the clk_core mux at the
 # south-west corner: repeaters run down the east margin and west along the south margin.

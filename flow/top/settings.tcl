@@ -46,6 +46,8 @@ set timing_corners {ss tt ff}
 set trunk_cell BUFx12f_ASAP7_75t_SL
 # the clk_core mux in SLVT: its and-or gate took 48 ps at SS in RVT (top-route-18, flat)
 set core_mux_cell AO22x2_ASAP7_75t_SL
+# the clk_fab mux, east of the strip tap in the channel between lanes 3 and 4
+set fab_mux_offset 2.0
 # The trunk runs east and west on M6 at its minimum width and north on M7. A stage of BUFx12f
 # and minimum-width M6, as the kit's extraction rules give that wire, takes 0.255, 0.251 and
 # 0.253 ps/um at SS for 140, 180 and 220 um; 170 um keeps the slew at the next repeater near
