@@ -1122,6 +1122,17 @@ port changes under any input that the interface allows.
        side sees it nor the outcome of a FIFO word, field start or rebuild
        end that meets it (see "Not observed"), so no expected value tells
        the two apart.
+   * - lane 5
+     - ``rtl/lane/ids_lane.sv:248``, ``core_rst_vin_n`` stuck at 1 in
+       ``!core_rst_vin_n`` (the input formatter's ``partner_clear``)
+     - Equivalent. The partner clear ends the lost-word flag when
+       rst_core_n clears the input FIFO. The flag also ends at the next
+       field-start marker pushed, and after rst_core_n the writer discards
+       every word until it takes a field-start marker, which carries no
+       flag. A flag that the partner clear would have ended therefore
+       reaches no line-end marker that the writer reads. Caught by the
+       benches until commit 1cdf519, which ends the flag at field-start
+       markers.
    * - lane 27
      - ``rtl/lane/ids_lane_search.sv:56``, ``job_abort`` stuck at 0 in
        ``job_start || job_abort`` (the window's clear)
@@ -1132,7 +1143,10 @@ port changes under any input that the interface allows.
        cycle gives the idle interpolator one ``wi_rd_rvalid``, whose counts
        and ``interp_block_done`` the next job start clears. That start comes
        at least 8 cycles later, and a job reads only columns below its own
-       ``load_columns``, which it has written first.
+       ``load_columns``, which it has written first. A probe in a scratch
+       folder, not kept, aimed ``rst_vin_n`` aborts at a blocked refill
+       beat, an issued interpolator read and a held one (case smooth): the
+       mutant drove every port as the RTL did, cycle for cycle.
    * - lane 95
      - ``rtl/lane/ids_lane_dot_product.sv:27``, ``!rst_n`` stuck at 0 for
        the vertical filter's luma ``valid_pipe``
@@ -1203,7 +1217,7 @@ port changes under any input that the interface allows.
        the pair left by an abort moves with memory timing, which the ports
        do not fix.
 
-Top survivors 0, 11, 13, 29, 100 and 108 and lane survivors 9, 16, 27 and 95
+Top survivors 0, 11, 13, 29, 100 and 108 and lane survivors 5, 9, 16, 27 and 95
 rest on this reading of the RTL, not on a proof, and lane 20 and top 109
 stay survivors. The mutants that these draws caught were not run again, and
 the checks that caught them are unchanged. Counting them, the present bench
@@ -1214,7 +1228,11 @@ itself was not run again then. The later whole runs ran it, without
 survivors 9, 16, 20 and 27 of the whole RTL and 95 of control logic (26 of
 30 and 19 of 20 caught), and ``top-signoff-8`` and ``top-signoff-9`` left
 top survivors 0, 11, 13 and 29 and 100, 108 and 109 (26 of 30 and 17 of
-20), the survivors of the table above and no other.
+20), the survivors of the table above and no other. On the RTL of commit
+1cdf519 ``lane-signoff-11`` left lane survivors 5, 9, 16, 20 and 27 and 95:
+25 of 30 (83.3%, under the 85% the check asks) and 19 of 20. Survivor 5 is
+new and equivalent, as the table reasons, so the lane's mutant check fails
+and is listed in ``signoff/pending``.
 
 With both checks in place, both benches pass as the sign-off command runs
 them. ``signoff run signoff/ids_lane.toml --only bench`` passed 16 of 16

@@ -120,3 +120,9 @@ top-signoff-8,ids_top,sign-off,-11.1,,-8.3,,,,"whole run on top-route-33 with la
 top-route-34,ids_top,detailed route,8.5,0.0,10.2,0,0,328781,"trial, not kept: hold repair given LVT delay cells took none and built hold from BUFx2 and BUFx4 (RVT); measure-top: hold buffers 8.31% (FAIL, limit 7%), SLVT 24.73%; built in a scratch build folder and copied to build/"
 own-34,both,own checks,,,,,,,"on lane-route-17 and top-route-34: scan-34 (8 lane chains of 3,148 or 3,149 flops and the block's 72 chains flush, the cut in lane chain 3 found), check-floorplan-top, equiv-top (equivalent) pass; measure-top fails hold buffers (8.31%, limit 7%)"
 top-signoff-9,ids_top,sign-off,7.5,,9.9,,2432,,"whole run on top-route-34 with lane-route-17 (--record, -j 14): SIGNOFF OPEN, 28 passed, open drc only (tool: row; 37 M4.S.2 and 2,395 M4.W.3 markers, all in kit macro footprints inside the lanes by make measure-drc-macros, DRC PASS); drop 2.21%, mutants 26/30 and 17/20, levels passes with lane-signoff-10; excerpt doc/signoff/ids_top.txt"
+lane-route-18,ids_lane,detailed route,22.1,0.0,0.6,0,0,24971,"RTL of commit 1cdf519 (issue 16 items 1 to 3), flow unchanged; least hold at scan_in[1] in shift at SS; utilization 64.5%, hold buffers 1.18%, SLVT 18.60%; a second build of the same flow gave byte-equal DEF, GDS, LEF and SS view"
+lane-slack-18,ids_lane,sign-off,25.3,,3.0,,,,"signoff run --only slack on lane-route-18: PASS"
+top-route-35,ids_top,clock tree,0.4,0.0,-266.8,,,327725,"trial, not kept: the new hold check failed the clock-tree stage at 317 ends (AXI read-data inputs, -266.8 ps in shift and -95.6 ps in func at SS); u_fab_clock_mux placed 230 um from the clk_fab pin and the strip tap, its unbuffered input 203 ps at SS, the AXI registers 106 ps after the mean arrival"
+top-route-36,ids_top,detailed route,9.5,0.0,10.1,0,0,329287,"lane-route-18 views; clk_fab mux placed beside the strip tap and fed through trunk repeaters; every stage from the clock tree on passes setup and hold; hold buffers 8.24% (FAIL, limit 7%), SLVT 26.17%, utilization 62.1%"
+top-slack-36,ids_top,sign-off,13.3,,9.6,,,,"signoff run --only slack,electrical on top-route-36: PASS"
+top-route-37,ids_top,detailed route,9.2,0.0,10.0,0,0,328625,"trial in a scratch build, not kept: top-route-36 with RVT HB hold cells; hold buffers 5.35% (PASS), SLVT 25.25%; sign-off slack and electrical pass (+11.9 / +9.8 ps, top-slack-37); flat SS func on the flow's extraction fails setup by 4.1 ps at axi_wstrb[9], whose combinational path from axi_wvalid carries HB cells for shift hold at the port"
