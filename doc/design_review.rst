@@ -10,7 +10,7 @@ DR-25 and DR-26 were found during design and change the plan; each has its
 row below. DR-27 to DR-32 are the findings of the review of the first full
 pass, and DR-33 to DR-40 come from a separate review of the changes made for
 them, which worked concrete cases through the change and reported only
-faults it could show. DR-41 to DR-43 were found in closure and are not
+faults it could show. DR-41 to DR-44 were found in closure and are not
 the result of a review.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
@@ -323,6 +323,8 @@ Design changes
      - Run: the floorplan check passes on top-place-4 and failed on the
        earlier placement as it should; the lane's chains now also end at
        its south edge (lane-route-8), and the top places at +43.3 ps.
+       This misses the requirements' east edge for the scan pins, listed
+       in the README's targets and open items.
 
 Closure review
 --------------
@@ -505,4 +507,19 @@ Closure review
      - Sign-off slack on the next top layout; make measure-top.
      - Run: top-signoff-9 on top-route-34 is SIGNOFF OPEN (drc alone),
        slack +7.5 / +9.9 ps, but hold buffers take 8.31% of the cell area
-       against 7%. Open.
+       against 7%; 8.24% on top-route-36. The trial top-route-37, with RVT
+       HB cells and the clk_fab mux of DR-44, passed sign-off's slack
+       (+11.9 / +9.8 ps) at 5.35%, and its flat timing failed setup by
+       4.1 ps at axi_wstrb[9], a combinational output path that carries
+       HB cells for shift hold at the port. Open.
+   * - DR-44
+     - The placer put the clk_fab mux 230 um from the clk_fab pin and from
+       the strip tap that feeds its scan_clk input: its unbuffered input
+       took 203 ps at SS and the AXI read-data registers were clocked
+       106 ps after the mean that the AXI inputs are timed from, so hold
+       repair gave up at 317 ends (top-route-35, found in closure).
+     - The mux is placed 2 um east of the strip tap and clk_fab comes down
+       from its pin through trunk repeaters (flow/top/cts.tcl).
+     - The clock-tree stage's hold check, which fails the layout.
+     - Run: top-route-36 passes every stage's setup and hold checks, and
+       sign-off's slack (top-slack-36).

@@ -324,6 +324,14 @@ about 4 ns before the clk_core registers in shift, and the crossings missed
 hold by up to 3.9 ns (run ``top-cts-1``). The clk_fab and pclk trees are
 built by the tree builder behind their muxes.
 
+The clk_fab mux is placed 2 um east of the strip tap (``fab_mux_offset``),
+and clk_fab comes down to it from the north pin through a run of trunk
+repeaters. Left to the placer, the mux stood 230 um east of both the pin
+and the tap: its unbuffered clk_fab input took 203 ps at SS, and the AXI
+read-data registers were clocked 106 ps after the clk_fab registers' mean,
+from which the AXI inputs are timed, so hold repair gave up at 317 ends
+(``top-route-35``, ``runs/lane-route-18.rst``).
+
 The clk_core budget of 650 ps from the port to any register is met. Flat
 timing on ``top-route-30`` reaches the lanes' registers at up to 630.6 ps
 at SS and the strip's at up to 603.8 ps (TT 518.6 ps, FF 463.5 ps), with
@@ -450,32 +458,32 @@ wires. The sign-off's figures are in ``runs/runs.csv`` beside these.
 Level       Stage          WNS (ps)   TNS (ps)   Hold (ps)  Overflow   Router   Run
                                                                        markers
 =========== ============== ========== ========== ========== ========== ======== ============
-ids_lane    placement      1.7        0.0        -6.9       ~          ~        lane-route-17
-ids_lane    clock tree     2.3        0.0        6.2        ~          ~        lane-route-17
-ids_lane    global route   8.6        0.0        6.1        0          ~        lane-route-17
-ids_lane    detailed route 12.3       0.0        6.0        0          0        lane-route-17
-ids_top     placement      18.9       0.0        19.2       ~          ~        top-route-34
-ids_top     clock tree     -56.9      -101.8     6.2        ~          ~        top-route-34
-ids_top     global route   2.0        0.0        6.2        0          ~        top-route-34
-ids_top     detailed route 8.5        0.0        10.2       0          0        top-route-34
+ids_lane    placement      3.6        0.0        -7.1       ~          ~        lane-route-18
+ids_lane    clock tree     19.3       0.0        6.0        ~          ~        lane-route-18
+ids_lane    global route   10.9       0.0        6.2        0          ~        lane-route-18
+ids_lane    detailed route 22.1       0.0        0.6        0          0        lane-route-18
+ids_top     placement      27.0       0.0        19.4       ~          ~        top-route-36
+ids_top     clock tree     1.9        0.0        6.4        ~          ~        top-route-36
+ids_top     global route   1.3        0.0        6.0        0          ~        top-route-36
+ids_top     detailed route 9.5        0.0        10.1       0          0        top-route-36
 =========== ============== ========== ========== ========== ========== ======== ============
 
-The routed lane meets setup and hold at every corner and in both modes, and
-its clock budgets (run ``lane-route-17``). Hold buffers are 0.91% of its
-standard-cell area and SLVT cells 17.61% of its cells (``make
-measure-lane``). It has 111,345 cells, and its cells with taps and its
-macros fill 63.9% of the core. Every strip-facing output has a buffer at
+The routed lane meets setup and hold at every corner and in both modes
+(run ``lane-route-18``). Its least hold slack, 0.6 ps, is at ``scan_in[1]``
+in shift at SS, where sign-off reads 3.0 ps. Hold buffers are 1.18% of its
+standard-cell area and SLVT cells 18.60% of its 113,492 cells besides fill
+and taps (``make measure-lane``), and its cells with taps and its macros
+fill 64.5% of the core. Every strip-facing output has a buffer at
 its pin, so that the lane's view drives the top's load from the pin: driven
 from the registers' inverters deep in the lane, ``mreq_addr[17]`` gave the
 view 31.9 fF of the lane's own wire and 280 ps of slew at no load, and the
 top's sign-off failed the slew limit there (``runs/top-route-31.rst``).
 
-The top routes with no markers (run ``top-route-34``,
-``runs/top-route-31.rst``). Its clock-tree stage reads setup before the
-strip's data paths are repaired on their wires, so it looks worse than the
-later stages. The routed stage meets setup by 8.5 ps and hold by 10.2 ps on
-the flow's own extraction, which reads some long paths up to 16 ps better
-than sign-off's.
+The top routes with no markers (run ``top-route-36``,
+``runs/lane-route-18.rst``). Every stage from the clock tree on meets setup
+and hold as it times them, and the routed stage meets setup by 9.5 ps and
+hold by 10.1 ps on the flow's own extraction, which reads some long paths
+up to 16 ps better than sign-off's.
 
 Each strip-facing lane output drives one buffer just above the lane's pin
 band, kept from repair, so that the lane's view is read at a small load:
@@ -491,11 +499,11 @@ to 4 start at registers of the lane's video domain, which the lane's
 functional view times against ``vin_clk``; shift holds that clock low, so
 only flat timing sees their hold. Hold repair is given the LVT ``HB`` delay
 cells, takes none of them and builds hold from ``BUFx2`` and ``BUFx4``
-cells; hold buffers, the scan inputs' chains among them, then take 8.31% of
-the top's standard-cell area, over the 7% limit, and SLVT cells 24.73% of
+cells; hold buffers, the scan inputs' chains among them, then take 8.24% of
+the top's standard-cell area, over the 7% limit, and SLVT cells 26.17% of
 its cells (``make measure-top``). The routed stage ends by taking SLVT
 cells with 40 ps of setup slack to LVT, since the routed repair takes SLVT
-freely. The top used the lane views of run ``lane-route-17``.
+freely. The top used the lane views of run ``lane-route-18``.
 
 .. image:: top_layout.png
    :width: 100%

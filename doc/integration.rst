@@ -4,7 +4,7 @@ Integration notes
 ``ids_top`` is delivered as a routed block with its LEF, Liberty views at
 SS, TT and FF, netlist, SPEF, SDC by mode and GDS, built by ``make top``
 from the lane's own views (``make lane``). The top is routed
-(``top-route-34``) but not signed off, and its open items are listed in the
+(``top-route-36``) but not signed off, and its open items are listed in the
 README. The ports and their protocols are in the interface reference
 (``doc/interface.rst``).
 
@@ -56,8 +56,7 @@ The floorplan script places the groups by region and lets the pin placer
 choose the place of each pin within its region. The horizontal layer is M4
 and the vertical layer is M5. The last column gives the span that the pins
 of each group actually occupy in the PINS section of
-``build/ids_top/detail_route.def`` (``top-route-30``; the PINS section of
-``top-route-34`` is the same). That section holds
+``build/ids_top/detail_route.def`` (``top-route-36``). That section holds
 835 pins, and each of them is on the layer given in the table.
 
 .. list-table::
@@ -73,8 +72,8 @@ of each group actually occupy in the PINS section of
      - north
      - M5
      - 300 um centred on the die, x = 517.64 to 817.64
-     - ``axi_*`` x = 517.644 to 787.116, ``rst_fab_n`` x = 743.052,
-       ``clk_fab`` x = 793.740
+     - ``axi_*`` x = 517.644 to 817.068, ``rst_fab_n`` x = 742.572,
+       ``clk_fab`` x = 793.068
    * - ``apb_*`` (86 pins), ``pclk``, ``rst_apb_n``, ``scan_mode``,
        ``scan_en``, ``scan_clk``, ``scan_in[71:64]``, ``scan_out[71:64]``
      - east
@@ -107,24 +106,24 @@ under the lane rather than on the east edge, because in the functional mode
 they keep the same bound, which 1.3 mm of strip to lane 0 cannot meet. From
 the pins the chains cross the lane on M7 to its north edge.
 
-Within each lane's region the pins of ``top-route-30`` are grouped as
+Within each lane's region the pins of ``top-route-36`` are grouped as
 follows. In every lane the video data, the reset and the video clock come
 first, in the western part of the region, and the sixteen scan pins lie
-further east. Lane 0, for example, has ``vin0_data`` at x = 58.572 to
-67.788, ``rst_vin0_n`` at 59.436, ``vin0_clk`` at 74.988, ``scan_out[7:0]``
-at 97.356 to 98.316 and ``scan_in[7:0]`` at 97.260 to 155.148.
+further east. Lane 0, for example, has ``vin0_data`` at x = 56.844 to
+67.404, ``rst_vin0_n`` at 61.452, ``vin0_clk`` at 74.988, ``scan_out[7:0]``
+at 100.716 to 101.676 and ``scan_in[7:0]`` at 97.260 to 155.148.
 
 ===== ========= ===================== ==========================
 Lane  Lane x    Region (x)            Pins placed (x)
 ===== ========= ===================== ==========================
-0     7.00      17.00 to 155.16       58.572 to 155.148
-1     173.16    183.16 to 321.32      224.748 to 321.228
-2     339.32    349.32 to 487.48      390.924 to 487.404
-3     505.48    515.48 to 653.64      557.004 to 653.580
-4     671.64    681.64 to 819.80      723.180 to 819.756
-5     837.80    847.80 to 985.96      889.356 to 985.932
-6     1003.96   1013.96 to 1152.12    1055.532 to 1152.108
-7     1170.12   1180.12 to 1318.28    1221.708 to 1318.188
+0     7.00      17.00 to 155.16       56.844 to 155.148
+1     173.16    183.16 to 321.32      223.020 to 321.228
+2     339.32    349.32 to 487.48      389.196 to 487.404
+3     505.48    515.48 to 653.64      555.276 to 653.580
+4     671.64    681.64 to 819.80      721.452 to 819.756
+5     837.80    847.80 to 985.96      887.628 to 985.932
+6     1003.96   1013.96 to 1152.12    1053.804 to 1152.108
+7     1170.12   1180.12 to 1318.28    1219.980 to 1318.188
 ===== ========= ===================== ==========================
 
 Clocks and resets
@@ -133,17 +132,17 @@ Clocks and resets
 clk_core enters at the south-west corner and drives the whole clk_core
 trunk through the clk_core/scan_clk mux there. Its insertion delay to any
 register is budgeted at 650 ps at SS, to match the compositor next door, and
-measures 626.7 ps on ``top-route-32`` (514.0 ps at TT, 458.8 ps at FF), so
-a neighbour balanced to the budget sees these registers up to about 70 ps
-early at SS. The split of the latest path at SS is 26.7 ps for the port and
-mux, 353.3 ps of trunk (eight repeaters and a tap buffer) to lane 6's pin
-and 246.8 ps inside the lane.
+measures 631.0 ps on ``top-route-36`` (517.0 ps at TT, 461.6 ps at FF), so
+a neighbour balanced to the budget sees these registers up to about 80 ps
+early at SS. The split of the latest path at SS is 26.6 ps for the port and
+mux, 354.1 ps of trunk (seven repeaters, a tap buffer and a delay cell) to
+lane 6's pin and 250.3 ps inside the lane.
 clk_fab, pclk and scan_clk enter at their edges (north, east, east). The
 functional clocks are asynchronous to each other and need no phase
 relation.
 
 The insertion delays below are the flat timing of both netlists with their
-extractions for ``top-route-32`` and ``lane-route-17`` (``make measure-flat``, lines starting
+sign-off runs' extractions for ``top-route-36`` and ``lane-route-18`` (``make measure-flat``, lines starting
 ``CLOCK`` in ``build/measure/flat/{ss,tt,ff}_{func,shift}.rpt``). Each is
 the latest arrival at a register, followed by the skew over the clock's
 registers. scan_clk is reported three times, for the registers on the
@@ -164,46 +163,47 @@ clk_core trunk and for those behind the clk_fab and pclk muxes
      - west edge, M4, y = 4
      - mux at the SW corner, trunk along the south margin to each lane's
        ``clk_core`` pin and the lane's own tree, and a branch to the strip
-     - 626.7, skew 51.2
-     - 514.0, skew 59.2
-     - 458.8, skew 77.1
+     - 631.0, skew 60.1
+     - 517.0, skew 68.9
+     - 461.6, skew 87.7
    * - vin0 to vin7
      - south edge under lane N, M5
      - straight to the lane's ``vin_clk`` pin
-     - 254.6 to 255.1, skew 6.0
-     - 182.2 to 182.5, skew 6.2
-     - 142.3 to 142.5, skew 6.7
+     - 273.3 to 273.8, skew 6.9
+     - 195.2 to 195.5, skew 6.4
+     - 152.3 to 152.6, skew 6.4
    * - clk_fab
-     - north edge, M5, x = 793.740
-     - its own mux (``doc/top.rst``)
-     - 278.7, skew 43.8
-     - 214.5, skew 40.1
-     - 181.7, skew 39.4
+     - north edge, M5, x = 793.068
+     - repeaters down to its own mux beside the strip tap (``doc/top.rst``,
+       ``doc/implementation.rst``)
+     - 320.0, skew 39.9
+     - 256.2, skew 36.4
+     - 223.8, skew 37.3
    * - pclk
      - east edge, M4, y = 231.852
      - its own mux, which the pclk net meets far from the east edge
        (``flow/top/settings.tcl``)
-     - 599.8, skew 5.1
-     - 431.4, skew 5.9
-     - 342.5, skew 12.3
+     - 843.7, skew 11.2
+     - 592.9, skew 8.1
+     - 452.8, skew 7.0
    * - scan_clk (shift)
      - east edge, M4, y = 230.892
      - clk_core mux at the SW corner and the whole clk_core trunk
-     - 1060.2, skew 51.2
-     - 883.1, skew 78.6
-     - 795.1, skew 107.4
+     - 1071.8, skew 60.1
+     - 891.4, skew 69.8
+     - 801.9, skew 100.7
    * - scan_clk ``fab_tree``
      - as above
      - clk_fab mux
-     - 1021.1, skew 43.8
-     - 854.4, skew 40.1
-     - 767.8, skew 39.4
+     - 995.4, skew 39.9
+     - 827.1, skew 36.4
+     - 741.5, skew 37.3
    * - scan_clk ``apb_tree``
      - as above
      - pclk mux
-     - 1219.3, skew 5.1
-     - 1012.7, skew 5.9
-     - 909.0, skew 12.3
+     - 1099.3, skew 11.2
+     - 914.6, skew 8.1
+     - 817.8, skew 7.0
 
 No SDC of either level sets a slew limit on clock paths
 (``set_max_transition -clock_path``). Two limits apply to the clock trees:
@@ -331,12 +331,12 @@ The block has 72 chains. Chains 8N to 8N+7 belong to lane N and are the
 lane's own chains 0 to 7, and chains 64 to 71 belong to the top. The
 lengths below are read from the chain files that the stitch writes beside
 the placement database, ``build/ids_lane/scan_chains.txt`` and
-``build/ids_top/scan_chains.txt``, of the placements of ``lane-route-17``
-and ``top-route-34``. The lengths count flops, and each lockup latch sits
+``build/ids_top/scan_chains.txt``, of the placements of ``lane-route-18``
+and ``top-route-36``. The lengths count flops, and each lockup latch sits
 between two of them without adding a shift cycle. ``doc/test.rst`` gives
 older figures from runs ``lane-scan-1`` and ``top-scan-1`` (3,119 flops a
 lane chain and 927 or 928 a top chain), which these supersede. The scan
-shift simulation (``make scan``, run ``scan-34``) flushes all 72 chains of
+shift simulation (``make scan``, run ``scan-36``) flushes all 72 chains of
 these placements from their scan inputs to their scan outputs with no
 mismatch, and finds the cut it makes in lane chain 3.
 
@@ -349,24 +349,24 @@ mismatch, and finds the cut it makes in lane chain 3.
      - Exit
      - Flops
      - Lockup latches
-   * - lane chains 0 to 6 (top 8N to 8N+6)
+   * - lane chains 0, 1 and 3 to 6 (top 8N to 8N+6 but 8N+2)
      - south edge, under lane N
      - south edge, under lane N
      - 3,148 each
-     - 0, 1, 1, 1, 1, 0, 0
-   * - lane chain 7 (top 8N+7)
+     - 0, 1, 1, 1, 0, 0
+   * - lane chains 2 and 7 (top 8N+2 and 8N+7)
      - south edge, under lane N
      - south edge, under lane N
      - 3,149
-     - 0
+     - 1, 0
    * - top chains 64 to 71
      - east edge
      - east edge
-     - 1,046 (65, 67, 69, 70), 1,047 (64, 66, 68, 71)
+     - 1,048 (65, 67, 69, 70), 1,049 (64, 66, 68, 71)
      - 1, 1, 2, 2, 2, 1, 1, 1
 
 The latch columns are in chain order (lane 0 to 7, top 64 to 71). A lane
-holds 25,185 flops and 4 lockup latches, and the top 8,372 flops and 11
+holds 25,186 flops and 4 lockup latches, and the top 8,388 flops and 11
 latches. The longest chain has 3,149 flops, which take 31.5 us to load at
 100 MHz. A lockup latch (``DLLx1``, transparent while its clock is low) is
 placed at every change of domain within a chain and clocked by the launching
@@ -409,15 +409,15 @@ top's ``fakeregfile_128x64``. The straps of each level are described in
 ============ ========================== =============== =====================
 Level        Grid at the boundary       Static drop     Run
 ============ ========================== =============== =====================
-ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-10``
+ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-11``
              (0.288 um, 2.7 um pitch)   0.5%)
-ids_top      M7 straps on the lane M6   1.90% VDD,      ``top-signoff-5``, on
-             pins, M8 and M9 mesh       2.21% VSS       ``top-route-30``
-             (2 um, 7.2 um pitch)       (limit 2.5%)
+ids_top      M7 straps on the lane M6   2.21%, worst    ``top-signoff-10``, on
+             pins, M8 and M9 mesh       rail (limit     ``top-route-36``
+             (2 um, 7.2 um pitch)       2.5%)
 ============ ========================== =============== =====================
 
 The worst sum of the two levels is 0.478% + 2.21% = 2.69% of the 3%
-budget. ``lane-signoff-10`` reports 161.9 mW for a lane, which is about
+budget. ``lane-signoff-11`` reports 162.8 mW for a lane, which is about
 4.1 W/mm2 over its 158.16 x 250.8 um outline.
 
 The drop analysis feeds the top's mesh at bumps on M9, listed in

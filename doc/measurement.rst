@@ -202,68 +202,70 @@ Results
 -------
 
 The figures below come from ``make measure-lane measure-top`` and ``make
-measure-flat MEASURE_FLAT_PARASITICS=flow`` on the routed lane of run
-``lane-route-17`` and the routed top of run ``top-route-34``, each with the
-routed stage's own extraction; flat timing on the sign-off runs'
-parasitics has not been run yet. The SRAM macros have a typical view only.
+measure-flat`` on the routed lane of run ``lane-route-18`` and the routed
+top of run ``top-route-36``. The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     0.91% (1,999     8.31% (6,914     under 7%    FAIL at
+Hold buffers, area share     1.18% (2,666     8.24% (7,563     under 7%    FAIL at
                              cells)           cells)                       the top
-SLVT cells                   17.61%           24.73%           28%         PASS
-Utilization                  63.9%            62.0%            64%, 62%,   PASS
+SLVT cells                   18.60%           26.17%           28%         PASS
+Utilization                  64.5%            62.1%            64%, 62%,   PASS
                                                                one point
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
 
 Hold buffers by cause, in cells, um2 and percent of the level's
-standard-cell area (18,334.0 um2 in the lane, 7,068.3 um2 at the top). At
+standard-cell area (18,534.9 um2 in the lane, 7,574.3 um2 at the top). At
 the top the lane boundary includes the 768 ``BUFx2`` cells of the fixed
-chains at the lanes' scan inputs. On ``top-route-34`` hold repair built
+chains at the lanes' scan inputs. On ``top-route-36`` hold repair built
 hold from ``BUFx2`` and ``BUFx4`` cells rather than ``HB`` delay cells,
-which takes more area for the same delay (``runs/top-route-31.rst``); on
-``top-route-33``, with ``HB`` cells, the top's hold buffers took 5.19%
-(565, 1,732, 529 and 2,067 cells by the causes below).
+which takes more area for the same delay (``runs/top-route-31.rst``). The
+trial ``top-route-37``, the same top with RVT ``HB`` cells, took 5.35%
+(662, 1,785, 516 and 2,259 cells by the causes below) and passed
+sign-off's slack, but its flat timing failed setup at ``axi_wstrb[9]``
+(``runs/lane-route-18.rst``).
 
 ================ ======================= =======================
 Cause            ids_lane                ids_top
 ================ ======================= =======================
-SRAM pins        166, 12.25, 0.07%       609, 46.76, 0.66%
-Lane boundary    859, 79.04, 0.43%       2,493, 197.43, 2.79%
-Scan crossings   882, 67.65, 0.37%       473, 36.20, 0.51%
-Other            92, 7.41, 0.04%         3,344, 307.26, 4.35%
+SRAM pins        188, 14.70, 0.08%       640, 48.32, 0.64%
+Lane boundary    936, 84.88, 0.46%       2,642, 209.14, 2.76%
+Scan crossings   1,423, 108.81, 0.59%    677, 51.28, 0.68%
+Other            119, 9.81, 0.05%        3,618, 315.35, 4.16%
 ================ ======================= =======================
 
-At the top, 1,814 of the other buffers sit at the top's own ports.
+At the top, 2,225 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
-over the clk_core tree in shift), on the routed stages' extraction:
+over the clk_core tree in shift), on the sign-off runs' extraction
+(``lane-signoff-11``, ``top-signoff-10``):
 
 ===== ====== ===== ==== ========= ========== =========== =============
 Mode  Corner Setup Hold Insertion Skew, lane Skew, block vin insertion
 ===== ====== ===== ==== ========= ========== =========== =============
-func  SS     10.0  12.9 626.6     25.1       49.9        255.1
-func  TT     128.8 9.4  514.0     18.8       59.2        182.5
-func  FF     183.3 6.0  458.8     18.1       77.1        142.6
-shift SS     253.8 12.9 ~         26.0       49.9        ~
-shift TT     360.3 9.4  ~         38.2       78.6        ~
-shift FF     422.6 6.0  ~         48.4       107.4       ~
+func  SS     9.2   15.4 631.0     30.7       60.1        273.8
+func  TT     141.4 10.4 517.0     27.4       68.9        195.5
+func  FF     195.8 4.9  461.6     28.1       87.7        152.6
+shift SS     273.9 15.4 ~         30.7       60.1        ~
+shift TT     378.5 10.4 ~         28.3       69.8        ~
+shift FF     439.2 4.9  ~         41.1       100.7       ~
 ===== ====== ===== ==== ========= ========== =========== =============
 
 Every session passes: setup, hold, skew and insertion (limit 650 ps for
-clk_core, 380 ps for vin). The worst hold, 6.0 ps at FF, lies inside a
-lane, as the lane's own run reads it. These figures read the routed stages'
-extraction, which reads some long top paths up to 16 ps better than
-sign-off's: flat timing on it passed, on ``top-route-33``, ends that
-sign-off failed, which is why it now reads the sign-off runs' parasitics.
+clk_core, 380 ps for vin). The worst hold, 4.9 ps at FF, lies inside
+lanes 6 and 7 (``u_hfilter.luma_step_next[1]``), and the worst setup,
+9.2 ps at SS, is the top's ``axi_wstrb[9]``, a combinational output from
+``axi_wvalid``. Before the sign-off runs, the same sessions on the routed
+stages' own extraction (``MEASURE_FLAT_PARASITICS=flow``) passed too, with
+4.1 ps of setup at that output.
 ``doc/integration.rst`` gives each clock's insertion by corner and mode
 with the split of its latest path.
 
-Each session found 747 drivers without parasitics, all on nets without a
-load.
-load.
+Each session found 1,224 drivers without parasitics in the sign-off SPEF
+files. Whether each drives a net without a load was not checked on this
+layout; on ``top-route-34`` the 747 such drivers of the flow's SPEF all did.
 
 The top's drc markers
 ---------------------
