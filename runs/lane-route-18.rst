@@ -97,8 +97,68 @@ pins, 2,642 at the lane boundary, 677 on scan crossings, 3,618 other).
 SLVT cells are 26.17% and utilization 62.1%. ``check-floorplan-top``
 passes.
 
+The hold-delay cells
+--------------------
+
+``top-route-37`` was the same top built in a scratch folder with RVT
+``HB1xp67`` to ``HB4xp67`` as hold repair's delay cells, in place of the
+LVT ones that repair does not take. Hold buffers fell to 5.35% (5,209
+cells), and sign-off's slack and electrical checks passed on it
+(``top-slack-37``: setup +11.9 ps, hold +9.8 ps), where ``top-route-33``
+with the same cells had failed slack at 11 ends. Flat timing on its routed
+extraction failed setup at SS in func::
+
+    axi_wstrb[9] (output)                 842.4  846.5   -4.1 (VIOLATED)
+
+The path runs from ``u_axi.axi_wvalid`` through its port buffer and an
+AND gate to the strobe port, with hold cells for the port's hold in shift
+on both sides of the gate (two ``HB`` cells before it, a ``BUFx4`` and two
+``HB`` cells after it), 230 ps at SS. Sign-off read the same path with
+its output delay referenced to a register 45 ps later and passed it. The
+trial was not kept; a strobe driven straight from a register would take the
+gate and the hold cells of ``axi_wvalid`` off this path.
+
+Sign-off
+--------
+
+================ ======== =================================================
+Run              Verdict  Result
+================ ======== =================================================
+lane-signoff-11  FAIL     27 passed; mutants 25 of 30 (83.3%) and 19 of 20
+lane-signoff-12  OPEN     the same, with the mutant miss listed in
+                          ``signoff/pending``
+top-signoff-10   FAIL     27 passed; drc open on its ``tool:`` row (37
+                          M4.S.2, 2,364 M4.W.3); levels failed on
+                          ``lane-signoff-11``
+top-levels-10    PARTIAL  levels alone, open on ``lane-signoff-12``
+================ ======== =================================================
+
+The lane's runs read setup +25.3 ps and hold +3.0 ps, drop 0.478% and
+162.8 mW; the top's setup +13.3 ps, hold +9.6 ps, drop 2.21% and mutants
+26 of 30 and 17 of 20. The lane's mutant check found one new survivor::
+
+    survivor 5 (all): rtl/lane/ids_lane.sv:248: core_rst_vin_n stuck at 1 in '!core_rst_vin_n', in the logic of u_formatter.partner_clear
+
+The partner clear ends the input formatter's lost-word flag when
+``rst_core_n`` clears the FIFO. Since commit 1cdf519 the flag also ends at
+each field-start marker, and after ``rst_core_n`` the writer discards every
+word until it takes one, so the partner clear changes no port
+(``doc/verification.rst``). A test for survivor 27 was tried instead: aborts
+aimed with ``rst_vin_n`` at a blocked refill beat, an issued and a held
+interpolator read left every port cycle-equal to the RTL's. No test was
+found for one more survivor, and the miss is listed.
+
+``make measure-drc-macros`` places all 2,401 drc markers inside kit macro
+footprints. Flat timing on the sign-off runs' parasitics, the first run of
+``make measure-flat`` so, passes all six sessions: setup +9.2 ps at SS in
+func (``axi_wstrb[9]``), hold +4.9 ps at FF inside lanes 6 and 7, clk_core
+insertion 631.0 ps at SS. On the flow's extraction the same setup read
++4.1 ps. ``make handoff`` and ``make handoff-reports`` ran on these
+layouts, and ``doc/timing.rst`` comes from them.
+
 What stays open
 ---------------
 
+- The lane's mutant bar, listed in ``signoff/pending``.
 - The top's hold-buffer share (8.24%), as on ``top-route-34``.
 - The check timed at the top, for the reasons above.

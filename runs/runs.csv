@@ -126,3 +126,8 @@ top-route-35,ids_top,clock tree,0.4,0.0,-266.8,,,327725,"trial, not kept: the ne
 top-route-36,ids_top,detailed route,9.5,0.0,10.1,0,0,329287,"lane-route-18 views; clk_fab mux placed beside the strip tap and fed through trunk repeaters; every stage from the clock tree on passes setup and hold; hold buffers 8.24% (FAIL, limit 7%), SLVT 26.17%, utilization 62.1%"
 top-slack-36,ids_top,sign-off,13.3,,9.6,,,,"signoff run --only slack,electrical on top-route-36: PASS"
 top-route-37,ids_top,detailed route,9.2,0.0,10.0,0,0,328625,"trial in a scratch build, not kept: top-route-36 with RVT HB hold cells; hold buffers 5.35% (PASS), SLVT 25.25%; sign-off slack and electrical pass (+11.9 / +9.8 ps, top-slack-37); flat SS func on the flow's extraction fails setup by 4.1 ps at axi_wstrb[9], whose combinational path from axi_wvalid carries HB cells for shift hold at the port"
+lane-signoff-11,ids_lane,sign-off,25.3,,3.0,,0,18535,"whole run on lane-route-18 with the RTL of 1cdf519 and the benches of 4df6948 (--record, -j 6): SIGNOFF FAIL, 27 passed, mutants 25 of 30 (83.3%, limit 85%) and 19 of 20; new survivor 5 (the formatter's partner clear), equivalent since 1cdf519 by reasoning; drop 0.478%, power 162.8 mW, coverage 98.40% and 97.14%"
+top-signoff-10,ids_top,sign-off,13.3,,9.6,,2401,,"whole run on top-route-36 with lane-route-18 (--record, -j 8): SIGNOFF FAIL, 27 passed, drc open (tool: row; 37 M4.S.2 and 2,364 M4.W.3, all in kit macro footprints by make measure-drc-macros), levels failed since lane-signoff-11 had failed; drop 2.21%, 129.7 mW, mutants 26/30 and 17/20; excerpt doc/signoff/ids_top.txt"
+own-36,both,own checks,,,,,,,"on lane-route-18 and top-route-36: measure-flat on the sign-off runs' parasitics (all six sessions pass, SS func setup +9.2 ps, hold +4.9 ps at FF, clk_core 631.0 ps), measure-lane, check-floorplan-top, scan-36 (72 chains flush, the cut in lane chain 3 found), equiv-lane, equiv-top, xcheck, bench-misses, early-lane, early-top, equiv-selftest, measure-selftest, gate-selftest pass; measure-top fails hold buffers (8.24%)"
+lane-signoff-12,ids_lane,sign-off,25.3,,3.0,,0,18535,"whole run on lane-route-18 (--record, -j 12) with the mutant miss listed in signoff/pending: SIGNOFF OPEN, 27 passed, mutants open (25 of 30, 19 of 20); excerpt doc/signoff/ids_lane.txt"
+top-levels-10,ids_top,sign-off,,,,,,,"signoff run --only levels on top-route-36 after lane-signoff-12: open, the lane's report says OPEN"
