@@ -163,7 +163,8 @@ read from the write buffer into a queue of four beats that drives the W
 channel. W beats may be sent before the AW handshake, as AXI4 allows.
 ``axi_wstrb`` is ``{8{strb[1]}, 8{strb[0]}}`` for every beat of a burst. A
 beat takes its strobe when it is shown on the W channel and keeps it until
-it is accepted.
+it is accepted. The strobe is a register of its own that drives the port
+directly; while ``axi_wvalid`` is low it holds the last beat's strobe.
 
 ``axi_rready`` and ``axi_bready`` are high whenever clk_fab is out of reset.
 An R beat is written into the region of lane ``axi_rid`` in the read-return

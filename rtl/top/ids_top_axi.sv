@@ -113,7 +113,6 @@ module ids_top_axi (
   logic [1:0]        w_strb;
   logic              w_cut;
   logic              w_cut_next;
-  logic [15:0]       w_beat_strb;
   logic              w_issue;
   logic              w_read;
   logic              w_pending;
@@ -421,16 +420,22 @@ module ids_top_axi (
     end
   end
 
-  // a beat takes its strobe when it is shown and keeps it until accepted, so only beats
-  // shown after a cut carry none
   always_ff @(posedge clk) begin
     if (w_pop) begin
       axi_wdata <= w_entry_data[w_head];
-      w_beat_strb <= w_cut_next ? 16'd0 : {{8{w_strb[1]}}, {8{w_strb[0]}}};
     end
   end
 
-  assign axi_wstrb = axi_wvalid ? w_beat_strb : 16'd0;
+  // a beat takes its strobe when it is shown and keeps it until accepted, so only beats
+  // shown after a cut carry none; the port is driven from this register alone, which keeps
+  // the last beat's strobe while axi_wvalid is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wstrb <= 16'd0;
+    end else if (w_pop) begin
+      axi_wstrb <= w_cut_next ? 16'd0 : {{8{w_strb[1]}}, {8{w_strb[0]}}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
