@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 set unit [expr {double([$block getDefUnits])}]
 
 # The flow's hold repair names every cell it adds hold<number>, and the top's fixed delay chains
-# at the lane scan inputs are lane<N>_scan<chain>_delay<number>; setup repair, the clock tree and
-# the port buffers use other names, so the name alone tells the hold buffers apart.
-set hold_pattern {^(hold[0-9]+|lane[0-9]+_scan[0-9]+_delay[0-9]+)$}
+# at the lane scan inputs and outputs are lane<N>_scan<chain>_delay<number> and
+# lane<N>_scan_out<chain>_delay<number>; setup repair, the clock tree and the port buffers use
+# other names, so the name alone tells the hold buffers apart.
+set hold_pattern {^(hold[0-9]+|lane[0-9]+_scan(_out)?[0-9]+_delay[0-9]+)$}
 
 proc area_of {master} {
   global unit

@@ -9,6 +9,7 @@ read_constraints
 # clocks on M4 to M7, the trunk on M6 and M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_estimate_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -137,6 +138,27 @@ if {$fab_input eq ""} { error "clk_fab does not reach u_fab_clock_mux.u_mux" }
 $fab_input disconnect
 $fab_input connect [trunk_run [list $fab_pin_x $fab_pin_y] [list $fab_mux_x $strip_tap_y] \
     [trunk_buffer $fab_pin_x $fab_pin_y [$fab_port getNet]]]
+
+# The pclk mux stands beside the strip tap too, west of it, and its pclk input comes from the port
+# buffer at the east pin through repeaters; pclk's period leaves room for that run. Left to the
+# placer, the mux went 300 um east of the tap and 190 um east of most of its 208 registers, and
+# in shift its registers came 203 ps at FF after the clk_fab registers that feed their
+# synchronizers, which then missed hold by up to 17.2 ps (top-route-41).
+set apb_mux_x [expr {$centre - $apb_mux_offset}]
+place_inst -name u_apb_clock_mux.u_mux -location [list $apb_mux_x $strip_tap_y] -status PLACED
+set apb_input [[$block findInst u_apb_clock_mux.u_mux] findITerm A1]
+set apb_source [$apb_input getNet]
+set apb_buffer ""
+foreach iterm [$apb_source getITerms] {
+    if {[$iterm isOutputSignal]} { set apb_buffer [$iterm getInst] }
+}
+if {$apb_buffer eq "" || "pclk" ni [lmap term [[[$apb_buffer findITerm A] getNet] getBTerms] { $term getName }]} {
+    error "u_apb_clock_mux.u_mux takes pclk from something other than the port buffer"
+}
+lassign [$apb_buffer getLocation] x y
+$apb_input disconnect
+$apb_input connect [trunk_run [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    [list $apb_mux_x $strip_tap_y] $apb_source]
 puts "clk_core trunk: $core_trunk_count repeaters and taps, strip branch at [format %.1f $centre] um"
 
 # In shift the test clock enters at the east pins and must reach the clk_core mux at the
@@ -252,6 +274,7 @@ foreach pin [get_pins -quiet trunk_delay*/Y] { set_dont_touch [get_nets -of_obje
 # pin plus the lane's own clock latency from its slow view. Buffers at the strip tap delay
 # the whole strip tree until it gets there.
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_estimate_layers
 estimate_parasitics -placement
 set lane_pin [get_pins "[[[lindex $lane_pins 0 1] getInst] getName]/clk_core"]
 set lane_latency [liberty_clock_latency [string map {% ss} [lindex $::env(CORNER_LIBS) 0]] clk_core $trunk_slew]
@@ -287,8 +310,7 @@ puts "strip delay: $stages buffers, strip registers now at [format %.1f $strip_a
 # clk_fab registers came 385 ps after the mean in shift, and the AXI inputs missed hold.
 lassign $mux_scan_pins core_pin fab_pin apb_pin
 $fab_pin connect $strip_net
-lassign [[$apb_pin getInst] getLocation] x y
-$apb_pin connect [trunk_run [list $centre $strip_tap_y] [list [expr {$x / double($dbu)}] $strip_tap_y] $strip_net]
+$apb_pin connect $strip_net
 detailed_placement
 
 # every clock net but the trunk's on M4 to M7
@@ -301,6 +323,7 @@ foreach net [$block getNets] {
 # port budgets now count from the built trees; hold is repaired in both modes
 read_constraints {func shift}
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_estimate_layers
 estimate_parasitics -placement
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -skip_pin_swap

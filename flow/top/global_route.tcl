@@ -5,6 +5,11 @@ read_libraries $timing_corners
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_constraints {func shift}
+# Estimates on the global routes foretell the kit's extraction. By the layers' own values they put
+# the strip's clock 80 to 91 ps later than the routed extraction did (top-route-37, top-route-43),
+# and hold repair here then padded paths from the lanes into the strip that the extraction found up
+# to 82.8 ps short of setup (top-route-43).
+set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
@@ -24,6 +29,15 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+detailed_placement
+global_route_counted -end_incremental
+
+# The routes that the repair's changes needed left lane 7's write-data captures 2.2 ps short of
+# setup (top-route-44). A last pass on the updated routes only sizes cells, so it adds no delay
+# cells and takes out none.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -sequence size
 detailed_placement
 global_route_counted -end_incremental
 

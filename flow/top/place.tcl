@@ -7,6 +7,7 @@ read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_estimate_layers
 
 # Cells are kept out of a band above each lane's north edge. Packed against the lane pins,
 # repeaters and hold buffers left the router thousands of markers there.
@@ -89,6 +90,39 @@ proc delay_lane_scan_inputs {chains cells} {
     puts "lane scan inputs: $count delay cells"
 }
 
+# A fixed chain of delay cells follows each lane scan output. In shift at FF these ports need
+# about 80 ps of hold delay against the top's test clock reference, which the lanes' clock pins
+# precede, and in func at SS they are bound by one clk_core period, of which the lane takes about
+# 390 ps and the port buffer 45 ps. Hold repair built that delay from RVT HB cells, which cost
+# 2.6 to 2.8 ps at SS for each ps at FF on lane 0's scan_out[6], and broke the bound by up to
+# 10.6 ps (top-route-38); LVT BUFx2 cells cost 2.3 ps, about 52 ps at SS and 23 ps at FF each
+# there.
+proc delay_lane_scan_outputs {chains cells} {
+    set block [ord::get_db_block]
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ids_lane"} continue
+        regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        foreach chain $chains {
+            set net [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/scan_out\[$chain\]"]]]
+            set box [[$inst findITerm "scan_out\[$chain\]"] getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {[$box yMin] / double($dbu) - 1.0}]
+            set stage [llength $cells]
+            # each cell goes in at the lane pin, so the first named is the last before the port
+            foreach cell $cells {
+                lappend delays [insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name lane${lane}_scan_out${chain}_delay$stage -net_name lane${lane}_scan_out${chain}_delay$stage]
+                incr stage -1
+            }
+        }
+    }
+    # kept from repair once the chains are whole, since a net at a kept cell takes no more
+    foreach delay $delays { set_dont_touch $delay }
+    puts "lane scan outputs: [llength $delays] delay cells"
+}
+
 # scan chains by location, before repair buffers the new nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -97,6 +131,7 @@ repair_design_and_scan_enable
 buffer_port_nets $buffered_ports $port_buffer_cell
 buffer_lane_outputs $lane_output_pattern $port_buffer_cell $lane_pin_band
 delay_lane_scan_inputs $lane_scan_chains $lane_scan_delay_cells
+delay_lane_scan_outputs $lane_scan_chains $lane_scan_output_delay_cells
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -38,6 +38,12 @@ set buffer_strap_width 0.408
 
 # placement
 set place_density 0.65
+# Signal wires are estimated at M4 along x and M5 along y until global routing. The router put
+# 59% of the top's wire on M4 and M6 and 17% on M3 and M5 (top-route-37), and global routes read
+# the long wires between the strip and lanes 0 and 7 19 to 25 ps faster than the kit's one figure
+# for all signal wires, which is close to M3's; with it the clock tree stage failed
+# setup on two such wires, by 12.9 and 2.9 ps (top-route-40).
+set signal_estimate_layers {M4 M5}
 # no cells in a band above each lane, where its strip-facing pins come up
 set lane_pin_band 4.0
 
@@ -48,6 +54,8 @@ set trunk_cell BUFx12f_ASAP7_75t_SL
 set core_mux_cell AO22x2_ASAP7_75t_SL
 # the clk_fab mux, east of the strip tap in the channel between lanes 3 and 4
 set fab_mux_offset 2.0
+# the pclk mux, west of the strip tap
+set apb_mux_offset 2.0
 # The trunk runs east and west on M6 at its minimum width and north on M7. A stage of BUFx12f
 # and minimum-width M6, as the kit's extraction rules give that wire, takes 0.255, 0.251 and
 # 0.253 ps/um at SS for 140, 180 and 220 um; 170 um keeps the slew at the next repeater near
@@ -84,14 +92,14 @@ set strip_delay_limit 16
 # (top-route-22).
 set strip_delay_buffers 0
 set hold_margin 6
-# Hold repair's delay cells, named in LVT. The kit's tables give an HB cell's delay at SS as 1.97
-# times that at FF in RVT and 1.78 times in LVT, and paths that hold needs most in shift at FF and
-# that a bound of one clk_core period limits in func at SS had no room left with RVT HB cells: the
-# clk_fab to pclk crossing's synchronizers missed hold in shift at FF by up to 8.3 ps with 9 to
-# 29 ps of their func bound left (top-signoff-8). Given these cells, hold repair took none of them
-# and built hold from BUFx2 and BUFx4 RVT cells (top-route-34, reason not found); sign-off's slack
-# then passed, and hold buffers took 8.31% of the cell area, over the 7% limit.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold repair's delay cells, in RVT. Named in LVT, hold repair took none of them and built hold
+# from BUFx2 and BUFx4 RVT cells (top-route-34, reason not found), and hold buffers took 8.31% of
+# the cell area, over the 7% limit. With RVT HB cells they took 5.35% (top-route-37), and the only
+# miss was flat setup at axi_wstrb, then a gate after the W valid register, where HB cells sat
+# both ahead of the gate and behind it; the strobe is now a register of its own, and hold
+# buffers take 4.52% (top-route-45). The kit's tables give an HB cell's delay at SS as 1.97
+# times that at FF in RVT and 1.78 times in LVT.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # 8 ps since top-route-25 (was 5): sign-off read hold 6.4 ps under this flow's extraction at
 # one end in shift at FF (top-slack-24). That end stayed 0.6 ps short at 8 ps too, and the
 # routed stage's hold ECO mends such ends (detail_route.tcl).
@@ -136,6 +144,10 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 # about 115 ps of the bound and 85 ps of hold.
 set lane_scan_chains {0 1 2 3 4 5 6 7}
 set lane_scan_delay_cells [lrepeat 12 BUFx2_ASAP7_75t_R]
+# Delay cells behind every lane scan output (place.tcl): four give about 92 ps at FF and 209 ps at
+# SS on lane 0's scan_out[6], which needed 76 ps of hold with 234 ps of its func bound left
+# (top-route-38).
+set lane_scan_output_delay_cells [lrepeat 4 BUFx2_ASAP7_75t_L]
 # lane outputs into the strip, each buffered at its pin
 set lane_output_pattern {^(mreq_|mret_|mwr_|csr_r)}
 set area_per_period 20
