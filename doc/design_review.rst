@@ -10,7 +10,7 @@ DR-25 and DR-26 were found during design and change the plan; each has its
 row below. DR-27 to DR-32 are the findings of the review of the first full
 pass, and DR-33 to DR-40 come from a separate review of the changes made for
 them, which worked concrete cases through the change and reported only
-faults it could show. DR-41 to DR-44 were found in closure and are not
+faults it could show. DR-41 to DR-47 were found in closure and are not
 the result of a review.
 The Status column says what has been run; a covering test that has not been
 run yet says so.
@@ -511,7 +511,10 @@ Closure review
        HB cells and the clk_fab mux of DR-44, passed sign-off's slack
        (+11.9 / +9.8 ps) at 5.35%, and its flat timing failed setup by
        4.1 ps at axi_wstrb[9], a combinational output path that carries
-       HB cells for shift hold at the port. Open.
+       HB cells for shift hold at the port. With axi_wstrb a register
+       (commit 6ee8a28), RVT HB cells and DR-45 to DR-47, top-route-45
+       takes 4.52% and passes flat timing in all six sessions; its whole
+       sign-off run is top-signoff-11 (runs/runs.csv). Closed.
    * - DR-44
      - The placer put the clk_fab mux 230 um from the clk_fab pin and from
        the strip tap that feeds its scan_clk input: its unbuffered input
@@ -523,3 +526,42 @@ Closure review
      - The clock-tree stage's hold check, which fails the layout.
      - Run: top-route-36 passes every stage's setup and hold checks, and
        sign-off's slack (top-slack-36).
+   * - DR-45
+     - With RVT HB hold cells, lane 0's scan outputs broke their func bound
+       of one clk_core period at SS by up to 10.6 ps: the lane takes about
+       390 ps, and the HB cells that shift hold at FF needs cost 2.6 to
+       2.8 ps at SS for each ps at FF (top-route-38, found in closure).
+     - Four LVT BUFx2 cells behind every lane scan output, which cost
+       2.3 ps at SS for each ps at FF (flow/top/place.tcl); make
+       measure-top counts them as hold buffers.
+     - The clock-tree stage's setup check; make measure-flat.
+     - Run: top-route-45, every scan output meets its bound; flat timing
+       passes. Closed.
+   * - DR-46
+     - The placer put the pclk mux 300 um east of the strip tap that feeds
+       its test clock and 190 um east of most of its registers; in shift
+       the pclk registers came 203 ps at FF after the clk_fab registers
+       that feed their synchronizers, and hold failed there by 17.2 ps
+       within the crossing's func bound (top-route-41, found in closure).
+     - The pclk mux is placed 2 um west of the strip tap, its test clock
+       input on the tap, and pclk comes to it from the port buffer through
+       trunk repeaters (flow/top/cts.tcl), as for the clk_fab mux
+       (DR-44).
+     - The global-route stage's hold check.
+     - Run: top-route-45 passes every stage's setup and hold checks.
+       Closed.
+   * - DR-47
+     - The global routes' estimate put the strip's clock about 90 ps later
+       than the routed extraction (top-route-37 and top-route-43), and hold
+       repair padded lane-to-strip paths that the extraction then found
+       82.8 ps short of setup at 163 ends (top-route-43, found in closure).
+       Before global routing, the kit's single figure for signal wires read
+       the long wires between the strip and the end lanes 19 to 25 ps slow
+       (top-route-40).
+     - Global-route estimates read the kit's extraction rules, and a last
+       setup pass that only sizes cells follows the incremental routes;
+       before global routing signal wires are estimated at M4 and M5
+       (flow/top/global_route.tcl, flow/top/settings.tcl).
+     - The routed stage's setup check.
+     - Run: top-route-45, the extraction reads -0.2 ps before the routed
+       repair (-82.8 ps on top-route-43) and +10.8 ps after it. Closed.

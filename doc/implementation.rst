@@ -315,9 +315,8 @@ registers come at 577.8 to 603.8 ps at SS, ahead of the lanes' 581.6 to
 In shift the test clock enters at the east pins. A second line of repeaters
 runs down the east margin and west along the south margin to the clk_core
 mux. The scan_clk inputs of the clk_fab and pclk muxes are taken from the
-clk_core strip branch at the strip tap, ahead of the strip's delay cells,
-and the pclk mux's through a line of repeaters to the east end of the
-strip. That is the same logic, since the clk_core mux passes scan_clk
+clk_core strip branch at the strip tap, ahead of the strip's delay cells.
+That is the same logic, since the clk_core mux passes scan_clk
 whenever those muxes do, and it puts the three domains behind one trunk in
 shift. Fed from the east pins directly, the pclk registers were clocked
 about 4 ns before the clk_core registers in shift, and the crossings missed
@@ -330,7 +329,16 @@ repeaters. Left to the placer, the mux stood 230 um east of both the pin
 and the tap: its unbuffered clk_fab input took 203 ps at SS, and the AXI
 read-data registers were clocked 106 ps after the clk_fab registers' mean,
 from which the AXI inputs are timed, so hold repair gave up at 317 ends
-(``top-route-35``, ``runs/lane-route-18.rst``).
+(``top-route-35``, ``runs/lane-route-18.rst``). The pclk mux stands 2 um
+west of the tap (``apb_mux_offset``), and pclk comes to it from the port
+buffer at the east pin through trunk repeaters; pclk's period of 10 ns
+leaves room for that run. Left to the placer, the pclk mux went 300 um east
+of the tap and 190 um east of most of its 208 registers, its test clock ran
+out to it through two repeaters and back through its tree, and in shift the
+pclk registers came 203 ps at FF after the clk_fab registers that feed
+their synchronizers, which then missed hold by up to 17.2 ps; a crossing's
+func bound of one clk_core period leaves too little room at SS for that
+much delay (``top-route-41``, ``runs/top-route-45.rst``).
 
 The clk_core budget of 650 ps from the port to any register is met. Flat
 timing on ``top-route-30`` reaches the lanes' registers at up to 630.6 ps
@@ -392,6 +400,15 @@ layer. The stage counts overflow from the router's final congestion table,
 since its congestion report is written only when overflow is left, and fails
 if any is left. Setup, hold and electrical limits are then repaired on the
 global routes, in both modes, and the routes are updated where cells moved.
+At the top the global routes' estimates read the kit's extraction rules: by
+the layers' own values they put the strip's clock about 90 ps later than
+the routed extraction does, and hold repair there padded paths from the
+lanes into the strip that the extraction then found up to 82.8 ps short of
+setup (``top-route-43``). A last setup pass on the updated routes only sizes
+cells. Before global routing the top estimates signal wires at M4 along x
+and M5 along y, where the router puts most of its wire; the kit's one
+figure for all signal wires, close to M3's, read the long wires between the
+strip and the end lanes 19 to 25 ps slow (``top-route-40``).
 The technology LEF of ASAP7 has no antenna rules, so the antenna check
 finds nothing and no diode is inserted; the check stays in the flow.
 
@@ -414,7 +431,8 @@ extraction reads it above its margin, takes the next larger delay cell, and
 the edit is placed, routed and extracted in place, with the rows' fillers
 and decaps held where they stand, those within 2 um of the resized cell
 taken out to make room and the gap filled with plain fillers after it (the
-edit session alone takes every filler out). The list holds one end,
+edit session alone takes every filler out). The list (``hold_eco_pins``)
+is empty on this floorplan; on an earlier one it held
 ``u_apb.apb_prdata[23]`` in shift at FF (-0.6 ps in ``top-slack-25``), a
 path that also carries the 673.4 ps bound of its crossing in func, so no
 cell could be added ahead of the pin (``runs/top-route-21.rst``).
@@ -462,10 +480,10 @@ ids_lane    placement      3.6        0.0        -7.1       ~          ~        
 ids_lane    clock tree     19.3       0.0        6.0        ~          ~        lane-route-18
 ids_lane    global route   10.9       0.0        6.2        0          ~        lane-route-18
 ids_lane    detailed route 22.1       0.0        0.6        0          0        lane-route-18
-ids_top     placement      27.0       0.0        19.4       ~          ~        top-route-36
-ids_top     clock tree     1.9        0.0        6.4        ~          ~        top-route-36
-ids_top     global route   1.3        0.0        6.0        0          ~        top-route-36
-ids_top     detailed route 9.5        0.0        10.1       0          0        top-route-36
+ids_top     placement      28.6       0.0        19.2       ~          ~        top-route-45
+ids_top     clock tree     4.0        0.0        6.0        ~          ~        top-route-45
+ids_top     global route   13.4       0.0        6.6        0          ~        top-route-45
+ids_top     detailed route 10.8       0.0        8.2        0          0        top-route-45
 =========== ============== ========== ========== ========== ========== ======== ============
 
 The routed lane meets setup and hold at every corner and in both modes
@@ -479,11 +497,10 @@ from the registers' inverters deep in the lane, ``mreq_addr[17]`` gave the
 view 31.9 fF of the lane's own wire and 280 ps of slew at no load, and the
 top's sign-off failed the slew limit there (``runs/top-route-31.rst``).
 
-The top routes with no markers (run ``top-route-36``,
-``runs/lane-route-18.rst``). Every stage from the clock tree on meets setup
-and hold as it times them, and the routed stage meets setup by 9.5 ps and
-hold by 10.1 ps on the flow's own extraction, which reads some long paths
-up to 16 ps better than sign-off's.
+The top routes with no markers (run ``top-route-45``,
+``runs/top-route-45.rst``). Every stage from the clock tree on meets setup
+and hold as it times them, and the routed stage meets setup by 10.8 ps and
+hold by 8.2 ps on the flow's own extraction.
 
 Each strip-facing lane output drives one buffer just above the lane's pin
 band, kept from repair, so that the lane's view is read at a small load:
@@ -497,11 +514,18 @@ lane view's hold arcs, and in func they keep a bound of one clk_core period
 at SS; each ``BUFx2`` takes about 29 ps at SS and 10.7 ps at FF. Chains 1
 to 4 start at registers of the lane's video domain, which the lane's
 functional view times against ``vin_clk``; shift holds that clock low, so
-only flat timing sees their hold. Hold repair is given the LVT ``HB`` delay
-cells, takes none of them and builds hold from ``BUFx2`` and ``BUFx4``
-cells; hold buffers, the scan inputs' chains among them, then take 8.24% of
-the top's standard-cell area, over the 7% limit, and SLVT cells 26.17% of
-its cells (``make measure-top``). The routed stage ends by taking SLVT
+only flat timing sees their hold. Every lane scan output has four LVT
+``BUFx2`` cells behind the lane pin: in shift at FF these ports need about
+80 ps of hold delay against the top's reference register, and in func at
+SS they keep the same bound, of which the lane takes about 390 ps. Per ps
+gained at FF, LVT ``BUFx2`` costs 2.3 ps at SS and RVT ``HB`` cells 2.4 to
+2.8 ps, and with hold repair's ``HB`` cells lane 0's scan outputs broke the
+bound by up to 10.6 ps (``top-route-38``). Hold repair is given the RVT
+``HB`` delay cells. Given the LVT ones, it took none of them and built hold
+from ``BUFx2`` and ``BUFx4``, which took 8.24% of the cell area
+(``top-route-36``); now hold buffers, the scan ports' chains among them,
+take 4.52% of the top's standard-cell area and SLVT cells 14.59% of its
+cells (``make measure-top``). The routed stage ends by taking SLVT
 cells with 40 ps of setup slack to LVT, since the routed repair takes SLVT
 freely. The top used the lane views of run ``lane-route-18``.
 

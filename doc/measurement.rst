@@ -203,40 +203,37 @@ Results
 
 The figures below come from ``make measure-lane measure-top`` and ``make
 measure-flat`` on the routed lane of run ``lane-route-18`` and the routed
-top of run ``top-route-36``. The SRAM macros have a typical view only.
+top of run ``top-route-45``. The SRAM macros have a typical view only.
 
 ============================ ================ ================ =========== ========
 Figure                       ids_lane         ids_top          Limit       Verdict
 ============================ ================ ================ =========== ========
-Hold buffers, area share     1.18% (2,666     8.24% (7,563     under 7%    FAIL at
-                             cells)           cells)                       the top
-SLVT cells                   18.60%           26.17%           28%         PASS
-Utilization                  64.5%            62.1%            64%, 62%,   PASS
+Hold buffers, area share     1.18% (2,666     4.52% (4,304     under 7%    PASS
+                             cells)           cells)
+SLVT cells                   18.60%           14.59%           28%         PASS
+Utilization                  64.5%            61.9%            64%, 62%,   PASS
                                                                one point
 Channels between lanes       ~                7.97 to 8.02 um  10 um       PASS
 ============================ ================ ================ =========== ========
 
 Hold buffers by cause, in cells, um2 and percent of the level's
-standard-cell area (18,534.9 um2 in the lane, 7,574.3 um2 at the top). At
+standard-cell area (18,534.9 um2 in the lane, 6,663.0 um2 at the top). At
 the top the lane boundary includes the 768 ``BUFx2`` cells of the fixed
-chains at the lanes' scan inputs. On ``top-route-36`` hold repair built
-hold from ``BUFx2`` and ``BUFx4`` cells rather than ``HB`` delay cells,
-which takes more area for the same delay (``runs/top-route-31.rst``). The
-trial ``top-route-37``, the same top with RVT ``HB`` cells, took 5.35%
-(662, 1,785, 516 and 2,259 cells by the causes below) and passed
-sign-off's slack, but its flat timing failed setup at ``axi_wstrb[9]``
-(``runs/lane-route-18.rst``).
+chains at the lanes' scan inputs and the 256 LVT ``BUFx2`` cells behind
+their scan outputs. Hold repair builds the rest from RVT ``HB`` cells. On
+``top-route-36`` it was given LVT ``HB`` cells, took none and built hold
+from ``BUFx2`` and ``BUFx4``: 7,563 cells, 8.24% (``runs/top-route-45.rst``).
 
 ================ ======================= =======================
 Cause            ids_lane                ids_top
 ================ ======================= =======================
-SRAM pins        188, 14.70, 0.08%       640, 48.32, 0.64%
-Lane boundary    936, 84.88, 0.46%       2,642, 209.14, 2.76%
-Scan crossings   1,423, 108.81, 0.59%    677, 51.28, 0.68%
-Other            119, 9.81, 0.05%        3,618, 315.35, 4.16%
+SRAM pins        188, 14.70, 0.08%       537, 33.62, 0.50%
+Lane boundary    936, 84.88, 0.46%       1,235, 90.37, 1.36%
+Scan crossings   1,423, 108.81, 0.59%    338, 20.86, 0.31%
+Other            119, 9.81, 0.05%        2,220, 156.21, 2.34%
 ================ ======================= =======================
 
-At the top, 2,225 of the other buffers sit at the top's own ports.
+At the top, 1,370 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
 over the clk_core tree in shift), on the sign-off runs' extraction

@@ -131,3 +131,11 @@ top-signoff-10,ids_top,sign-off,13.3,,9.6,,2401,,"whole run on top-route-36 with
 own-36,both,own checks,,,,,,,"on lane-route-18 and top-route-36: measure-flat on the sign-off runs' parasitics (all six sessions pass, SS func setup +9.2 ps, hold +4.9 ps at FF, clk_core 631.0 ps), measure-lane, check-floorplan-top, scan-36 (72 chains flush, the cut in lane chain 3 found), equiv-lane, equiv-top, xcheck, bench-misses, early-lane, early-top, equiv-selftest, measure-selftest, gate-selftest pass; measure-top fails hold buffers (8.24%)"
 lane-signoff-12,ids_lane,sign-off,25.3,,3.0,,0,18535,"whole run on lane-route-18 (--record, -j 12) with the mutant miss listed in signoff/pending: SIGNOFF OPEN, 27 passed, mutants open (25 of 30, 19 of 20); excerpt doc/signoff/ids_lane.txt"
 top-levels-10,ids_top,sign-off,,,,,,,"signoff run --only levels on top-route-36 after lane-signoff-12: open, the lane's report says OPEN"
+top-route-38,ids_top,clock tree,-10.6,-34.1,,not run,not run,,"axi_wstrb a register, RVT HB hold cells: cts setup fails at 8 ends, scan_out[5] -10.6 ps (HB cells for shift hold against the func bound), lane 0 mreq_ready -8.1 ps, axi_wready into axi_wdata -4.1 ps; runs/top-route-45.rst"
+top-route-39,ids_top,clock tree,-24.7,,,not run,not run,,"trial, not kept: strip registers that feed one lane input held above its pin during placement; strip mean clock 664.0 ps against 629.0 ps, mflush into lane 0 -24.7 ps, scan outputs -18.8 ps"
+top-route-40,ids_top,clock tree,-12.9,,,not run,not run,,"four LVT BUFx2 behind each lane scan output: scan outputs meet (+9.6 ps); cts fails on mflush into lane 0 (-12.9 ps) and lane 7 mreq_addr[4] into the arbiter (-2.9 ps)"
+top-route-41,ids_top,global route,,,-17.2,0,not run,,"signal wires estimated at M4/M5 before global routing: cts +8.4 / +6.6 ps; global route fails hold at 10 ends by up to 17.2 ps, clk_fab to pclk crossing synchronizers in shift at FF, pclk mux placed 300 um east of the strip tap"
+top-route-42,ids_top,clock tree,-6.8,,,not run,not run,,"trial, not kept: four delay cells ahead of the clk_fab mux's test clock input; AXI read-data inputs then fail setup by 6.8 ps with their hold cells"
+top-route-43,ids_top,detailed route,-82.8,,,0,,,"pclk mux at the strip tap: cts +4.0 / +6.0, global route +8.4 / +6.2 ps; the extraction reads setup -82.8 ps at 163 lane-to-strip ends padded by hold repair on the global routes, whose estimate put the strip clock about 90 ps late"
+top-route-44,ids_top,global route,-2.2,,,0,not run,,"global-route estimates from the kit's extraction rules: hold repair adds 1,670 cells (3,692 in top-route-41); setup -2.2 ps at two lane 7 write-data captures after the incremental routes"
+top-route-45,ids_top,detailed route,10.8,0.0,8.2,0,0,328376,"a last sizing pass on the updated global routes: every stage passes (cts +4.0 / +6.0, gr +13.4 / +6.6, routed +10.8 / +8.2 ps); hold buffers 4.52% (PASS), SLVT 14.59%; flat on the flow's extraction passes all sessions (SS func setup +11.4 ps); runs/top-route-45.rst"
