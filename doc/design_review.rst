@@ -514,7 +514,8 @@ Closure review
        HB cells for shift hold at the port. With axi_wstrb a register
        (commit 6ee8a28), RVT HB cells and DR-45 to DR-47, top-route-45
        takes 4.52% and passes flat timing in all six sessions; its whole
-       sign-off run is top-signoff-11 (runs/runs.csv). Closed.
+       sign-off run top-signoff-11 passes slack (+14.4 / +7.7 ps).
+       Closed.
    * - DR-44
      - The placer put the clk_fab mux 230 um from the clk_fab pin and from
        the strip tap that feeds its scan_clk input: its unbuffered input

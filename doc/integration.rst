@@ -4,7 +4,7 @@ Integration notes
 ``ids_top`` is delivered as a routed block with its LEF, Liberty views at
 SS, TT and FF, netlist, SPEF, SDC by mode and GDS, built by ``make top``
 from the lane's own views (``make lane``). The top is routed
-(``top-route-36``) but not signed off, and its open items are listed in the
+(``top-route-45``) but not signed off, and its open items are listed in the
 README. The ports and their protocols are in the interface reference
 (``doc/interface.rst``).
 
@@ -56,7 +56,7 @@ The floorplan script places the groups by region and lets the pin placer
 choose the place of each pin within its region. The horizontal layer is M4
 and the vertical layer is M5. The last column gives the span that the pins
 of each group actually occupy in the PINS section of
-``build/ids_top/detail_route.def`` (``top-route-36``). That section holds
+``build/ids_top/detail_route.def`` (``top-route-45``). That section holds
 835 pins, and each of them is on the layer given in the table.
 
 .. list-table::
@@ -106,7 +106,7 @@ under the lane rather than on the east edge, because in the functional mode
 they keep the same bound, which 1.3 mm of strip to lane 0 cannot meet. From
 the pins the chains cross the lane on M7 to its north edge.
 
-Within each lane's region the pins of ``top-route-36`` are grouped as
+Within each lane's region the pins of ``top-route-45`` are grouped as
 follows. In every lane the video data, the reset and the video clock come
 first, in the western part of the region, and the sixteen scan pins lie
 further east. Lane 0, for example, has ``vin0_data`` at x = 56.844 to
@@ -132,17 +132,17 @@ Clocks and resets
 clk_core enters at the south-west corner and drives the whole clk_core
 trunk through the clk_core/scan_clk mux there. Its insertion delay to any
 register is budgeted at 650 ps at SS, to match the compositor next door, and
-measures 631.0 ps on ``top-route-36`` (517.0 ps at TT, 461.6 ps at FF), so
-a neighbour balanced to the budget sees these registers up to about 80 ps
+measures 634.9 ps on ``top-route-45`` (520.9 ps at TT, 465.2 ps at FF), so
+a neighbour balanced to the budget sees these registers up to about 72 ps
 early at SS. The split of the latest path at SS is 26.6 ps for the port and
-mux, 354.1 ps of trunk (seven repeaters, a tap buffer and a delay cell) to
-lane 6's pin and 250.3 ps inside the lane.
+mux, 358.1 ps of trunk (seven repeaters, a tap buffer and a delay cell) to
+lane 6's pin and 250.2 ps inside the lane.
 clk_fab, pclk and scan_clk enter at their edges (north, east, east). The
 functional clocks are asynchronous to each other and need no phase
 relation.
 
 The insertion delays below are the flat timing of both netlists with their
-sign-off runs' extractions for ``top-route-36`` and ``lane-route-18`` (``make measure-flat``, lines starting
+sign-off runs' extractions for ``top-route-45`` and ``lane-route-18`` (``make measure-flat``, lines starting
 ``CLOCK`` in ``build/measure/flat/{ss,tt,ff}_{func,shift}.rpt``). Each is
 the latest arrival at a register, followed by the skew over the clock's
 registers. scan_clk is reported three times, for the registers on the
@@ -163,47 +163,47 @@ clk_core trunk and for those behind the clk_fab and pclk muxes
      - west edge, M4, y = 4
      - mux at the SW corner, trunk along the south margin to each lane's
        ``clk_core`` pin and the lane's own tree, and a branch to the strip
-     - 631.0, skew 60.1
-     - 517.0, skew 68.9
-     - 461.6, skew 87.7
+     - 634.9, skew 57.2
+     - 520.9, skew 72.7
+     - 465.2, skew 91.3
    * - vin0 to vin7
      - south edge under lane N, M5
      - straight to the lane's ``vin_clk`` pin
      - 273.3 to 273.8, skew 6.9
      - 195.2 to 195.5, skew 6.4
-     - 152.3 to 152.6, skew 6.4
+     - 152.3 to 152.5, skew 6.4
    * - clk_fab
      - north edge, M5, x = 793.068
      - repeaters down to its own mux beside the strip tap (``doc/top.rst``,
        ``doc/implementation.rst``)
-     - 320.0, skew 39.9
-     - 256.2, skew 36.4
-     - 223.8, skew 37.3
+     - 319.0, skew 42.3
+     - 257.3, skew 41.0
+     - 226.7, skew 42.0
    * - pclk
      - east edge, M4, y = 231.852
-     - its own mux, which the pclk net meets far from the east edge
-       (``flow/top/settings.tcl``)
-     - 843.7, skew 11.2
-     - 592.9, skew 8.1
-     - 452.8, skew 7.0
+     - the port buffer, then repeaters west to its own mux beside the strip
+       tap (``flow/top/cts.tcl``, ``doc/implementation.rst``)
+     - 688.5, skew 15.0
+     - 531.9, skew 15.4
+     - 448.3, skew 17.6
    * - scan_clk (shift)
      - east edge, M4, y = 230.892
      - clk_core mux at the SW corner and the whole clk_core trunk
-     - 1071.8, skew 60.1
-     - 891.4, skew 69.8
-     - 801.9, skew 100.7
+     - 1075.5, skew 57.2
+     - 895.1, skew 73.7
+     - 805.4, skew 104.3
    * - scan_clk ``fab_tree``
      - as above
      - clk_fab mux
-     - 995.4, skew 39.9
-     - 827.1, skew 36.4
-     - 741.5, skew 37.3
+     - 984.5, skew 42.3
+     - 823.0, skew 41.0
+     - 741.0, skew 42.0
    * - scan_clk ``apb_tree``
      - as above
      - pclk mux
-     - 1099.3, skew 11.2
-     - 914.6, skew 8.1
-     - 817.8, skew 7.0
+     - 1037.0, skew 15.0
+     - 858.9, skew 15.4
+     - 766.8, skew 17.5
 
 No SDC of either level sets a slew limit on clock paths
 (``set_max_transition -clock_path``). Two limits apply to the clock trees:
@@ -332,11 +332,11 @@ lane's own chains 0 to 7, and chains 64 to 71 belong to the top. The
 lengths below are read from the chain files that the stitch writes beside
 the placement database, ``build/ids_lane/scan_chains.txt`` and
 ``build/ids_top/scan_chains.txt``, of the placements of ``lane-route-18``
-and ``top-route-36``. The lengths count flops, and each lockup latch sits
+and ``top-route-45``. The lengths count flops, and each lockup latch sits
 between two of them without adding a shift cycle. ``doc/test.rst`` gives
 older figures from runs ``lane-scan-1`` and ``top-scan-1`` (3,119 flops a
 lane chain and 927 or 928 a top chain), which these supersede. The scan
-shift simulation (``make scan``, run ``scan-36``) flushes all 72 chains of
+shift simulation (``make scan``, run ``scan-45``) flushes all 72 chains of
 these placements from their scan inputs to their scan outputs with no
 mismatch, and finds the cut it makes in lane chain 3.
 
@@ -363,10 +363,10 @@ mismatch, and finds the cut it makes in lane chain 3.
      - east edge
      - east edge
      - 1,048 (65, 67, 69, 70), 1,049 (64, 66, 68, 71)
-     - 1, 1, 2, 2, 2, 1, 1, 1
+     - 1, 1, 2, 2, 1, 1, 1, 1
 
 The latch columns are in chain order (lane 0 to 7, top 64 to 71). A lane
-holds 25,186 flops and 4 lockup latches, and the top 8,388 flops and 11
+holds 25,186 flops and 4 lockup latches, and the top 8,388 flops and 10
 latches. The longest chain has 3,149 flops, which take 31.5 us to load at
 100 MHz. A lockup latch (``DLLx1``, transparent while its clock is low) is
 placed at every change of domain within a chain and clocked by the launching
@@ -384,9 +384,17 @@ the bound of one clk_core period at SS. Each cell takes about 29 ps at SS
 and 10.7 ps at FF (``top-route-30``, flat). Hold repair keeps a shift hold
 margin of 10 ps at the lane scan inputs beside the chains, 20 ps at
 ``scan_in[71:64]`` and 10 ps at the APB and AXI inputs
-(``shift_input_hold_margin`` in the same file). On ``top-route-32`` the
-func bound holds with 8.9 ps to spare at SS and shift hold passes at FF
-(flat); ``runs/top-route-31.rst`` gives the history.
+(``shift_input_hold_margin`` in the same file).
+
+Each of the 64 lane ``scan_out`` pins is followed by a fixed chain of four
+``BUFx2_ASAP7_75t_L`` cells (256 cells in all), inserted behind the lane pin
+in the same stage (``lane_scan_output_delay_cells``). These ports too need
+hold delay in shift at FF and keep the func bound of one clk_core period at
+SS, of which the lane takes about 390 ps. On ``top-route-45`` flat timing
+of both netlists meets every end in both modes at every corner on the
+sign-off runs' parasitics (worst setup +16.1 ps in func at SS, worst hold
++4.9 ps at FF); ``runs/top-route-31.rst`` and ``runs/top-route-45.rst``
+give the history.
 
 Memory and power
 ----------------
@@ -409,15 +417,15 @@ top's ``fakeregfile_128x64``. The straps of each level are described in
 ============ ========================== =============== =====================
 Level        Grid at the boundary       Static drop     Run
 ============ ========================== =============== =====================
-ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-11``
+ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-13``
              (0.288 um, 2.7 um pitch)   0.5%)
-ids_top      M7 straps on the lane M6   2.21%, worst    ``top-signoff-10``, on
-             pins, M8 and M9 mesh       rail (limit     ``top-route-36``
+ids_top      M7 straps on the lane M6   2.21%, worst    ``top-signoff-11``, on
+             pins, M8 and M9 mesh       rail (limit     ``top-route-45``
              (2 um, 7.2 um pitch)       2.5%)
 ============ ========================== =============== =====================
 
 The worst sum of the two levels is 0.478% + 2.21% = 2.69% of the 3%
-budget. ``lane-signoff-11`` reports 162.8 mW for a lane, which is about
+budget. ``lane-signoff-13`` reports 162.8 mW for a lane, which is about
 4.1 W/mm2 over its 158.16 x 250.8 um outline.
 
 The drop analysis feeds the top's mesh at bumps on M9, listed in

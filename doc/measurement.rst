@@ -237,32 +237,34 @@ At the top, 1,370 of the other buffers sit at the top's own ports.
 
 Flat timing, in ps (insertion and skew of clk_core, and of the test clock
 over the clk_core tree in shift), on the sign-off runs' extraction
-(``lane-signoff-11``, ``top-signoff-10``):
+(``lane-signoff-13``, ``top-signoff-11``, on ``lane-route-18`` and
+``top-route-45``):
 
 ===== ====== ===== ==== ========= ========== =========== =============
 Mode  Corner Setup Hold Insertion Skew, lane Skew, block vin insertion
 ===== ====== ===== ==== ========= ========== =========== =============
-func  SS     9.2   15.4 631.0     30.7       60.1        273.8
-func  TT     141.4 10.4 517.0     27.4       68.9        195.5
-func  FF     195.8 4.9  461.6     28.1       87.7        152.6
-shift SS     273.9 15.4 ~         30.7       60.1        ~
-shift TT     378.5 10.4 ~         28.3       69.8        ~
-shift FF     439.2 4.9  ~         41.1       100.7       ~
+func  SS     16.1  15.4 634.9     30.7       57.2        273.8
+func  TT     141.4 10.4 520.9     27.4       72.7        195.5
+func  FF     195.8 4.9  465.2     28.1       91.3        152.5
+shift SS     255.7 15.4 ~         30.7       57.2        ~
+shift TT     363.4 10.4 ~         28.3       73.7        ~
+shift FF     421.8 4.9  ~         41.1       104.3       ~
 ===== ====== ===== ==== ========= ========== =========== =============
 
 Every session passes: setup, hold, skew and insertion (limit 650 ps for
 clk_core, 380 ps for vin). The worst hold, 4.9 ps at FF, lies inside
-lanes 6 and 7 (``u_hfilter.luma_step_next[1]``), and the worst setup,
-9.2 ps at SS, is the top's ``axi_wstrb[9]``, a combinational output from
-``axi_wvalid``. Before the sign-off runs, the same sessions on the routed
-stages' own extraction (``MEASURE_FLAT_PARASITICS=flow``) passed too, with
-4.1 ps of setup at that output.
+every lane (``u_hfilter.luma_step_next[1]``), and the worst setup,
+16.1 ps at SS, is a lane-to-strip path from lane 7's
+``u_memctl.mwr_data[48]`` to ``u_write_bus.capture_data[944]``. Before the
+sign-off runs, the same sessions on the routed stages' own extraction
+(``MEASURE_FLAT_PARASITICS=flow``) passed too, with 11.4 ps of setup at SS
+in func.
 ``doc/integration.rst`` gives each clock's insertion by corner and mode
 with the split of its latest path.
 
-Each session found 1,224 drivers without parasitics in the sign-off SPEF
-files. Whether each drives a net without a load was not checked on this
-layout; on ``top-route-34`` the 747 such drivers of the flow's SPEF all did.
+Each session found 1,223 drivers without parasitics in the sign-off SPEF
+files, and the script found none of them with a load (line ``drivers
+without parasitics`` of each report).
 
 The top's drc markers
 ---------------------

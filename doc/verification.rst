@@ -1232,7 +1232,10 @@ top survivors 0, 11, 13 and 29 and 100, 108 and 109 (26 of 30 and 17 of
 1cdf519 ``lane-signoff-11`` left lane survivors 5, 9, 16, 20 and 27 and 95:
 25 of 30 (83.3%, under the 85% the check asks) and 19 of 20. Survivor 5 is
 new and equivalent, as the table reasons, so the lane's mutant check fails
-and is listed in ``signoff/pending``.
+and is listed in ``signoff/pending``. On the same RTL, ``lane-signoff-12`` and
+``lane-signoff-13`` left the same lane survivors, and ``top-signoff-11``
+(RTL of commit 6ee8a28) left top survivors 0, 11, 13 and 29 and 100, 108
+and 109, as before (26 of 30 and 17 of 20).
 
 With both checks in place, both benches pass as the sign-off command runs
 them. ``signoff run signoff/ids_lane.toml --only bench`` passed 16 of 16

@@ -20,16 +20,16 @@ ids_top,bench_axi_write_beats,6848
 ids_top,bench_search_cycles,556
 ids_top,bench_stale_read_beats,512
 ids_top,bench_zero_strobe_beats,15
-ids_top,cell_area_um2,7574.27
+ids_top,cell_area_um2,6662.97
 ids_top,core_area_um2,530186
 ids_top,die_area_um2,534112
-ids_top,excepted_endpoints,1264
+ids_top,excepted_endpoints,1262
 ids_top,exceptions,25
-ids_top,hold_slack_ns,0.009574
+ids_top,hold_slack_ns,0.007717
 ids_top,max_delays_ns,0.6734
 ids_top,period_ns,0.6734
-ids_top,power_mw,129.689
-ids_top,setup_slack_ns,0.013272
-ids_top,synth_cells,24831
-ids_top,timed_endpoints,39323
-ids_top,wire_length_um,1.01196e+06
+ids_top,power_mw,128.573
+ids_top,setup_slack_ns,0.014381
+ids_top,synth_cells,24908
+ids_top,timed_endpoints,39321
+ids_top,wire_length_um,1.02535e+06
