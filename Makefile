@@ -65,6 +65,9 @@ synth-lane: $(LANE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
 # layout
+# A stage from the clock tree on that fails its checks passes where signoff/pending lists every
+# check that its run record shows failing (scripts/pending_gate.py), and the flow goes on.
+stage_gate = python3 scripts/pending_gate.py $(1) $(basename $@).run.json
 LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(2) RESULTS_DIR=$(1) REPORTS_DIR=$(1) \
     SDC_FILE=constraints/$(2)_func.sdc SHIFT_SDC_FILE=constraints/$(2)_shift.sdc SYNTH_NETLIST_FILES=$(1)/synth.v \
     ADDITIONAL_LEFS="$(3)" ADDITIONAL_LIBS="$(4)" CORNER_LIBS="$(5)"
@@ -92,21 +95,21 @@ $(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,)
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp $(LANE_DIR)/place.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/cts.summary.rpt
 
 $(LANE_DIR)/global_route.stamp: $(LANE_DIR)/cts.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,)
 
 $(LANE_DIR)/global_route.odb: $(LANE_DIR)/global_route.stamp $(LANE_DIR)/cts.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/global_route.summary.rpt
 
 $(LANE_DIR)/detail_route.stamp: $(LANE_DIR)/global_route.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,)
 
 $(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_route.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/detail_route.summary.rpt
 
 $(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb
@@ -175,21 +178,21 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/top/settings.tcl flow/top/cts.tcl,)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked setup hold) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/cts.summary.rpt
 
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/global_route.tcl,)
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp $(TOP_DIR)/cts.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked setup hold antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/global_route.summary.rpt
 
 $(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/global_route.stamp FORCE
 	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/detail_route.tcl,)
 
 $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.stamp $(TOP_DIR)/global_route.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked setup hold routed route_violations antennas) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/detail_route.summary.rpt
 
 # the top's abstract, views and GDS, for its integrators; the lanes' layouts are merged in

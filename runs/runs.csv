@@ -145,3 +145,4 @@ top-signoff-11,ids_top,sign-off,14.4,,7.7,,2401,,"whole run on top-route-45 with
 top-levels-11,ids_top,sign-off,,,,,,,"signoff run --only levels on top-route-45 after lane-signoff-13 had ended: open, the lane's report says OPEN"
 own-45,both,own checks,,,,,,,"on lane-route-18 and top-route-45: measure-flat on the sign-off runs' parasitics (all six sessions pass, SS func setup +16.1 ps, hold +4.9 ps at FF, clk_core 634.9 ps, skew 41.1 ps in a lane and 104.3 ps over the block, both at FF in shift), measure-lane, measure-top (hold buffers 4.52%, SLVT 14.59%), check-floorplan-top, scan-45 (72 chains flush, the cut in lane chain 3 found), equiv-lane, equiv-top, early-top, measure-drc-macros (2,401 of 2,401 markers in kit macro footprints), gate-selftest, measure-selftest, equiv-selftest pass"
 handoff-4,both,hand-off,,,,,,,"make handoff and make handoff-reports on lane-route-18 and top-route-45: GDS, LEF, Liberty per corner (one session a corner), routed database, netlist, a SPEF under each corner's name and SDC of each level under build/handoff with SHA256SUMS; doc/timing.rst from lane-signoff-13, top-signoff-11 and own-45"
+top-timed-45,ids_top,layout,10.8,0.0,8.2,0,0,328376,"the top's stages from the clock tree on name the layout tool's check timed, and a failed stage goes on where scripts/pending_gate.py finds its misses listed: cts, global route and detailed route rerun in a scratch copy of the build. With no row, the gate failed cts on 99 untimed ends; with the row layout:ids_top:timed (99), each stage failed timed with 99 found and went on, and the routed DEF and netlist came out byte-equal to top-route-45's"

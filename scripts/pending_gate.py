@@ -3,16 +3,23 @@
 # stages' run records
 import argparse
 import json
+import re
 import sys
 
-# the pending row that may stand for each check of a run record
+# the pending row that may stand for each check of a run record, as LEVEL:CHECK; timed is not a
+# check of the sign-off command, which takes only its own checks after a level's name, so its row
+# is one of the project's own, keyed layout:LEVEL:timed
 LISTABLE = {
-    "setup": "slack",
-    "hold": "slack",
-    "routed": "routing",
-    "route_violations": "routing",
-    "antennas": "routing",
+    "setup": "{level}:slack",
+    "hold": "{level}:slack",
+    "routed": "{level}:routing",
+    "route_violations": "{level}:routing",
+    "antennas": "{level}:routing",
+    "timed": "layout:{level}:timed",
 }
+
+# a row that starts its reason with a number lists that many findings of the check at most
+COUNTED = re.compile(r"\S+\s+(\d[\d,]*)\b")
 
 
 def failed_checks(path):
@@ -23,15 +30,14 @@ def failed_checks(path):
     checks = record.get("checks")
     if not isinstance(checks, list):
         return None, f"{path}: no checks"
-    failed = [check.get("name") for check in checks if check.get("state") not in ("pass", "off")]
+    failed = [check for check in checks if check.get("state") not in ("pass", "off")]
     if record.get("exit_code") not in (0, None) and not failed:
         return None, f"{path}: ended with {record.get('exit_code')} ({record.get('end')}) and no failed check"
     return failed, None
 
 
-def listed_rows(rows, level, item):
-    return [row for row in rows if row.split(" ", 1)[0] in (f"{level}:{item}", f"{level}:{item}:*")
-            or row.startswith(f"{level}:{item}:")]
+def listed_rows(rows, key):
+    return [row for row in rows if row.split(" ", 1)[0] in (key, f"{key}:*") or row.startswith(f"{key}:")]
 
 
 def main():
@@ -55,15 +61,31 @@ def main():
             print(f"pending gate: FAIL, {problem}")
             status = 1
             continue
-        for check in failed:
+        for entry in failed:
             misses += 1
+            check = entry.get("name")
             item = LISTABLE.get(check)
-            rows_found = listed_rows(rows, args.level, item) if item else []
-            if rows_found:
-                print(f"pending gate: {path}: {check} fails, listed as {rows_found[0].split(' ', 1)[0]}")
-            else:
+            rows_found = listed_rows(rows, item.format(level=args.level)) if item else []
+            if not rows_found:
                 print(f"pending gate: FAIL, {path}: {check} fails with no row in {args.pending}")
                 status = 1
+                continue
+            key = rows_found[0].split(" ", 1)[0]
+            counted = COUNTED.match(rows_found[0])
+            if counted:
+                listed = int(counted.group(1).replace(",", ""))
+                found = entry.get("found")
+                if not isinstance(found, int):
+                    print(f"pending gate: FAIL, {path}: {check} fails with no count to hold to the {listed} that {key} lists")
+                    status = 1
+                    continue
+                if found > listed:
+                    print(f"pending gate: FAIL, {path}: {check} finds {found}, {key} lists {listed}")
+                    status = 1
+                    continue
+                print(f"pending gate: {path}: {check} fails ({found} found), listed as {key} ({listed})")
+            else:
+                print(f"pending gate: {path}: {check} fails, listed as {key}")
     if misses == 0 and status == 0:
         print(f"pending gate: FAIL, the layout of {args.level} failed but no run record shows a failed check")
         return 1

@@ -62,7 +62,8 @@ coverage-top:
 	signoff run signoff/ids_top.toml --only coverage --out $(BUILD)/signoff/ids_top.coverage
 
 # each level's layout: a failed stage passes only where signoff/pending lists every check that
-# its run records show failing (setup and hold as slack, routing and antennas as routing)
+# its run records show failing (setup and hold as slack, routing and antennas as routing, untimed
+# ends as layout:LEVEL:timed); the stages from the clock tree on already go on so (Makefile)
 LAYOUT_STAGES = floorplan place cts global_route detail_route
 layout_records = $$(for record in $(LAYOUT_STAGES:%=$(1)/%.run.json); do test -f $$record && echo $$record; done)
 
@@ -74,9 +75,11 @@ route-top-listed:
 	@$(MAKE) --no-print-directory route-top || python3 scripts/pending_gate.py ids_top $(call layout_records,$(TOP_DIR))
 
 # the pending gate on real run records: two registers timed at a period they meet and at one
-# they miss by far, judged with an empty pending list and with one that lists the slack
+# they miss by far, judged with an empty pending list and with one that lists the slack; then
+# the same registers with an input left without a delay, judged with a row that lists fewer
+# untimed ends than the run finds and with one that lists as many
 GATE_DIR = $(BUILD)/gate
-GATE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) GATE_INVBUF_LIB=$(GATE_DIR)/invbuf.lib GATE_PERIOD_PS=$(2) \
+GATE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) GATE_INVBUF_LIB=$(GATE_DIR)/invbuf.lib GATE_PERIOD_PS=$(2) GATE_UNTIMED=$(3) \
     $(call PNR_RUN,$(GATE_DIR)/$(1),tests/gate/two_flops.tcl,timed setup hold) > /dev/null
 
 .PHONY: gate-selftest
@@ -92,4 +95,13 @@ gate-selftest:
 	@grep -q "setup fails with no row" $(GATE_DIR)/unlisted.log || { cat $(GATE_DIR)/unlisted.log; echo "gate selftest: FAIL, no line names the setup miss"; exit 1; }
 	@python3 scripts/pending_gate.py ids_gate $(GATE_DIR)/missed.run.json --pending $(GATE_DIR)/pending.listed \
 	    > $(GATE_DIR)/listed.log || { cat $(GATE_DIR)/listed.log; echo "gate selftest: FAIL, a listed miss did not pass"; exit 1; }
-	@echo "gate selftest: PASS, $$(grep -m1 'setup fails' $(GATE_DIR)/unlisted.log)"
+	@if $(call GATE_RUN,untimed,1000,1); then echo "gate selftest: FAIL, the run with an untimed input passed"; exit 1; fi
+	@found=$$(python3 -c "import json; print([c['found'] for c in json.load(open('$(GATE_DIR)/untimed.run.json'))['checks'] if c['name'] == 'timed'][0])") && \
+	    printf 'layout:ids_gate:timed  %s ends, one fewer than the run finds, for this self-test\n' $$((found - 1)) > $(GATE_DIR)/pending.fewer && \
+	    printf 'layout:ids_gate:timed  %s ends, for this self-test\n' $$found > $(GATE_DIR)/pending.timed
+	@if python3 scripts/pending_gate.py ids_gate $(GATE_DIR)/untimed.run.json --pending $(GATE_DIR)/pending.fewer \
+	    > $(GATE_DIR)/fewer.log; then echo "gate selftest: FAIL, more untimed ends than listed passed"; exit 1; fi
+	@grep -q "timed finds" $(GATE_DIR)/fewer.log || { cat $(GATE_DIR)/fewer.log; echo "gate selftest: FAIL, no line names the count"; exit 1; }
+	@python3 scripts/pending_gate.py ids_gate $(GATE_DIR)/untimed.run.json --pending $(GATE_DIR)/pending.timed \
+	    > $(GATE_DIR)/timed.log || { cat $(GATE_DIR)/timed.log; echo "gate selftest: FAIL, listed untimed ends did not pass"; exit 1; }
+	@echo "gate selftest: PASS, $$(grep -m1 'setup fails' $(GATE_DIR)/unlisted.log); $$(grep -m1 'timed finds' $(GATE_DIR)/fewer.log)"

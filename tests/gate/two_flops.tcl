@@ -6,7 +6,10 @@ read_verilog tests/gate/two_flops.v
 link_design two_flops
 
 create_clock -name clk -period $::env(GATE_PERIOD_PS) [get_ports clk]
-set_input_delay 20 -clock clk [get_ports d]
+# GATE_UNTIMED=1 leaves the input without a delay, so the path into the first register is not timed
+if {![info exists ::env(GATE_UNTIMED)] || $::env(GATE_UNTIMED) != 1} {
+    set_input_delay 20 -clock clk [get_ports d]
+}
 set_output_delay 0 -clock clk [get_ports q]
 report_worst_slack -max
 report_worst_slack -min
