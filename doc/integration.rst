@@ -419,7 +419,7 @@ Level        Grid at the boundary       Static drop     Run
 ============ ========================== =============== =====================
 ids_lane     supply pins on M6 straps   0.478% (limit   ``lane-signoff-13``
              (0.288 um, 2.7 um pitch)   0.5%)
-ids_top      M7 straps on the lane M6   2.21%, worst    ``top-signoff-11``, on
+ids_top      M7 straps on the lane M6   2.21%, worst    ``top-signoff-12``, on
              pins, M8 and M9 mesh       rail (limit     ``top-route-45``
              (2 um, 7.2 um pitch)       2.5%)
 ============ ========================== =============== =====================

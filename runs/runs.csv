@@ -139,10 +139,11 @@ top-route-42,ids_top,clock tree,-6.8,,,not run,not run,,"trial, not kept: four d
 top-route-43,ids_top,detailed route,-82.8,,,0,,,"pclk mux at the strip tap: cts +4.0 / +6.0, global route +8.4 / +6.2 ps; the extraction reads setup -82.8 ps at 163 lane-to-strip ends padded by hold repair on the global routes, whose estimate put the strip clock about 90 ps late"
 top-route-44,ids_top,global route,-2.2,,,0,not run,,"global-route estimates from the kit's extraction rules: hold repair adds 1,670 cells (3,692 in top-route-41); setup -2.2 ps at two lane 7 write-data captures after the incremental routes"
 top-route-45,ids_top,detailed route,10.8,0.0,8.2,0,0,328376,"a last sizing pass on the updated global routes: every stage passes (cts +4.0 / +6.0, gr +13.4 / +6.6, routed +10.8 / +8.2 ps); hold buffers 4.52% (PASS), SLVT 14.59%; flat on the flow's extraction passes all sessions (SS func setup +11.4 ps); runs/top-route-45.rst"
-top-route-45-rebuild,both,layout,10.8,0.0,8.2,0,0,328376,"make all from commit e7ca8fe (the flow of 6ba0900) in an empty build folder on a new machine: lane-route-18 and top-route-45 again with the same stage figures (top gr +13.4 / +6.6, routed +10.8 / +8.2 ps, area 328376); about 20 minutes of layout"
+top-route-45-rebuild,both,layout,10.8,0.0,8.2,0,0,328376,"make all from the files of commit 6ba0900 (with uncommitted documents only) in an empty build folder on a new machine: lane-route-18 and top-route-45 again with the same stage figures (top gr +13.4 / +6.6, routed +10.8 / +8.2 ps, area 328376); about 20 minutes of layout"
 lane-signoff-13,ids_lane,sign-off,25.3,,3.0,,0,18535,"whole run on lane-route-18 (--record, -j 6, beside top-signoff-11): SIGNOFF OPEN, 27 passed, mutants open on its listed row (25 of 30, 19 of 20, the same survivors 5, 9, 16, 20, 27 and 95); drop 0.478%, 162.8 mW, lines 98.40%, branches 97.14%; about 2.0 h; excerpt doc/signoff/ids_lane.txt"
 top-signoff-11,ids_top,sign-off,14.4,,7.7,,2401,,"whole run on top-route-45 with lane-route-18 (--record, -j 8), begun while lane-signoff-13 ran: SIGNOFF FAIL, 27 passed, drc open (tool: row; 37 M4.S.2 and 2,364 M4.W.3, all in kit macro footprints by make measure-drc-macros), levels failed ('no run of its own has judged this GDS'); drop 2.21% (VSS), 1.90% (VDD), 128.6 mW, mutants 26/30 and 17/20 (survivors 0, 11, 13, 29, 100, 108, 109); worst setup scan_out[3] at SS, worst hold at FF; 9,441 s; excerpt doc/signoff/ids_top.txt"
 top-levels-11,ids_top,sign-off,,,,,,,"signoff run --only levels on top-route-45 after lane-signoff-13 had ended: open, the lane's report says OPEN"
 own-45,both,own checks,,,,,,,"on lane-route-18 and top-route-45: measure-flat on the sign-off runs' parasitics (all six sessions pass, SS func setup +16.1 ps, hold +4.9 ps at FF, clk_core 634.9 ps, skew 41.1 ps in a lane and 104.3 ps over the block, both at FF in shift), measure-lane, measure-top (hold buffers 4.52%, SLVT 14.59%), check-floorplan-top, scan-45 (72 chains flush, the cut in lane chain 3 found), equiv-lane, equiv-top, early-top, measure-drc-macros (2,401 of 2,401 markers in kit macro footprints), gate-selftest, measure-selftest, equiv-selftest pass"
 handoff-4,both,hand-off,,,,,,,"make handoff and make handoff-reports on lane-route-18 and top-route-45: GDS, LEF, Liberty per corner (one session a corner), routed database, netlist, a SPEF under each corner's name and SDC of each level under build/handoff with SHA256SUMS; doc/timing.rst from lane-signoff-13, top-signoff-11 and own-45"
 top-timed-45,ids_top,layout,10.8,0.0,8.2,0,0,328376,"the top's stages from the clock tree on name the layout tool's check timed, and a failed stage goes on where scripts/pending_gate.py finds its misses listed: cts, global route and detailed route rerun in a scratch copy of the build. With no row, the gate failed cts on 99 untimed ends; with the row layout:ids_top:timed (99), each stage failed timed with 99 found and went on, and the routed DEF and netlist came out byte-equal to top-route-45's"
+top-signoff-12,ids_top,sign-off,14.4,,7.7,,2401,,"whole run on top-route-45 with lane-route-18 (--record, -j 14, --out build/signoff/ids_top12), begun after lane-signoff-13 had ended: SIGNOFF OPEN, 27 passed, drc open (tool: row; 37 M4.S.2 and 2,364 M4.W.3, as in top-signoff-11), levels open (the lane's report says OPEN); drop 2.07% (VDD, now with the lanes' power) and 2.21% (VSS); 1,431 mW with each lane at 162.8 mW; mutants 26/30 and 17/20; 6,237 s; excerpt doc/signoff/ids_top.txt"

@@ -28,7 +28,7 @@ ids_top,exceptions,25
 ids_top,hold_slack_ns,0.007717
 ids_top,max_delays_ns,0.6734
 ids_top,period_ns,0.6734
-ids_top,power_mw,128.573
+ids_top,power_mw,1430.99
 ids_top,setup_slack_ns,0.014381
 ids_top,synth_cells,24908
 ids_top,timed_endpoints,39321
