@@ -156,11 +156,6 @@ clocks-lane: $(LANE_DIR)/detail_route.odb
 	    shift=$$?; cat $(LANE_DIR)/detail_route.clocks.shift.rpt; \
 	test $$func -eq 0 -a $$shift -eq 0
 
-# The top's stages do not name the check timed: 99 ends of the top are not timed by its rule,
-# which counts paths that start at an unclocked input under a bound alone, and input ports
-# with no load. They are the lanes' 64 scan and 16 reset pins, which have no check in the
-# lane's view, the heads of chains 64 to 71 and the partner-reset synchronizers, reached only
-# from the bounded scan and reset inputs, and five inputs that the design leaves unused.
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp FORCE
 	$(call stamp,$(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,)
 

@@ -156,8 +156,10 @@ complete. After either the writer discards FIFO words up to the next field
 start marker. A burst already announced to the memory client is finished with zero
 beats after a video reset. After ``mflush`` the burst is dropped, because
 the memory client drops it too. While ``mflush`` is high the writer reads
-nothing from the input FIFO. A field start that arrives meanwhile is taken
-when ``mflush`` falls, and its field fails if the full FIFO lost a word.
+nothing from the input FIFO. A field start marker that finds room in the
+FIFO meanwhile is taken when ``mflush`` falls, and its field fails if the full
+FIFO lost a word. A marker that meets a full FIFO is lost with the words, and
+its field start takes no number.
 
 Memory client
 -------------
