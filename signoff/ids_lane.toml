@@ -1,10 +1,6 @@
 include = "signoff/ids_lane.limits.toml"
 design = "designs/ids_lane.json"
 
-# every time-out of the sign-off tools times eight: the mutant proofs of this block stopped at
-# their CPU limit while the prover was still deepening (lane-signoff-13)
-patience = 8
-
 [vars]
 build = "build"
 
