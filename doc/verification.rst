@@ -1235,7 +1235,11 @@ new and equivalent, as the table reasons, so the lane's mutant check fails
 and is listed in ``signoff/pending``. On the same RTL, ``lane-signoff-12`` and
 ``lane-signoff-13`` left the same lane survivors, and ``top-signoff-11``
 (RTL of commit 6ee8a28) left top survivors 0, 11, 13 and 29 and 100, 108
-and 109, as before (26 of 30 and 17 of 20).
+and 109, as before (26 of 30 and 17 of 20). ``lane-signoff-14`` ran the
+lane with the sign-off command's ``patience`` at 8, to give the prover more
+time on survivors 5 and 16, whose proofs were still deepening when they
+stopped. The proofs kept their CPU limits of 20 and 46 s, and the run left
+the same survivors, so the setting was taken out again.
 
 With both checks in place, both benches pass as the sign-off command runs
 them. ``signoff run signoff/ids_lane.toml --only bench`` passed 16 of 16
