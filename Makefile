@@ -68,6 +68,16 @@ synth-top: $(TOP_DIR)/synth.v
 # A stage from the clock tree on that fails its checks passes where signoff/pending lists every
 # check that its run record shows failing (scripts/pending_gate.py), and the flow goes on.
 stage_gate = python3 scripts/pending_gate.py $(1) $(basename $@).run.json
+
+# checks named by each stage's run; they count among its stamp's settings, so that a stage
+# whose checks change runs again and its record judges them
+FLOORPLAN_CHECKS = power_grid
+LANE_PLACE_CHECKS = placement power_grid timed
+TOP_PLACE_CHECKS = placement power_grid
+CTS_CHECKS = placement power_grid clocked timed setup hold
+GLOBAL_ROUTE_CHECKS = $(CTS_CHECKS) antennas
+DETAIL_ROUTE_CHECKS = $(CTS_CHECKS) routed route_violations antennas
+
 LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(2) RESULTS_DIR=$(1) REPORTS_DIR=$(1) \
     SDC_FILE=constraints/$(2)_func.sdc SHIFT_SDC_FILE=constraints/$(2)_shift.sdc SYNTH_NETLIST_FILES=$(1)/synth.v \
     ADDITIONAL_LEFS="$(3)" ADDITIONAL_LIBS="$(4)" CORNER_LIBS="$(5)"
@@ -79,37 +89,37 @@ LANE_LAYOUT = $(call LAYOUT_ENV,$(LANE_DIR),ids_lane,$(LANE_LEFS),$(LANE_LIBS))
 TOP_LAYOUT  = $(call LAYOUT_ENV,$(TOP_DIR),ids_top,$(TOP_LEFS),$(TOP_LIBS),$(LANE_DIR)/ids_lane_%.lib)
 
 $(LANE_DIR)/floorplan.stamp: $(LANE_DIR)/synth.stamp FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl,)
+	$(call stamp,$< $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl,$(FLOORPLAN_CHECKS))
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.stamp $(LANE_DIR)/synth.v
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/floorplan,flow/lane/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/floorplan,flow/lane/floorplan.tcl,$(FLOORPLAN_CHECKS)) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 $(LANE_DIR)/place.stamp: $(LANE_DIR)/floorplan.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/lane/settings.tcl flow/lane/place.tcl,)
+	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/lane/settings.tcl flow/lane/place.tcl,$(LANE_PLACE_CHECKS))
 
 $(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp $(LANE_DIR)/floorplan.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/place,flow/lane/place.tcl,placement power_grid timed) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/place,flow/lane/place.tcl,$(LANE_PLACE_CHECKS)) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/place.summary.rpt
 
 $(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,)
+	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/lane/settings.tcl flow/lane/cts.tcl,$(CTS_CHECKS))
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp $(LANE_DIR)/place.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/cts,flow/lane/cts.tcl,$(CTS_CHECKS)) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/cts.summary.rpt
 
 $(LANE_DIR)/global_route.stamp: $(LANE_DIR)/cts.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,)
+	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/global_route.tcl,$(GLOBAL_ROUTE_CHECKS))
 
 $(LANE_DIR)/global_route.odb: $(LANE_DIR)/global_route.stamp $(LANE_DIR)/cts.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/global_route,flow/lane/global_route.tcl,$(GLOBAL_ROUTE_CHECKS)) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/global_route.summary.rpt
 
 $(LANE_DIR)/detail_route.stamp: $(LANE_DIR)/global_route.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,)
+	$(call stamp,$< flow/common.tcl flow/lane/settings.tcl flow/lane/detail_route.tcl,$(DETAIL_ROUTE_CHECKS))
 
 $(LANE_DIR)/detail_route.odb: $(LANE_DIR)/detail_route.stamp $(LANE_DIR)/global_route.odb
-	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(LANE_LAYOUT) $(call PNR_RUN,$(LANE_DIR)/detail_route,flow/lane/detail_route.tcl,$(DETAIL_ROUTE_CHECKS)) > /dev/null || $(call stage_gate,ids_lane) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(LANE_DIR)/detail_route.summary.rpt
 
 $(LANE_DIR)/ids_lane.lef: $(LANE_DIR)/detail_route.odb
@@ -157,37 +167,37 @@ clocks-lane: $(LANE_DIR)/detail_route.odb
 	test $$func -eq 0 -a $$shift -eq 0
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp FORCE
-	$(call stamp,$(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,)
+	$(call stamp,$(TOP_DIR)/synth.stamp $(LANE_DIR)/place.stamp $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,$(FLOORPLAN_CHECKS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(LANE_DIR)/ids_lane.lef $(LANE_VIEWS)
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/floorplan,flow/top/floorplan.tcl,power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/floorplan,flow/top/floorplan.tcl,$(FLOORPLAN_CHECKS)) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/top/settings.tcl flow/top/place.tcl,)
+	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl flow/top/settings.tcl flow/top/place.tcl,$(TOP_PLACE_CHECKS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/place,flow/top/place.tcl,placement power_grid) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/place,flow/top/place.tcl,$(TOP_PLACE_CHECKS)) > /dev/null || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/place.summary.rpt
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/top/settings.tcl flow/top/cts.tcl,)
+	$(call stamp,$< flow/common.tcl flow/clocking.tcl flow/top/settings.tcl flow/top/cts.tcl,$(CTS_CHECKS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,placement power_grid clocked timed setup hold) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/cts,flow/top/cts.tcl,$(CTS_CHECKS)) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/cts.summary.rpt
 
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/global_route.tcl,)
+	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/global_route.tcl,$(GLOBAL_ROUTE_CHECKS))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp $(TOP_DIR)/cts.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,placement power_grid clocked timed setup hold antennas) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/global_route,flow/top/global_route.tcl,$(GLOBAL_ROUTE_CHECKS)) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/global_route.summary.rpt
 
 $(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/global_route.stamp FORCE
-	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/detail_route.tcl,)
+	$(call stamp,$< flow/common.tcl flow/top/settings.tcl flow/top/detail_route.tcl,$(DETAIL_ROUTE_CHECKS))
 
 $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.stamp $(TOP_DIR)/global_route.odb
-	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,placement power_grid clocked timed setup hold routed route_violations antennas) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
+	@echo "layout: $@"; $(TOP_LAYOUT) $(call PNR_RUN,$(TOP_DIR)/detail_route,flow/top/detail_route.tcl,$(DETAIL_ROUTE_CHECKS)) > /dev/null || $(call stage_gate,ids_top) || { tail -5 $(basename $@).log; exit 1; }
 	@cat $(TOP_DIR)/detail_route.summary.rpt
 
 # the top's abstract, views and GDS, for its integrators; the lanes' layouts are merged in

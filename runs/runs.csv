@@ -149,3 +149,4 @@ top-timed-45,ids_top,layout,10.8,0.0,8.2,0,0,328376,"the top's stages from the c
 top-signoff-12,ids_top,sign-off,14.4,,7.7,,2401,,"whole run on top-route-45 with lane-route-18 (--record, -j 14, --out build/signoff/ids_top12), begun after lane-signoff-13 had ended: SIGNOFF OPEN, 27 passed, drc open (tool: row; 37 M4.S.2 and 2,364 M4.W.3, as in top-signoff-11), levels open (the lane's report says OPEN); drop 2.07% (VDD, now with the lanes' power) and 2.21% (VSS); 1,431 mW with each lane at 162.8 mW; mutants 26/30 and 17/20; 6,237 s; excerpt doc/signoff/ids_top.txt"
 lane-signoff-14,ids_lane,sign-off,25.3,,3.0,,0,18535,"whole run on lane-route-18 (--record, -j 9, beside top-drc-13) with patience = 8 in signoff/ids_lane.toml, to let the mutant proofs run longer: the proofs kept their CPU limits (prlimit --cpu=20 for the equivalence proof, 46 for the spread proof, as in lane-signoff-13), and the run gave the same verdict and figures: SIGNOFF OPEN, 27 passed, mutants open on its listed row (25 of 30, 19 of 20, survivors 5, 9, 16, 20, 27 and 95); drop 0.478%, 162.8 mW, lines 98.40%, branches 97.14%; mutants 4,471 s; about 1.2 h; patience was taken out again"
 top-drc-13,ids_top,sign-off,,,,,2401,,"signoff run signoff/ids_top.toml --only drc (-j 5, --out build/signoff/ids_top.drc13) on top-route-45, the tool: row tried again: OPEN on the same row, M4.S.2 37 and M4.W.3 2,364 markers on 1,072 of 5,360 windows, 3 of 5 items passed; make measure-drc-macros DRC_RUN=build/signoff/ids_top.drc13: DRC PASS, all 2,401 in kit macro footprints inside the lanes; 9,954 s"
+rebuild-checks,both,layout,10.8,0.0,8.2,0,0,328376,"make all in the kept build folder after the stages' checks joined their stamps: every layout stage of both levels ran again, the top's clock tree, global and detailed routes named timed and went on through scripts/pending_gate.py (99 found, 99 listed in layout:ids_top:timed), and all 26 products compared (each stage's database, routed DEF, netlist and SPEF, GDS, LEF and Liberty of both levels) were byte-equal to those of top-route-45 and lane-route-18; about 23 min at 8 threads"
